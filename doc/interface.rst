@@ -1,0 +1,140 @@
+Argali-REN interface specification
+==================================
+
+This is what is seen at the ports and registers of ``ren``. Encodings of the
+op, the micro-op and the record are given in the Argali-REN specification,
+section Encodings.
+
+Ports
+-----
+
+=====================  =====  ======  ===========  =====================================================
+port                   dir    width   clock        meaning
+=====================  =====  ======  ===========  =====================================================
+``clk``                in     1                    core clock, 1.176 ns
+``rst_n``              in     1       async        core reset, active low
+``hclk``               in     1                    AHB-Lite clock, 2.5 ns
+``hresetn``            in     1       async        AHB-Lite reset, active low
+``dec_valid``          in     4       ``clk``      op ``k`` present
+``dec_op``             in     192     ``clk``      four ops of 48 bits
+``dec_ready``          out    1       ``clk``      a group may be sent in the next cycle
+``dsp_valid``          out    8       ``clk``      micro-op in lane ``l`` present
+``dsp_uop``            out    448     ``clk``      eight micro-ops of 56 bits
+``dsp_credit``         in     4       ``clk``      credits returned this cycle, 0 to 8
+``rob_ret_valid``      in     1       ``clk``      retire
+``rob_ret_idx``        in     8       ``clk``      youngest retired record
+``rob_flush_valid``    in     1       ``clk``      flush
+``rob_flush_idx``      in     8       ``clk``      youngest surviving record ``P``
+``rob_flush_all``      in     1       ``clk``      flush everything not retired
+``ahb_hsel``           in     1       ``hclk``     slave select
+``ahb_haddr``          in     12      ``hclk``     byte address
+``ahb_htrans``         in     2       ``hclk``     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``         in     1       ``hclk``     write
+``ahb_hsize``          in     3       ``hclk``     must be 2 (word)
+``ahb_hwdata``         in     32      ``hclk``     write data
+``ahb_hready``         in     1       ``hclk``     previous transfer complete
+``ahb_hreadyout``      out    1       ``hclk``     this slave's transfer complete
+``ahb_hresp``          out    1       ``hclk``     0 OKAY, 1 ERROR
+``ahb_hrdata``         out    32      ``hclk``     read data
+``scan_en``            in     1                    scan shift enable, clock gates' test enable
+``scan_in``            in     9                    chains 0 to 7 in ``clk``, 8 in ``hclk``
+``scan_out``           out    9                    chain outputs, tied low in the RTL
+=====================  =====  ======  ===========  =====================================================
+
+Decode
+------
+
+A group transfers at a rising edge of ``clk`` where ``dec_ready`` is high and
+``dec_valid`` is not zero. ``dec_ready`` comes from a register and may fall in
+the cycle after a transfer. The sender may send one more group in the cycle
+after ``dec_ready`` was sampled low only if it sent none in the cycle before.
+
+Flush cut-off. A flush or flush-all taken at edge ``f`` cancels every group
+transferred at or before edge ``f+1`` that has not fired, and no group
+transferred later. Decode must send no old-path group after edge ``f+1`` and
+no new-path group at or before it. ``dec_ready`` stays as it is through a
+flush, and a new-path group waits in C until the recovery ends.
+
+Dispatch
+--------
+
+``dsp_valid[l]`` and ``dsp_uop`` come from registers. The receiver takes every
+micro-op presented, with no back-pressure beyond credits. It returns the credit
+of each micro-op that it frees on ``dsp_credit`` as a count, at most 8 a cycle
+and never more than it was given. The block presents a micro-op only while it
+holds a credit for it. Micro-ops of one group are presented in one cycle.
+
+A micro-op younger than ``P`` that would be presented in the cycle after the
+flush edge ``f`` or later is not presented, and its credit is restored inside
+the block. One presented in the cycle that ends at ``f`` has been dispatched,
+and the ROB discards it when it is younger than ``P``.
+
+ROB
+---
+
+``rob_ret_idx`` moves forward in record order and names only records that were
+dispatched. ``rob_flush_idx`` names a dispatched record or the last retired
+one. Retire and flush in one cycle: the retire is taken first, and it never
+names a record younger than the flush's ``P``. A flush-all overrides a flush
+of the same cycle. A flush during a recovery extends the recovery when its
+``P`` is older and is ignored otherwise. A flush-all during a recovery is
+taken when the recovery ends.
+
+The ROB must retire each micro-op within eight ``clk`` cycles of sampling it
+for the block to sustain eight micro-ops per cycle (Argali-REN specification,
+section Throughput).
+
+Registers
+---------
+
+Word accesses only. An access with ``ahb_hsize`` other than 2, or with
+``ahb_haddr[1:0]`` not zero, ends with a two-cycle ERROR response and has no
+effect. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. Addresses not
+listed read as zero and ignore writes, with OKAY.
+
+======  ===========  ======  ======  =================================================
+offset  register     access  domain  fields
+======  ===========  ======  ======  =================================================
+0x000   ``ID``       RO      hclk    0x52454E30
+0x004   ``CTRL``     RW      clk     bit 0 ``hold``: no group fires; bit 1 ``clear``:
+                                     writing 1 clears the four counters, reads 0
+0x008   ``STATUS``   RO      clk     7:0 free count; 13:8 rows in flight;
+                                     18:16 checkpoints in use; 20 recovery in progress
+0x00C   ``GROUPS``   RO      clk     groups fired, wraps at 2^32
+0x010   ``UOPS``     RO      clk     micro-ops dispatched, wraps at 2^32
+0x014   ``STALLS``   RO      clk     cycles with a group in C that did not fire
+0x018   ``FLUSHES``  RO      clk     flushes and flush-alls taken
+0x020   ``DBG_SEL``  RW      clk     7:0 record index; 13:8 map entry ``2*reg + half``
+0x024   ``DBG_LOG``  RO      clk     23:0 the record at ``DBG_SEL[7:0]``, read from its bank
+0x028   ``DBG_MAP``  RO      clk     7:0 speculative map entry ``DBG_SEL[13:8]``;
+                                     15:8 retirement map entry
+======  ===========  ======  ======  =================================================
+
+A register in the ``clk`` domain is reached through the crossing and takes
+wait states. A read of ``DBG_LOG`` waits for a bank read port and completes
+within 40 ``hclk`` cycles of its address phase. Any other access to a
+``clk`` register completes within 12 ``hclk`` cycles.
+
+An access to a ``clk`` register while the ``clk`` domain is in reset ends with
+ERROR and has no effect. ``ID`` reads normally then.
+
+Resets
+------
+
+A reset of one domain alone leaves the other domain working.
+
+``rst_n`` low. ``dec_ready`` and ``dsp_valid`` are low, and ``rob_*`` and
+``dsp_credit`` are ignored. The maps, the free list, the log, the checkpoints,
+the credits and the ``clk`` registers return to their reset values. An AHB-Lite
+access to a ``clk`` register that is in progress, or starts, ends with ERROR.
+
+``hresetn`` low. The slave is idle, with ``ahb_hreadyout`` high and OKAY. A
+write whose request reached the ``clk`` domain before ``hresetn`` fell
+completes there with the value sent. Renaming goes on.
+
+Release. Each reset must be held for its minimum length (Argali-REN
+specification, section Clocks, resets and test). A transfer whose address
+phase falls in the first cycles after ``hresetn`` rises, while the slave's own
+synchronizer still holds it in reset, is captured, held with
+``ahb_hreadyout`` low until the slave leaves reset, and then performed. Decode
+transfers start when ``dec_ready`` rises after ``rst_n``.

@@ -1,0 +1,338 @@
+Argali-REN specification
+========================
+
+Argali-REN renames the vector registers of one core of a 96-core server chip.
+The core runs 256-bit vector operations on 128-bit datapaths, so each of the
+32 architectural vector registers has a lo and a hi half, and each half is
+mapped on its own to one of 192 physical halves. A physical half is named by
+an 8-bit tag (0 to 191). Up to four decoded ops arrive per cycle as a group,
+are cracked into up to eight half micro-ops in fixed lanes, renamed in one
+stage and dispatched four cycles after the group was accepted. A history log
+keeps one record per half micro-op, so that a flush can be undone and a
+retirement can free the old tag.
+
+The block is one level, ``ren``, built in ASAP7 for 850 MHz at the slow
+corner (SS, 0.63 V, 100 C). The interface seen at the ports and registers is
+given in the Argali-REN interface specification. This document gives the
+function, the implementation plan and the derived sizes.
+
+Sizes
+-----
+
+======================================  =======  ==========================================
+item                                    value    note
+======================================  =======  ==========================================
+architectural registers                 32       two halves each, 64 map entries
+physical halves (tags)                  192      tags 0 to 191, tag 255 marks an unused field
+ops per group                           4        slots 0 to 3, 48 bits each
+half micro-ops per group                8        lanes 0 to 7, 56 bits each
+log rows                                32       one row per fired group
+records per row                         8        lane ``l`` of row ``r`` is record ``8r + l``
+rows in flight, at most                 31       one row always stays empty
+checkpoints, ``NUM_CKPT``               2 to 6   see Checkpoints
+dispatch credits after reset            32       the receiver's queue depth
+======================================  =======  ==========================================
+
+Encodings
+---------
+
+Op ``k`` of a group is ``dec_op[48k+47:48k]`` and is present when
+``dec_valid[k]`` is set. Slot order is program order.
+
+=========  ==========  ==========================================================
+bits       field       use
+=========  ==========  ==========================================================
+4:0        dst         destination register
+9:5        src0        source register 0
+14:10      src1        source register 1
+19:15      src2        source register 2
+20         dst_en      the op writes ``dst``
+21         src0_en     the op reads ``src0``
+22         src1_en     the op reads ``src1``
+23         src2_en     the op reads ``src2``
+24         wide        256-bit op, cracked into a lo and a hi micro-op
+25         hi          half of a narrow op (0 lo, 1 hi); not used when ``wide`` is set
+28:26      cross       source ``i`` is read from the other half (bit 26 for src0)
+29         ckpt        a checkpoint of the map is taken after this group
+30         serialize   the group fires only when the log is empty
+31         block       no later group fires until the log is empty again
+47:32      payload     copied to the micro-op; bit 47 is the reserved bit
+=========  ==========  ==========================================================
+
+A wide op fills lanes ``2k`` and ``2k+1``, a narrow op lane ``2k + hi``, so
+lane order is program order, lo before hi. The micro-op in lane ``l`` has half
+``h = l mod 2``. Its source ``i`` is half ``h XOR cross[i]`` of register
+``src_i``, and its destination is half ``h`` of register ``dst``.
+
+Micro-op in lane ``l``, ``dsp_uop[56l+55:56l]``:
+
+=========  ==========  ==========================================================
+bits       field       value
+=========  ==========  ==========================================================
+7:0        dst_tag     new tag of the destination half, 255 when ``dst_en`` is 0
+15:8       src0_tag    tag of source 0, 255 when ``src0_en`` is 0
+23:16      src1_tag    tag of source 1, 255 when ``src1_en`` is 0
+31:24      src2_tag    tag of source 2, 255 when ``src2_en`` is 0
+39:32      record      record index ``8r + l`` of this micro-op
+55:40      payload     the op's bits 47:32
+=========  ==========  ==========================================================
+
+The reserved bit is payload bit 15. In revision A0 it passes through and has
+no other effect.
+
+A record in the history log holds 24 of the 46 bits of a bank word. Bits 45:24
+are written as zero.
+
+=========  ==========  ==========================================================
+bits       field       value
+=========  ==========  ==========================================================
+0          valid       the lane held a micro-op
+5:1        reg         destination register, or 0 without a destination
+6          half        lane half
+14:7       old_tag     tag that the destination half had before, 255 without one
+22:15      new_tag     tag given to it, 255 without a destination
+23         pair        the micro-op is half of a wide op
+=========  ==========  ==========================================================
+
+Pipeline
+--------
+
+========  ==========================================  =============================
+stage     work                                        register at its end
+========  ==========================================  =============================
+D         accept a group                              two-group skid buffer
+C         crack into lanes, intra-group compares,     crack register
+          tag need, lane count, checkpoint request
+R         fire decision, 16 map reads per half,       rename register, map, pick
+          override, tags from the pick register,      register, checkpoints
+          map write, checkpoint capture, records
+O         move to the south edge, write the records   dispatch register, banks
+========  ==========================================  =============================
+
+A group accepted at clock edge ``e`` is in D after ``e``, in C after
+``e+1``, in R after ``e+2`` and in O after ``e+3``, so its micro-ops are
+sampled at the dispatch port at ``e+4``. The rename latency is four cycles when
+the group does not wait in C, one under the specification's limit of five.
+
+``dec_ready`` is a register output. It is set while the skid buffer has room
+for two groups, so a group sent in the cycle after ``dec_ready`` falls is
+still taken.
+
+Stages after R never stall. A group in C either fires in R as a whole or waits
+in C.
+
+Fire rule
+---------
+
+The group in C fires when every condition holds. Each comes from a register.
+
+1. The pick register holds at least ``need`` tags, where ``need`` is the
+   number of lanes whose op has ``dst_en`` set.
+2. The credit count is at least the number of valid lanes.
+3. No recovery is in progress, and no flush or flush-all is being taken.
+4. At most 30 log rows are in flight, so at most 31 are after the fire.
+5. If an op of the group has ``serialize`` set, no row is in flight.
+6. No earlier group with ``block`` set is still in flight.
+7. The ``hold`` bit of ``CTRL`` is clear.
+
+Renaming
+--------
+
+Sources. Lane ``(k, h)`` reads half ``s = h XOR cross[i]`` of register
+``src_i``. The value is the destination tag of the youngest lane ``(k', s)``
+with ``k' < k`` whose op writes ``src_i``, else the speculative map entry.
+An op never sees its own destination.
+
+Old tag. Lane ``(k, h)`` with ``dst_en`` gets as old tag the new tag of the
+youngest lane ``(k', h)``, ``k' < k``, writing the same register, else the
+map entry.
+
+New tags. The lanes with ``dst_en`` take the tags of the pick register in lane
+order. The map entry of each written half takes the tag of its youngest
+writer in the group.
+
+Pick register and free list. The free list is a 192-bit vector. The pick
+register holds up to eight tags already taken out of it, oldest first. In each
+cycle the tags that the firing group uses leave the front of the pick
+register, and it is refilled with the lowest-numbered free tags, in ascending
+order, up to eight. A tag is in at most one of the free vector, the pick
+register, the speculative map and the new tags of valid records in flight,
+except that the map and the records can hold the same tag.
+
+The free count is the number of tags in the free vector and the pick register.
+After reset, entry ``(r, h)`` of both maps holds tag ``32h + r``, tags 64 to
+191 are free and the free count is 128.
+
+In-flight vector. Bit ``t`` is set while tag ``t`` is the new tag of a valid
+record in the log. It is set at fire and cleared when the record is committed
+or undone. Every tag that goes back to the free list clears its in-flight bit.
+
+Checkpoints
+-----------
+
+``NUM_CKPT`` shadow copies of the map sit beside its entries. A group with
+``ckpt`` set in any op takes a free checkpoint at fire: the copy is written
+with the map after the whole group, and the checkpoint records the group's row.
+If none is free, the group fires without one and recovery walks instead.
+
+Each checkpoint has an allocation-since vector of 192 bits, cleared at capture.
+Every later fire sets the bits of its new tags in the vector of every
+checkpoint in use.
+
+A checkpoint is released when commit has passed the last record of its row,
+when a recovery releases it, and at a flush-all.
+
+History log
+-----------
+
+The log is eight banks of 32 words by 46 bits, one per lane. Row ``r`` of all
+eight banks holds the group that was renamed into row ``r``. Every fire writes
+all eight banks of its row in stage O, empty lanes as invalid records, so that
+a reused row keeps no stale record. A row is read only after its write has
+landed, two cycles after R.
+
+Rows are used in order. The head row is the next one to fire into, and rows
+are released in order as commit passes their last record. A fire is refused
+while 31 rows are in flight (fire rule 4), so every record index that the ROB
+can name, including the last retired one, has exactly one position in the log.
+
+Each bank has one read port, shared by recovery, commit and debug reads. The
+recovery walk comes first, then commit, then a debug read. A debug read that
+has waited 16 cycles takes the port for one cycle ahead of commit, but never
+ahead of a walk. Between two walks there is always at least one cycle without
+a walk, so a debug read is served within 56 ``clk`` cycles of its request.
+
+Commit
+------
+
+``rob_ret_idx`` names the youngest retired record. The ROB retires in program
+order and names only records that it received at the dispatch port. The retire
+pointer is the last ``rob_ret_idx`` taken.
+
+Commit reads up to eight consecutive records per cycle, from the oldest record
+not yet committed up to the retire pointer. Eight consecutive records never
+hold two lanes of one bank, so each bank is read once. For each valid record
+it writes the new tag into the retirement map, returns the old tag to the free
+list and clears the in-flight bit of the new tag. Records of one cycle are
+applied in order, so the youngest writer of a half sets its retirement map
+entry.
+
+Commit stops before a lo record of a pair whose hi record is not retired, so a
+pair retires whole.
+
+Recovery
+--------
+
+A flush is ``rob_flush_valid`` with ``rob_flush_idx`` naming the youngest
+surviving record ``P``. ``P`` may be the last retired record. The block adjusts
+it first:
+
+1. If ``P`` is the lo record of a pair, ``P`` moves back one record, so that
+   both halves of the op are undone.
+2. A retire pointer beyond ``P`` is pulled back to ``P``.
+
+Then the first case that applies is taken.
+
+``rob_flush_all``. The retire pointer is taken as ``P``, after moving it back
+one record when it stands on the lo record of a pair whose hi record is not
+retired. Once commit has reached ``P``, the map is loaded from the retirement
+map, every tag of the in-flight vector goes back to the free list, the
+in-flight vector is cleared, every checkpoint is released and the log is empty,
+in one cycle. The lanes after ``P`` in its row are written invalid.
+
+Restore. If a checkpoint was taken at or after the group of ``P``, the oldest
+such checkpoint ``K`` is used. The map is loaded from ``K``, and its
+allocation-since vector ANDed with the in-flight vector goes back to the free
+list, in one cycle. The walk then undoes the rows from the row of ``K`` down to
+``P``.
+
+Walk. Otherwise the walk undoes the rows from the youngest row in flight down
+to ``P``.
+
+The walk reads one row per cycle, eight records. For each valid record younger
+than ``P``, the map entry of its register and half is set to its old tag and
+its new tag goes back to the free list. Within a row the lowest lane wins,
+because it holds the oldest old tag. The lanes after ``P`` in its row are
+written invalid while the write port is idle, and the rows after it are
+released.
+
+Every checkpoint whose group holds a record younger than ``P`` is released.
+Groups in D and C are dropped, together with the group accepted at the edge
+after the flush edge (the interface specification gives the cut-off).
+Micro-ops in R and O younger than ``P`` are not dispatched, and their credits
+are restored.
+
+A second flush during a recovery extends the target when its ``P`` is older
+and is ignored otherwise. A flush-all during a recovery is taken once the
+recovery ends.
+
+Retire and flush in one cycle: the retire is taken first. The ROB never
+retires a record younger than the ``P`` of the same cycle.
+
+Credits
+-------
+
+The credit count starts at 32. A fire subtracts its valid lanes, and each
+cycle adds ``dsp_credit``, the number of micro-ops that the receiver freed,
+and the number of killed micro-ops. The receiver never returns more credits
+than it was given.
+
+Throughput
+----------
+
+Eight half micro-ops per cycle need every group wide and full and a fire in
+every cycle. With 128 free tags and eight taken per cycle, a tag must come
+back within 16 cycles of its fire. The block's own stages take about seven of
+these (two from fire to the dispatch port, one to register the retire, three
+to read and apply the records, one to refill the pick register), so the ROB
+must retire each micro-op within eight cycles of sampling it at the dispatch
+port. The workload run keeps within this bound. The credits cover the
+round trip when the receiver returns each credit within four cycles.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Word accesses only; the
+register map, its access rules and the response times are given in the
+interface specification. The counters and the debug window sit in the ``clk``
+domain and are reached through a four-phase request and acknowledge crossing.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (850 MHz, 1.176 ns) drives the rename logic. ``hclk`` (400 MHz,
+2.5 ns) drives the AHB-Lite slave and is asynchronous to ``clk``. In scan
+shift both run at 10 ns with ``scan_en`` set.
+
+Every control register resets synchronously from a two-flop synchronizer of
+its own domain's reset. The crossing's held address, write data and read data
+have no reset. Each changes only while the other side's synchronized request
+or acknowledge is low, so a reset of one domain alone never changes a word
+that the other side is sampling.
+
+==========  =================================  ========================================
+reset       minimum length                     what it clears
+==========  =================================  ========================================
+``rst_n``   16 ``clk`` and 8 ``hclk`` cycles   rename state, log pointers, maps,
+                                               credits, core registers, core side of
+                                               the crossing
+``hresetn`` 8 ``hclk`` and 16 ``clk`` cycles   AHB-Lite slave, slave side of the
+                                               crossing
+==========  =================================  ========================================
+
+Each length covers the two-flop synchronizer of its own domain, the
+synchronizer of the other domain that watches it, and one full handshake of
+the crossing.
+
+Clock gates sit behind ``ren_cg`` (the kit's ICG cell, test enable on
+``scan_en``) around each map entry, each checkpoint half, each retirement map
+entry and the pipeline registers. Full scan has eight chains in the ``clk``
+domain and one in the ``hclk`` domain (``scan_in[8]`` to ``scan_out[8]``).
+Scan flops are swapped in after the floorplan and stitched by placement. No
+chain crosses a domain or ends on a synchronizer's first stage. In the RTL the
+scan outputs are tied low.
+
+The banks' clock pins hang on an early tap about 60 ps ahead of their launching
+registers at SS, so that the banks' 50 ps hold is paid from the setup slack of
+the short write paths. The tap shrinks to about 34 ps at FF, so hold into the
+banks is judged at FF with the tap as built.
