@@ -45,9 +45,9 @@ Decode
 ------
 
 A group transfers at a rising edge of ``clk`` where ``dec_ready`` is high and
-``dec_valid`` is not zero. ``dec_ready`` comes from a register and may fall in
-the cycle after a transfer. The sender may send one more group in the cycle
-after ``dec_ready`` was sampled low only if it sent none in the cycle before.
+``dec_valid`` is not zero, and at no other edge. ``dec_ready`` comes from a
+register, and the skid buffer behind it holds two groups, so it can fall in the
+cycle after a transfer without losing the group sent in that cycle.
 
 Flush cut-off. A flush or flush-all taken at edge ``f`` cancels every group
 transferred at or before edge ``f+1`` that has not fired, and no group
@@ -74,7 +74,10 @@ ROB
 
 ``rob_ret_idx`` moves forward in record order and names only records that were
 dispatched. ``rob_flush_idx`` names a dispatched record or the last retired
-one. Retire and flush in one cycle: the retire is taken first, and it never
+one. After reset the last retired record is taken as 255, so a flush naming
+255 undoes every record in flight. A flush that names the lo record of a pair
+undoes the hi record and the lo record too, even when the lo record was
+retired (Argali-REN specification, section Recovery). Retire and flush in one cycle: the retire is taken first, and it never
 names a record younger than the flush's ``P``. A flush-all overrides a flush
 of the same cycle. A flush during a recovery extends the recovery when its
 ``P`` is older and is ignored otherwise. A flush-all during a recovery is

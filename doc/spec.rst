@@ -155,9 +155,12 @@ Pick register and free list. The free list is a 192-bit vector. The pick
 register holds up to eight tags already taken out of it, oldest first. In each
 cycle the tags that the firing group uses leave the front of the pick
 register, and it is refilled with the lowest-numbered free tags, in ascending
-order, up to eight. A tag is in at most one of the free vector, the pick
-register, the speculative map and the new tags of valid records in flight,
-except that the map and the records can hold the same tag.
+order, up to eight.
+
+A tag is live while it is in the speculative map or the retirement map, or is
+the old or new tag of a valid record in flight. Every one of the 192 tags is,
+at every edge, in exactly one of three places: the free vector, the pick
+register, or the live set.
 
 The free count is the number of tags in the free vector and the pick register.
 After reset, entry ``(r, h)`` of both maps holds tag ``32h + r``, tags 64 to
@@ -190,6 +193,10 @@ eight banks holds the group that was renamed into row ``r``. Every fire writes
 all eight banks of its row in stage O, empty lanes as invalid records, so that
 a reused row keeps no stale record. A row is read only after its write has
 landed, two cycles after R.
+
+After reset the head row is 0, the log is empty and the retire pointer names
+record 255 (lane 7 of row 31), so that a flush naming 255 undoes every record
+in flight.
 
 Rows are used in order. The head row is the next one to fire into, and rows
 are released in order as commit passes their last record. A fire is refused
@@ -286,8 +293,13 @@ back within 16 cycles of its fire. The block's own stages take about seven of
 these (two from fire to the dispatch port, one to register the retire, three
 to read and apply the records, one to refill the pick register), so the ROB
 must retire each micro-op within eight cycles of sampling it at the dispatch
-port. The workload run keeps within this bound. The credits cover the
-round trip when the receiver returns each credit within four cycles.
+port. The workload run keeps within this bound.
+
+The credits bound the rate too. A fire takes its credits at edge ``e``, the
+micro-ops are sampled at the port at ``e+2``, and a credit returned on
+``dsp_credit`` in the next cycle is counted at ``e+3`` and can serve the fire
+at ``e+4``. The 32 credits therefore cover eight micro-ops per cycle only when
+the receiver returns each credit in the cycle after it samples the micro-op.
 
 Registers
 ---------
@@ -310,19 +322,20 @@ have no reset. Each changes only while the other side's synchronized request
 or acknowledge is low, so a reset of one domain alone never changes a word
 that the other side is sampling.
 
-==========  =================================  ========================================
-reset       minimum length                     what it clears
-==========  =================================  ========================================
-``rst_n``   16 ``clk`` and 8 ``hclk`` cycles   rename state, log pointers, maps,
-                                               credits, core registers, core side of
-                                               the crossing
-``hresetn`` 8 ``hclk`` and 16 ``clk`` cycles   AHB-Lite slave, slave side of the
-                                               crossing
-==========  =================================  ========================================
+=============  =================================  ========================================
+reset          minimum length                     what it clears
+=============  =================================  ========================================
+``rst_n``      16 ``clk`` and 8 ``hclk`` cycles   rename state, log pointers, maps,
+                                                  credits, core registers, core side of
+                                                  the crossing
+``hresetn``    8 ``hclk`` and 16 ``clk`` cycles   AHB-Lite slave, slave side of the
+                                                  crossing
+=============  =================================  ========================================
 
-Each length covers the two-flop synchronizer of its own domain, the
-synchronizer of the other domain that watches it, and one full handshake of
-the crossing.
+Both counts hold at once, so at the functional clocks each reset lasts at
+least 20 ns. That covers the two-flop synchronizer of its own domain, the
+synchronizer of the other domain that watches it, and the end of a handshake of
+the crossing that was in progress.
 
 Clock gates sit behind ``ren_cg`` (the kit's ICG cell, test enable on
 ``scan_en``) around each map entry, each checkpoint half, each retirement map

@@ -1,0 +1,211 @@
+Argali-REN floorplan and budgets
+================================
+
+The block ``ren`` is laid out as two mirrored halves around a central spine.
+The lo half of the design sits in the west and the hi half in the east, each
+with its map, its checkpoint halves, its four history banks and its commit
+logic. The free list, the pick register and the fire logic sit between the
+halves, where both maps can be reached. Decode enters on the north edge,
+dispatch leaves on the south edge and the ROB enters on the east edge, so each
+port group is registered by the stage beside it.
+
+Outline
+-------
+
+The outline is derived from the synthesized netlist, never from an estimate.
+The checkpoint copies are the largest part of the cell area that the design
+can still change (about 2,500 cells a copy, so the range of 2 to 6 copies
+moves the block by about 10,000 cells). ``NUM_CKPT`` is therefore set from a
+first synthesis, the block is synthesized again at that count, and the
+outline is computed from the second netlist.
+
+The core area holds the standard cells and the eight banks at a starting
+utilization of 46%, with a width to height ratio of 1.6:1::
+
+    A_macro = 8 x 6.08 um x 16.8 um        = 817 um2
+    A_core  = (A_cell + A_macro) / 0.46
+    H       = sqrt(A_core / 1.6)
+    W       = 1.6 x H
+
+``A_cell`` is the standard-cell area reported by the synthesis run at the
+chosen ``NUM_CKPT``, and the outline of a release is computed from the run
+record of that synthesis. As an example, 6,400 um2 of cells gives
+``A_core`` = 15,690 um2 and an outline of about 158.4 x 99.0 um. The figures
+in the rest of this document use this example outline.
+
+Keep-out
+--------
+
+A box of 12 x 12 um is kept free for the core's thermal and process monitor.
+Its centre lies 40% of the core width from the west edge, at half the core
+height (x from 57.4 to 69.4 um and y from 43.5 to 55.5 um in the example).
+
+* The placement rows are cut at the box.
+* Nothing is drawn on M1 to M4 inside it.
+* Signals of the block may cross it on M5 to M7.
+* Supply straps may pass over it, but none steps down to a lower layer inside
+  it.
+
+Regions
+-------
+
+==========================  ==========================================================
+region                      content
+==========================  ==========================================================
+north band                  stages D and C, slots 0 to 3 from west to east
+north-west corner           AHB-Lite slave, crossing, registers and counters
+centre west                 lo map and its checkpoint halves, placed around the
+                            keep-out
+centre east                 hi map and its checkpoint halves
+centre, east of keep-out    free list, pick register and fire logic, between the
+                            two maps
+west edge                   lo banks (lanes 0, 2, 4, 6), lo commit, lo retirement map
+east edge                   hi banks (lanes 1, 3, 5, 7), hi commit, hi retirement
+                            map, recovery
+south band                  stage O, lo lanes in the west and hi lanes in the east
+==========================  ==========================================================
+
+The read data of each bank is registered beside it, and commit sits next to
+its own column so that the records are applied without crossing the block.
+Recovery sits with the hi banks on the east edge, close to the ROB pins that
+start it.
+
+Bank columns
+------------
+
+Each column holds four ``fakeregfile_32x46`` macros of 6.08 x 16.8 um, stacked
+along the core edge with 2 um gaps and placed flush with the edge. A column is
+4 x 16.8 + 3 x 2 = 73.2 um long, which leaves 25.8 um of the example height
+for the north and south bands.
+
+======  ===============  ===========  ===============  ==================
+column  lanes            orientation  pins face        edge
+======  ===============  ===========  ===============  ==================
+lo      0, 2, 4, 6       MY           east             west
+hi      1, 3, 5, 7       R0           west             east
+======  ===============  ===========  ===============  ==================
+
+The macro has its signal pins on M4 along one long side and obstructs M1 to
+M4 over its whole area. Its supply pins are horizontal M4 stripes, which are
+picked up by the M5 straps. The 2 um gaps match the macro halo and are kept
+free of cells.
+
+Pins
+----
+
+==========  =============================================================
+edge        ports
+==========  =============================================================
+north       ``dec_valid``, ``dec_op``, ``dec_ready``
+north-west  ``ahb_*``, ``hclk``, ``hresetn``
+east        ``rob_ret_valid``, ``rob_ret_idx``, ``rob_flush_valid``,
+            ``rob_flush_idx``, ``rob_flush_all``
+south       ``dsp_valid``, ``dsp_uop``, ``dsp_credit``
+==========  =============================================================
+
+The south edge carries 460 pins and the north edge 197 decode pins besides the
+88 of the AHB-Lite corner. The plan fixes no edge for ``clk``, ``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out``.
+
+Layers and power grid
+---------------------
+
+Signals are routed on M2 to M7, and M1 is used for pin access only. M8 and M9
+carry supply only.
+
+============  ==========================================================
+layer         supply
+============  ==========================================================
+M1, M2        rails along the standard-cell rows
+M5, M6        sparse straps, also connecting the banks' M4 supply pins
+M8, M9        mesh over the whole core
+M9            the block's supply pins (VDD and VSS straps)
+============  ==========================================================
+
+The grid must keep the static drop within 3% of the supply on each rail. The
+analysis assumes 1.5 mW for each bank, 12 mW for the eight.
+
+Timing budgets
+--------------
+
+The ``clk`` period is 1,176 ps at SS. The specification's limits take 35 ps of
+setup uncertainty, and the plan applies a late derate of 5% to the path, so a
+register-to-register path in ``clk`` has (1,176 - 35) / 1.05 = 1,087 ps of
+delay before derating, clock-to-output and setup included. A port path has the
+period less the external delay and the uncertainty, derated the same way.
+
+=====================  =============================================  ========  ==========================================
+path                   arithmetic                                     budget    consequence
+=====================  =============================================  ========  ==========================================
+register to register   (1,176 - 35) / 1.05                            1,087 ps
+decode input           (1,176 - 530 - 35) / 1.05                      582 ps    D sits on the north edge
+dispatch output        (1,176 - 590 - 35) / 1.05                      525 ps    O registers sit on the south edge
+ROB input              (1,176 - 645 - 35) / 1.05                      472 ps    registered on the east edge
+AHB-Lite ports         (2,500 - 1,000 - 35) / 1.05                    1,395 ps  registered in the north-west corner
+bank read              218 ps typical x 1.10                          240 ps    read data registered beside the bank
+=====================  =============================================  ========  ==========================================
+
+The dispatch output budget also has to carry the clock insertion delay of the
+O registers, so they are placed at the pins.
+
+Bank read. The macro has a typical-corner timing view only, with a read access
+of 218 ps. The budget adds 10% for the missing slow view and takes 240 ps.
+
+Pick loop. The pick register is refilled in the same cycle that the firing
+group takes tags from it. The lowest free tags are found in eight segments of
+24 bits, each searched on its own, and a shift-and-merge select joins the
+segment results with what is left in the pick register. The loop must fit in
+one register-to-register budget.
+
+Map loop. The fire decision and the pick register drive the write enables of
+all 64 map entries, and the map values return to the rename logic in the next
+cycle. On the planned regions of the example outline the farthest entries are 95 to
+109 um away in each direction (Manhattan distance), not the 70 um first
+assumed. The budget takes about 100 um each way unless the two map halves are
+shaped around the free list, and the map loop report of the placed timing run
+replaces this estimate.
+
+Early clock tap. The banks are clocked from a tap about 60 ps ahead of the
+registers that launch into them at SS, so the 50 ps hold of the banks is paid
+from the setup slack of the short write paths. The tap shrinks to about 34 ps
+at FF, so hold into the banks is judged at FF with the tap as built.
+
+Clocking
+--------
+
+``clk`` has one tree. Its gated branches behind ``ren_cg`` (map entries,
+checkpoint halves, retirement map entries and pipeline registers) are balanced
+with the ungated sinks, and the bank clock pins hang on the early tap. ``hclk``
+has a tree of its own in the north-west corner. In scan shift both clocks run at
+10 ns with ``scan_en`` set, which also enables every ``ren_cg`` gate.
+
+Units
+-----
+
+The flop and cell counts below are estimates from the plan, to be replaced by
+the synthesis figures.
+
+==============================  ==========================================  ===================  ===================
+module                          content                                     flops (estimate)     cells (estimate)
+==============================  ==========================================  ===================  ===================
+``ren_decode``                  skid buffer, crack register, compares       700                  3,500
+``ren_map`` x 2                 32 map entries of one half                  256 each             7,500 each
+``ren_ckpt`` x ``NUM_CKPT``     map copy (512) and allocation-since (192)   704 a copy           2,500 a copy
+``ren_free``                    free and in-flight vectors, pick register   460                  6,000
+``ren_log``                     bank control, row pointers                  200                  2,000
+``ren_recover``                 flush adjustment, restore, walk             120                  2,500
+``ren_commit``                  retirement map, commit pointer              560                  4,000
+``ren_dispatch``                dispatch register, credit count             470                  2,000
+``ren_ahb``, ``ren_cdc``,       slave, crossing, registers, counters        450                  2,500
+``ren_csr``
+total at ``NUM_CKPT`` = 4                                                   about 6,300          about 47,500
+==============================  ==========================================  ===================  ===================
+
+Room for revision B0
+--------------------
+
+Revision B0 adds the allocation reserve and the zero idiom as functional
+changes on the routed A0 database. The placement density is kept lower around
+the fire logic, the free list and the crack stage, where these changes land,
+and the leaf clock nets there are left with spare fanout so that added
+registers can be clocked without rebuilding the tree.

@@ -1,0 +1,160 @@
+Argali-REN integration notes
+============================
+
+``ren`` is delivered as a hard block with its own supply grid up to M9. The
+chip places one block in each core, with the decoder to its north, the
+dispatch queues to its south and the ROB to its east, which matches the pin
+edges given in the Argali-REN floorplan and budgets, section Pins. The
+function at the ports is given in the Argali-REN interface specification.
+
+Views
+-----
+
+``make handoff`` collects the views of a built release under
+``build/handoff/``. The target and its files exist once the release has been
+built.
+
+=========  ===============  ==========================================================
+view       corner or mode   content
+=========  ===============  ==========================================================
+GDS                         layout of the block
+LEF                         abstract with pins, obstructions and the M9 supply straps
+Liberty    SS, FF           timing at the pins
+netlist                     routed netlist with the scan chains stitched
+SPEF                        parasitics of the routed block
+SDC        func, shift      constraints of each mode
+=========  ===============  ==========================================================
+
+The banks are the ASAP7 flow platform's ``fakeregfile_32x46``, which comes as
+LEF, a typical-corner Liberty and a Verilog model, without a layout. The GDS
+therefore has no layout inside the eight bank instances, and both Liberty
+views of the block time the banks with the typical model.
+
+Clocks
+------
+
+=========  ========  ==========  ============================================
+clock      period    frequency   drives
+=========  ========  ==========  ============================================
+``clk``    1.176 ns  850 MHz     rename logic, counters and debug window
+``hclk``   2.5 ns    400 MHz     AHB-Lite slave and its side of the crossing
+=========  ========  ==========  ============================================
+
+The two clocks are asynchronous to each other. The specification's limits
+allow 35 ps of setup uncertainty and 8 ps of hold uncertainty on each clock.
+In scan shift both clocks run at 10 ns.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are active low and may be asserted at any time.
+Inside the block each is synchronized by two flops in its own domain, and
+every control register resets synchronously from that synchronizer, so both
+clocks must run while either reset is low. Either reset may be applied alone,
+and the other domain keeps working.
+
+===========  =================================
+reset        minimum length
+===========  =================================
+``rst_n``    16 ``clk`` and 8 ``hclk`` cycles
+``hresetn``  8 ``hclk`` and 16 ``clk`` cycles
+===========  =================================
+
+The lengths are those of the Argali-REN specification, section Clocks, resets
+and test. The table there does not say whether the two counts run together or
+one after the other. The chip's reset control should hold each reset for the
+sum, 16 x 1.176 + 8 x 2.5 = 38.8 ns at full speed, until the specification
+settles it.
+
+Decode transfers start when ``dec_ready`` rises after ``rst_n``. An AHB-Lite
+transfer may start in the first cycle after ``hresetn`` rises and is held with
+``ahb_hreadyout`` low until the slave leaves reset.
+
+Port timing
+-----------
+
+The external delays are the specification's limits. The minimum applies to
+hold and the maximum to setup, and each is measured from the clock edge at
+the port. The chip's wiring and the neighbouring units must fit within the
+maximum.
+
+====================  ==========  ==================  ==================
+ports                 clock       input delay         output delay
+====================  ==========  ==================  ==================
+``dec_*``             ``clk``     0 to 530 ps         0 to 530 ps
+``rob_*``             ``clk``     0 to 645 ps
+``dsp_*``             ``clk``     0 to 590 ps         0 to 590 ps
+``ahb_*``             ``hclk``    0 to 1,000 ps       0 to 1,000 ps
+``scan_*``, func                  0 to 40% of period  0 to 40% of period
+every port, shift     10 ns       0 to 40% of period  0 to 40% of period
+====================  ==========  ==================  ==================
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every port with a
+load of 5 fF. A chip driver that is weaker, or a load that is larger, is
+outside the block's timing views.
+
+Scan
+----
+
+=======  ==================  ===================  ==========
+chains   inputs              outputs              clock
+=======  ==================  ===================  ==========
+0 to 7   ``scan_in[7:0]``    ``scan_out[7:0]``    ``clk``
+8        ``scan_in[8]``      ``scan_out[8]``      ``hclk``
+=======  ==================  ===================  ==========
+
+``scan_en`` must be held at 0 in function. It is also the test enable of
+every clock gate in the block, so a 1 forces the gated clocks on as well as
+shifting the chains. No chain crosses a domain or ends on the first stage of a
+synchronizer. The scan outputs are tied low in the RTL, so only the netlist
+drives them.
+
+Power
+-----
+
+The supply pins are the VDD and VSS straps on M9. The block routes no signal
+above M7 and uses M8 and M9 for its supply mesh only.
+
+The static drop of the block is signed off within 3% of the supply on each
+rail, measured from the M9 straps, with 1.5 mW assumed for each bank. The
+drop of the chip's grid down to the straps adds to the block's own, so the 3%
+per rail is shared between the block and the chip's levels. The chip's grid
+must be sized for the part that the block's sign-off figure leaves.
+
+Keep-out
+--------
+
+A box of 12 x 12 um inside the block is kept for the core's thermal and
+process monitor, at the position given in the Argali-REN floorplan and
+budgets, section Keep-out. The block has no rows and no shapes on M1 to M4
+inside the box, and no supply strap steps down into it. Signals of the block
+may pass over it on M5 to M7. The wiring and supply of the monitor are not
+part of the block's plan and must be agreed with the chip.
+
+Throughput
+----------
+
+The block sustains eight half micro-ops per cycle only if the ROB retires
+each micro-op within eight ``clk`` cycles of sampling it at the dispatch port
+(Argali-REN specification, section Throughput). In revision B0 the bound is
+about seven cycles.
+
+The 32 dispatch credits cover four fires of eight micro-ops. The count is
+reduced at the fire, one edge before the micro-ops are sampled, and a returned
+credit can be used from the edge at which ``dsp_credit`` is sampled. A credit
+must therefore come back on ``dsp_credit`` by the second ``clk`` edge after
+the micro-op was sampled. A receiver that returns credits four cycles after
+sampling limits the block to 32 / 6, about 5.3 half micro-ops per cycle. The
+four cycles in the specification's section Throughput hold only for the whole
+loop from a fire to the fire that reuses its credits.
+
+Revisions
+---------
+
+Revision A0 is the first release. Revision B0 adds the allocation reserve and
+the zero idiom, made as functional changes on the routed A0 database, so it
+keeps the outline, pins and supply grid of A0.
+
+The chip's decode sets the reserved bit (op bit 47, which becomes payload
+bit 15 of each micro-op) only with revision B0. Revision A0 passes the bit
+through with no other effect.
