@@ -77,7 +77,10 @@ dispatched. ``rob_flush_idx`` names a dispatched record or the last retired
 one. After reset the last retired record is taken as 255, so a flush naming
 255 undoes every record in flight. A flush that names the lo record of a pair
 undoes the hi record and the lo record too, even when the lo record was
-retired (Argali-REN specification, section Recovery). Retire and flush in one cycle: the retire is taken first, and it never
+retired (Argali-REN specification, section Recovery), so the ROB must treat the
+whole op as flushed. Every sampled flush and flush-all applies the decode
+cut-off at the edge where it is sampled, also one that is ignored because an
+older recovery runs. Retire and flush in one cycle: the retire is taken first, and it never
 names a record younger than the flush's ``P``. A flush-all overrides a flush
 of the same cycle. A flush during a recovery extends the recovery when its
 ``P`` is older and is ignored otherwise. A flush-all during a recovery is

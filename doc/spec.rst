@@ -114,9 +114,11 @@ A group accepted at clock edge ``e`` is in D after ``e``, in C after
 sampled at the dispatch port at ``e+4``. The rename latency is four cycles when
 the group does not wait in C, one under the specification's limit of five.
 
-``dec_ready`` is a register output. It is set while the skid buffer has room
-for two groups, so a group sent in the cycle after ``dec_ready`` falls is
-still taken.
+``dec_ready`` is a register output. It is set while at most one group waits
+in the skid buffer, which holds two, so the group transferred at the edge
+where ``dec_ready`` falls still finds an entry. A group is taken only at an
+edge where ``dec_ready`` is high. In a stream that fires every cycle one group
+waits in D after each edge and ``dec_ready`` stays high.
 
 Stages after R never stall. A group in C either fires in R as a whole or waits
 in C.
@@ -177,6 +179,7 @@ Checkpoints
 ``ckpt`` set in any op takes a free checkpoint at fire: the copy is written
 with the map after the whole group, and the checkpoint records the group's row.
 If none is free, the group fires without one and recovery walks instead.
+Of the free checkpoints, the one with the lowest number is taken.
 
 Each checkpoint has an allocation-since vector of 192 bits, cleared at capture.
 Every later fire sets the bits of its new tags in the vector of every
@@ -194,6 +197,11 @@ all eight banks of its row in stage O, empty lanes as invalid records, so that
 a reused row keeps no stale record. A row is read only after its write has
 landed, two cycles after R.
 
+An empty lane, and a lane written invalid by a recovery, holds an all-zero
+word. Beside the banks, eight valid bits per row tell commit and recovery which
+lanes hold a record without a bank read. They are written at fire and cleared
+for the lanes after ``P`` when a recovery starts.
+
 After reset the head row is 0, the log is empty and the retire pointer names
 record 255 (lane 7 of row 31), so that a flush naming 255 undoes every record
 in flight.
@@ -208,6 +216,9 @@ recovery walk comes first, then commit, then a debug read. A debug read that
 has waited 16 cycles takes the port for one cycle ahead of commit, but never
 ahead of a walk. Between two walks there is always at least one cycle without
 a walk, so a debug read is served within 56 ``clk`` cycles of its request.
+A debug read that has not aged goes only in a cycle where no walk reads and
+commit has no record to read. Commit reads its records of one cycle together,
+so it waits for the whole cycle that an aged debug read takes.
 
 Commit
 ------
@@ -225,7 +236,18 @@ applied in order, so the youngest writer of a half sets its retirement map
 entry.
 
 Commit stops before a lo record of a pair whose hi record is not retired, so a
-pair retires whole.
+pair retires whole. Invalid records need no retire, so commit passes them
+without waiting, and a row is released as soon as every valid record in it is
+committed. A valid record without a destination (new tag 255) changes neither
+map and frees nothing, in commit and in the walk alike.
+
+Commit passes the empty lanes that follow the retire pointer in its row. A
+recovery can also leave the row of ``P`` in flight with no valid lane, when
+every valid lane of that row lies after ``P``. No retire ever names such a
+row, so commit steps over it once it stands at the row's first lane. Until the
+next retire, fire rule 4 then counts the rows from the one after the retire
+pointer, so that the row of the last retired record is not reused while the
+ROB can still name that record.
 
 Recovery
 --------
@@ -267,11 +289,24 @@ Every checkpoint whose group holds a record younger than ``P`` is released.
 Groups in D and C are dropped, together with the group accepted at the edge
 after the flush edge (the interface specification gives the cut-off).
 Micro-ops in R and O younger than ``P`` are not dispatched, and their credits
-are restored.
+are restored. Because ``P`` names a dispatched record or the last retired one,
+every group not yet presented at the flush edge is younger than ``P``, so the
+groups in R and O are dropped whole without comparing record indices.
 
-A second flush during a recovery extends the target when its ``P`` is older
-and is ignored otherwise. A flush-all during a recovery is taken once the
+The walk reads one row per cycle and changes the map and the free list two
+cycles after the read. The invalid words for the lanes after ``P`` are written
+after the last walk read, in the cycle that ends the recovery.
+
+A second flush during a recovery extends the target when its ``P`` is older,
+and otherwise changes only the groups that it cancels. Every flush that is
+sampled cancels groups by the cut-off, including one that is ignored. A flush-all during a recovery is taken once the
 recovery ends.
+
+The older target is held as pending and taken as a recovery of its own, from
+its adjustment on, when the current one ends. By then the lanes after the first
+``P`` hold invalid words, so the second walk undoes no record twice. Compared
+with a walk that turns around at once, this costs a few cycles and changes
+nothing that is seen at the ports.
 
 Retire and flush in one cycle: the retire is taken first. The ROB never
 retires a record younger than the ``P`` of the same cycle.
@@ -282,7 +317,8 @@ Credits
 The credit count starts at 32. A fire subtracts its valid lanes, and each
 cycle adds ``dsp_credit``, the number of micro-ops that the receiver freed,
 and the number of killed micro-ops. The receiver never returns more credits
-than it was given.
+than it was given. The credits of killed micro-ops are added in the cycle after
+the kill.
 
 Throughput
 ----------
@@ -308,6 +344,12 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Word accesses only; the
 register map, its access rules and the response times are given in the
 interface specification. The counters and the debug window sit in the ``clk``
 domain and are reached through a four-phase request and acknowledge crossing.
+
+The free count in ``STATUS`` is registered from the free vector and the pick
+register, one cycle behind them. ``FLUSHES`` counts every flush-all and every
+flush that starts a recovery or becomes its pending target, and not a flush
+that is ignored. ``STALLS`` counts every cycle in which a group waits in C,
+whatever holds it there.
 
 Clocks, resets and test
 -----------------------
