@@ -1,0 +1,82 @@
+include = "signoff/ren.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ren.v"
+def = "build/flow/ren_final.def"
+gds = "build/flow/ren.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only the upper bit of htrans is decoded"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register has a writable field above bit 13"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken only by the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in shift the first stage of each reset synchronizer is a scan flop, so the reset passes its scan mux"
+
+# request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_hclk"]
+reason = "request level of the register crossing, into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_clk"]
+reason = "acknowledge level of the register crossing, into the hclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.q"]
+reason = "synchronized core reset, watched by the hclk side to end core accesses with ERROR"
+
+# held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.addr_hold", "u_cdc.write_hold", "u_cdc.wdata_hold"]
+reason = "request words, held while the request is high and taken by the clk side on its synchronized rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdata_hold"]
+reason = "read word, held while the acknowledge is high and taken by the slave on its synchronized rising edge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, and the RTL ties the scan outputs low"
+
+[power]
+mode = "func"
