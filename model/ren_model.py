@@ -1,0 +1,986 @@
+#!/usr/bin/env python3
+"""Group-level reference model of the Argali-REN rename unit, with its trace checker."""
+
+import argparse
+import glob
+import os
+import sys
+
+TAGS = 192
+NONE = 255
+ROWS = 32
+LANES = 8
+RECORDS = ROWS * LANES
+ROW_LIMIT = 31
+CREDITS = 32
+OP_BITS = 48
+
+EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
+EVENT_FIELDS = {"ACCEPT": 4, "UOP": 4, "RETIRE": 3, "FLUSH": 3, "FLUSHALL": 2, "RESET": 2, "CREDIT": 3}
+
+
+class Mismatch(Exception):
+    pass
+
+
+class TraceFail(Exception):
+    def __init__(self, line, message):
+        super().__init__(message)
+        self.line = line
+        self.message = message
+
+
+def half_name(entry):
+    return "v%d.%s" % (entry >> 1, "hi" if entry & 1 else "lo")
+
+
+class Op:
+    __slots__ = ("slot", "dst", "src", "dst_en", "src_en", "wide", "hi", "cross",
+                 "ckpt", "serialize", "block", "payload")
+
+    def __init__(self, slot, bits):
+        self.slot = slot
+        self.dst = bits & 31
+        self.src = [(bits >> 5) & 31, (bits >> 10) & 31, (bits >> 15) & 31]
+        self.dst_en = (bits >> 20) & 1
+        self.src_en = [(bits >> 21) & 1, (bits >> 22) & 1, (bits >> 23) & 1]
+        self.wide = (bits >> 24) & 1
+        self.hi = (bits >> 25) & 1
+        self.cross = [(bits >> 26) & 1, (bits >> 27) & 1, (bits >> 28) & 1]
+        self.ckpt = (bits >> 29) & 1
+        self.serialize = (bits >> 30) & 1
+        self.block = (bits >> 31) & 1
+        self.payload = (bits >> 32) & 0xFFFF
+
+    def lanes(self):
+        if self.wide:
+            return [2 * self.slot, 2 * self.slot + 1]
+        return [2 * self.slot + self.hi]
+
+
+class Group:
+    def __init__(self, line, cycle, valid, bits):
+        self.line = line
+        self.cycle = cycle
+        self.ops = [Op(k, (bits >> (OP_BITS * k)) & ((1 << OP_BITS) - 1))
+                    for k in range(4) if (valid >> k) & 1]
+        self.lane_op = {}
+        for op in self.ops:
+            for lane in op.lanes():
+                self.lane_op[lane] = op
+        self.ckpt = any(op.ckpt for op in self.ops)
+        self.serialize = any(op.serialize for op in self.ops)
+        self.block = any(op.block for op in self.ops)
+        self.state = "pending"
+        self.cut = None
+        self.row = None
+        self.records = []
+
+
+class Uop:
+    __slots__ = ("line", "lane", "dst", "src", "record", "payload")
+
+    def __init__(self, line, lane, bits):
+        self.line = line
+        self.lane = lane
+        self.dst = bits & 0xFF
+        self.src = [(bits >> 8) & 0xFF, (bits >> 16) & 0xFF, (bits >> 24) & 0xFF]
+        self.record = (bits >> 32) & 0xFF
+        self.payload = (bits >> 40) & 0xFFFF
+
+
+class Record:
+    __slots__ = ("seq", "valid", "reg", "half", "old", "new", "pair", "state", "group", "cycle")
+
+    def __init__(self, seq, valid=False, reg=0, half=0, old=NONE, new=NONE, pair=0, group=None):
+        self.seq = seq
+        self.valid = valid
+        self.reg = reg
+        self.half = half
+        self.old = old
+        self.new = new
+        self.pair = pair
+        self.group = group
+        self.state = "live" if valid else "empty"
+        self.cycle = None
+
+    def live(self):
+        return self.state == "live"
+
+    def lo_of_pair(self):
+        return self.valid and self.pair and not (self.seq & 1)
+
+    def entry(self):
+        return 2 * self.reg + self.half
+
+
+class Checkpoint:
+    def __init__(self, row, copy):
+        self.row = row
+        self.copy = copy
+        self.alloc = set()
+
+
+class Unit:
+    """Rename state of one epoch, with absolute record numbers (seq = 8 * row + lane)."""
+
+    def __init__(self, checkpoints=4):
+        self.map = [32 * h + r for r in range(32) for h in range(2)]
+        self.retired = list(self.map)
+        self.free = set(range(64, TAGS))
+        self.pick = []
+        self.inflight = set()
+        self.rows = {}
+        self.head = 0
+        self.retire = -1
+        self.commit = 0
+        self.ckpts = [None] * checkpoints
+        self.blocking = []
+        self.stats = {"restores": 0, "walk_rows": 0, "walks": 0, "ckpt_taken": 0,
+                      "ckpt_missed": 0, "pick_hits": 0, "pick_lanes": 0, "commits": 0}
+        self.refill()
+
+    # free list and pick register
+
+    def refill(self):
+        while len(self.pick) < LANES and self.free:
+            tag = min(self.free)
+            self.free.remove(tag)
+            self.pick.append(tag)
+
+    def free_count(self):
+        return len(self.free) + len(self.pick)
+
+    def is_free(self, tag):
+        return tag in self.free or tag in self.pick
+
+    def give_back(self, tag):
+        self.inflight.discard(tag)
+        self.free.add(tag)
+
+    def holder(self, tag):
+        places = [half_name(e) for e in range(64) if self.map[e] == tag]
+        if places:
+            return "mapped to " + ", ".join(places)
+        places = [half_name(e) for e in range(64) if self.retired[e] == tag]
+        if places:
+            return "in the retirement map at " + ", ".join(places)
+        for rec in self.live_records():
+            if rec.new == tag:
+                return "the new tag of live record 0x%02x" % (rec.seq & 0xFF)
+        return "not free for no known reason"
+
+    # log
+
+    def record(self, seq):
+        row = self.rows.get(seq >> 3)
+        return row[seq & 7] if row else None
+
+    def live_records(self):
+        for r in sorted(self.rows):
+            for rec in self.rows[r]:
+                if rec.live():
+                    yield rec
+
+    def resolve(self, index):
+        base = 8 * self.head - 1
+        return base - ((base - index) % RECORDS)
+
+    def rows_after_fire(self):
+        return self.head - (self.retire >> 3)
+
+    # fire
+
+    def fire_rules(self, group):
+        if self.rows_after_fire() > ROW_LIMIT:
+            raise Mismatch("fire into row %d with %d rows after it, and the row of the last retired "
+                           "record 0x%02x must stay in the log"
+                           % (self.head % ROWS, self.rows_after_fire(), self.retire & 0xFF))
+        old = self.rows.get(self.head - ROWS)
+        if old and any(rec.live() for rec in old):
+            raise Mismatch("fire into row %d overwrites live records" % (self.head % ROWS))
+        if group.serialize:
+            live = sum(1 for _ in self.live_records())
+            if live:
+                raise Mismatch("serialize group fired while %d records are in flight" % live)
+        for earlier in self.blocking:
+            if self.block_in_flight(earlier):
+                raise Mismatch("group fired while the block group of row %d (accepted at cycle %d) "
+                               "is still in flight" % (earlier.row % ROWS, earlier.cycle))
+
+    def block_in_flight(self, group):
+        block_records = [rec for rec in group.records if rec.valid and group.lane_op[rec.seq & 7].block]
+        if all(rec.state == "dead" for rec in block_records):
+            return False
+        return any(rec.live() for rec in group.records)
+
+    def fire(self, group, uops, cycle):
+        row = self.head
+        writers = {}
+        given = {}
+        records = [Record(8 * row + lane) for lane in range(LANES)]
+        for op in group.ops:
+            updates = []
+            for lane in op.lanes():
+                half = lane & 1
+                uop = uops[lane]
+                for i in range(3):
+                    if op.src_en[i]:
+                        entry = 2 * op.src[i] + (half ^ op.cross[i])
+                        want = writers.get(entry, self.map[entry])
+                        what = half_name(entry)
+                    else:
+                        want = NONE
+                        what = "unused"
+                    if uop.src[i] != want:
+                        raise Mismatch(("lane %d src%d tag %d differs from the model's %d (%s)"
+                                        % (lane, i, uop.src[i], want, what), uop.line))
+                if op.dst_en:
+                    entry = 2 * op.dst + half
+                    tag = uop.dst
+                    if tag >= TAGS:
+                        raise Mismatch(("lane %d new tag %d is out of range" % (lane, tag), uop.line))
+                    if tag in given:
+                        raise Mismatch(("lane %d new tag %d was already given to lane %d"
+                                        % (lane, tag, given[tag]), uop.line))
+                    if not self.is_free(tag):
+                        raise Mismatch(("lane %d new tag %d is not free: %s"
+                                        % (lane, tag, self.holder(tag)), uop.line))
+                    given[tag] = lane
+                    old = writers.get(entry, self.map[entry])
+                    records[lane] = Record(8 * row + lane, True, op.dst, half, old, tag, op.wide, group)
+                    updates.append((entry, tag))
+                else:
+                    if uop.dst != NONE:
+                        raise Mismatch(("lane %d has no destination but new tag %d"
+                                        % (lane, uop.dst), uop.line))
+                    records[lane] = Record(8 * row + lane, True, 0, half, NONE, NONE, op.wide, group)
+                records[lane].cycle = cycle
+            for entry, tag in updates:
+                writers[entry] = tag
+
+        # tags leave the pick register
+        tags = [records[lane].new for lane in sorted(uops) if records[lane].new != NONE]
+        self.stats["pick_lanes"] += len(tags)
+        self.stats["pick_hits"] += sum(1 for a, b in zip(tags, self.pick) if a == b)
+        for tag in tags:
+            if tag in self.pick:
+                self.pick.remove(tag)
+            else:
+                self.free.remove(tag)
+            self.inflight.add(tag)
+        self.refill()
+
+        # map, checkpoints, log
+        for entry, tag in writers.items():
+            self.map[entry] = tag
+        for ckpt in self.ckpts:
+            if ckpt:
+                ckpt.alloc.update(tags)
+        if group.ckpt:
+            slots = [i for i, ckpt in enumerate(self.ckpts) if ckpt is None]
+            if slots:
+                self.ckpts[slots[0]] = Checkpoint(row, list(self.map))
+                self.stats["ckpt_taken"] += 1
+            else:
+                self.stats["ckpt_missed"] += 1
+        self.rows[row] = records
+        self.rows.pop(row - ROWS, None)
+        group.row = row
+        group.records = [rec for rec in records if rec.valid]
+        if group.block:
+            self.blocking.append(group)
+        self.head += 1
+
+    # commit
+
+    def retire_to(self, seq):
+        self.retire = seq
+        self.commit_all()
+
+    def commit_all(self):
+        while self.commit_step():
+            pass
+        for i, ckpt in enumerate(self.ckpts):
+            if ckpt and not any(rec.live() for r in self.rows if r <= ckpt.row for rec in self.rows[r]):
+                self.ckpts[i] = None
+        self.blocking = [g for g in self.blocking if self.block_in_flight(g)]
+        self.prune()
+
+    def commit_step(self):
+        count = 0
+        while count < LANES and self.commit <= self.retire:
+            rec = self.record(self.commit)
+            if rec is not None and rec.live():
+                if rec.lo_of_pair() and self.commit + 1 > self.retire:
+                    break
+                if rec.new != NONE:
+                    self.retired[rec.entry()] = rec.new
+                    self.inflight.discard(rec.new)
+                    if rec.old != NONE:
+                        self.free.add(rec.old)
+                rec.state = "committed"
+                self.stats["commits"] += 1
+            self.commit += 1
+            count += 1
+        self.refill()
+        return count == LANES
+
+    def prune(self):
+        floor = min(self.retire, self.commit - 1) >> 3
+        for r in [r for r in self.rows if r < floor]:
+            del self.rows[r]
+
+    # recovery
+
+    def adjust(self, seq):
+        rec = self.record(seq)
+        if rec is not None and rec.lo_of_pair() and rec.state != "dead":
+            return seq - 1
+        return seq
+
+    def recover(self, target):
+        if self.retire > target:
+            self.retire = target
+        row_p = target >> 3
+
+        doomed = [rec for rec in self.live_records() if rec.seq > target]
+        doomed_rows = {rec.seq >> 3 for rec in doomed}
+        release = [i for i, ckpt in enumerate(self.ckpts) if ckpt and ckpt.row in doomed_rows]
+
+        # restore from the oldest checkpoint at or after the group of P
+        used = [c for c in self.ckpts if c and c.row >= row_p]
+        if used:
+            ckpt = min(used, key=lambda c: c.row)
+            self.map = list(ckpt.copy)
+            back = ckpt.alloc & self.inflight
+            for tag in back:
+                self.give_back(tag)
+            top = ckpt.row
+            self.stats["restores"] += 1
+        else:
+            top = self.head - 1
+            self.stats["walks"] += 1
+
+        # walk one row at a time, lowest lane last
+        for r in range(top, row_p - 1, -1):
+            self.stats["walk_rows"] += 1
+            for rec in reversed(self.rows.get(r, [])):
+                if rec.live() and rec.seq > target and rec.new != NONE:
+                    self.map[rec.entry()] = rec.old
+                    self.give_back(rec.new)
+
+        for rec in doomed:
+            rec.state = "dead"
+        for i in release:
+            self.ckpts[i] = None
+        for r in [r for r in self.rows if r > row_p]:
+            del self.rows[r]
+        self.head = row_p + 1
+        self.blocking = [g for g in self.blocking if self.block_in_flight(g)]
+        self.refill()
+        return doomed
+
+    def flush_all(self):
+        target = self.retire
+        rec = self.record(target)
+        if rec is not None and rec.lo_of_pair() and rec.live():
+            target -= 1
+        self.retire = target
+        self.commit_all()
+        doomed = [rec for rec in self.live_records()]
+        self.map = list(self.retired)
+        for tag in list(self.inflight):
+            self.give_back(tag)
+        for rec in doomed:
+            rec.state = "dead"
+        self.ckpts = [None] * len(self.ckpts)
+        self.blocking = []
+        for r in [r for r in self.rows if r > target >> 3]:
+            del self.rows[r]
+        self.head = (target >> 3) + 1
+        self.refill()
+        return target, doomed
+
+    # invariants
+
+    def verify(self):
+        expect = list(self.retired)
+        live_new = set()
+        for rec in self.live_records():
+            if rec.new != NONE:
+                expect[rec.entry()] = rec.new
+                live_new.add(rec.new)
+        if expect != self.map:
+            bad = [e for e in range(64) if expect[e] != self.map[e]]
+            raise Mismatch("model invariant: map %s holds %d, the retirement map with the live records "
+                           "gives %d" % (half_name(bad[0]), self.map[bad[0]], expect[bad[0]]))
+        if live_new != self.inflight:
+            raise Mismatch("model invariant: in-flight vector differs from the live records' new tags "
+                           "(%s)" % sorted(live_new ^ self.inflight)[:4])
+        live = set(self.map) | set(self.retired) | self.inflight
+        both = live & (self.free | set(self.pick))
+        if both:
+            raise Mismatch("model invariant: tag %d is both live (%s) and free"
+                           % (min(both), self.holder(min(both))))
+        if self.free & set(self.pick) or len(set(self.pick)) != len(self.pick):
+            raise Mismatch("model invariant: a tag is twice in the free list and pick register")
+        lost = set(range(TAGS)) - live - self.free - set(self.pick)
+        if lost:
+            raise Mismatch("model invariant: tag %d is neither live nor free" % min(lost))
+        if self.free_count() != TAGS - len(live):
+            raise Mismatch("model invariant: free count %d, expected %d"
+                           % (self.free_count(), TAGS - len(live)))
+        for ckpt in self.ckpts:
+            if not ckpt:
+                continue
+            image = list(self.retired)
+            younger = set()
+            for rec in self.live_records():
+                if rec.seq >> 3 <= ckpt.row:
+                    if rec.new != NONE:
+                        image[rec.entry()] = rec.new
+                elif rec.new != NONE:
+                    younger.add(rec.new)
+            if image != ckpt.copy:
+                raise Mismatch("model invariant: checkpoint of row %d no longer matches the log"
+                               % (ckpt.row % ROWS))
+            if not younger <= ckpt.alloc:
+                raise Mismatch("model invariant: allocation-since vector of row %d misses tag %d"
+                               % (ckpt.row % ROWS, min(younger - ckpt.alloc)))
+        if self.commit > self.retire + 1 or self.rows_after_fire() - 1 > ROW_LIMIT:
+            raise Mismatch("model invariant: commit or log pointers out of range")
+
+
+class Checker:
+    def __init__(self, checkpoints=4, drain=64):
+        self.checkpoints = checkpoints
+        self.drain = drain
+        self.notes = []
+        self.stats = {"epochs": 0, "accepted": 0, "fired": 0, "uops": 0, "cancelled": 0,
+                      "maybe_cancelled": 0, "retires": 0, "flushes": 0, "flushes_ignored": 0,
+                      "flush_alls": 0, "credit_lines": 0, "lat": [], "retire_lag": [],
+                      "busy_cycles": 0, "full_cycles": 0, "strict_credit": 0, "restores": 0,
+                      "walks": 0, "walk_rows": 0, "ckpt_taken": 0, "ckpt_missed": 0,
+                      "pick_hits": 0, "pick_lanes": 0, "commits": 0, "serialize": 0, "block": 0,
+                      "pair_flushes": 0, "pair_flush_alls": 0}
+        self.unit = None
+        self.last_cycle = 0
+
+    def note(self, line, text):
+        self.notes.append((line, text))
+
+    # epochs
+
+    def start_epoch(self, cycle):
+        if self.unit is not None:
+            self.end_epoch(cycle)
+            if self.first_accept is None:
+                self.stats["epochs"] -= 1
+        self.unit = Unit(self.checkpoints)
+        self.queue = []
+        self.cancelled = []
+        self.cut_sure = -1
+        self.cut_maybe = -1
+        self.fired_since_flush = True
+        self.last_target = None
+        self.undone = set()
+        self.rob_retired = -1
+        self.dispatched = 0
+        self.returned = 0
+        self.credit_log = []
+        self.credit_seen = 0
+        self.returned_early = 0
+        self.first_accept = None
+        self.last_uop = None
+        self.stats["epochs"] += 1
+
+    def end_epoch(self, cycle):
+        for g in self.queue:
+            if g.state == "pending" and g.cycle + self.drain <= cycle:
+                raise TraceFail(g.line, "group accepted at cycle %d was not cancelled and never came out "
+                                        "(epoch ends at cycle %d)" % (g.cycle, cycle))
+        for key in ("restores", "walks", "walk_rows", "ckpt_taken", "ckpt_missed",
+                    "pick_hits", "pick_lanes", "commits"):
+            self.stats[key] += self.unit.stats[key]
+        if self.first_accept is not None and self.last_uop is not None:
+            self.stats["busy_cycles"] += self.last_uop - self.first_accept + 1
+
+    # parsing
+
+    def parse(self, lines):
+        events = []
+        last = None
+        for number, text in enumerate(lines, 1):
+            fields = text.split()
+            if not fields or fields[0] != "TRACE":
+                continue
+            try:
+                kind = fields[1]
+                if kind not in EVENT_FIELDS or len(fields) != EVENT_FIELDS[kind] + 1:
+                    raise ValueError
+                cycle = int(fields[2], 10)
+                if kind == "ACCEPT":
+                    if len(fields[3]) != 1 or len(fields[4]) != 48:
+                        raise ValueError
+                    data = (int(fields[3], 16), int(fields[4], 16))
+                elif kind == "UOP":
+                    if len(fields[4]) != 14:
+                        raise ValueError
+                    lane = int(fields[3], 10)
+                    if not 0 <= lane < LANES:
+                        raise ValueError
+                    data = (lane, int(fields[4], 16))
+                elif kind in ("RETIRE", "FLUSH"):
+                    if len(fields[3]) != 2:
+                        raise ValueError
+                    data = int(fields[3], 16)
+                elif kind == "CREDIT":
+                    data = int(fields[3], 10)
+                    if not 0 <= data <= LANES:
+                        raise ValueError
+                else:
+                    data = None
+            except (ValueError, IndexError):
+                raise TraceFail(number, "unparsed trace line")
+            if last is not None and cycle < last:
+                raise TraceFail(number, "cycle %d is earlier than the line before (%d)" % (cycle, last))
+            last = cycle
+            events.append((cycle, EVENT_ORDER[kind], number, kind, data))
+        if not events:
+            raise TraceFail(0, "no trace lines")
+        events.sort(key=lambda e: (e[0], e[1], e[2]))
+        self.credit_check = any(e[3] == "CREDIT" for e in events)
+        return events
+
+    # replay
+
+    def run(self, lines):
+        events = self.parse(lines)
+        self.start_epoch(events[0][0])
+        i = 0
+        while i < len(events):
+            cycle = events[i][0]
+            j = i
+            while j < len(events) and events[j][0] == cycle:
+                j += 1
+            self.cycle(cycle, events[i:j])
+            i = j
+        self.last_cycle = events[-1][0]
+        self.end_epoch(self.last_cycle)
+        return self.summary()
+
+    def cycle(self, cycle, events):
+        by_kind = {}
+        for event in events:
+            by_kind.setdefault(event[3], []).append(event)
+        for kind in ("RETIRE", "FLUSH", "FLUSHALL", "ACCEPT"):
+            if len(by_kind.get(kind, [])) > 1:
+                raise TraceFail(by_kind[kind][1][2], "two %s lines in one cycle" % kind)
+        self.retired_now = None
+        if "UOP" in by_kind:
+            self.uops(cycle, by_kind["UOP"])
+        for event in by_kind.get("CREDIT", []):
+            self.credit(cycle, event[2], event[4])
+        if "RETIRE" in by_kind:
+            self.retire(cycle, by_kind["RETIRE"][0][2], by_kind["RETIRE"][0][4])
+        if "FLUSHALL" in by_kind:
+            self.flush_all(cycle, by_kind["FLUSHALL"][0][2])
+            if "FLUSH" in by_kind:
+                self.note(by_kind["FLUSH"][0][2], "flush overridden by the flush-all of the same cycle")
+        elif "FLUSH" in by_kind:
+            self.flush(cycle, by_kind["FLUSH"][0][2], by_kind["FLUSH"][0][4])
+        if "ACCEPT" in by_kind:
+            self.accept(cycle, by_kind["ACCEPT"][0][2], by_kind["ACCEPT"][0][4])
+        if "RESET" in by_kind:
+            self.start_epoch(cycle)
+        try:
+            self.unit.verify()
+        except Mismatch as err:
+            raise TraceFail(events[-1][2], str(err.args[0]))
+
+    def accept(self, cycle, line, data):
+        valid, bits = data
+        if valid == 0:
+            raise TraceFail(line, "decode transfer with dec_valid zero")
+        group = Group(line, cycle, valid, bits)
+        self.stats["accepted"] += 1
+        if self.first_accept is None:
+            self.first_accept = cycle
+        if cycle <= self.cut_sure:
+            group.state = "cancelled"
+            group.cut = self.cut_sure - 1
+            self.cancelled.append(group)
+            self.stats["cancelled"] += 1
+            return
+        if cycle <= self.cut_maybe:
+            group.state = "optional"
+        self.queue.append(group)
+
+    def match(self, cycle, uops):
+        lanes = {u.lane: u for u in uops}
+
+        def fits(g):
+            return set(g.lane_op) == set(lanes) and all(
+                g.lane_op[l].payload == lanes[l].payload for l in lanes)
+
+        for pos, g in enumerate(self.queue):
+            if g.cycle >= cycle:
+                break
+            if fits(g):
+                return pos
+            if g.state != "optional":
+                break
+        line = uops[0].line
+        for g in reversed(self.cancelled):
+            if g.cycle < cycle and fits(g):
+                raise TraceFail(line, "micro-ops of the group accepted at cycle %d (line %d) come out, "
+                                      "but the flush at cycle %d cancelled it" % (g.cycle, g.line, g.cut))
+        heads = [g for g in self.queue if g.state == "pending" and g.cycle < cycle]
+        if not heads:
+            raise TraceFail(line, "micro-ops at cycle %d belong to no accepted group" % cycle)
+        g = heads[0]
+        if set(lanes) < set(g.lane_op) and all(g.lane_op[l].payload == lanes[l].payload for l in lanes):
+            raise TraceFail(line, "lanes %s of the group accepted at cycle %d come out without lanes %s"
+                            % (sorted(lanes), g.cycle, sorted(set(g.lane_op) - set(lanes))))
+        raise TraceFail(line, "micro-ops at cycle %d (lanes %s) do not match the oldest waiting group, "
+                              "accepted at cycle %d (line %d, lanes %s)"
+                        % (cycle, sorted(lanes), g.cycle, g.line, sorted(g.lane_op)))
+
+    def uops(self, cycle, events):
+        uops = [Uop(e[2], e[4][0], e[4][1]) for e in events]
+        seen = set()
+        for prev, uop in zip([None] + uops, uops):
+            if uop.lane in seen:
+                raise TraceFail(uop.line, "lane %d twice in one cycle" % uop.lane)
+            if prev is not None and uop.lane < prev.lane:
+                raise TraceFail(uop.line, "lane %d comes after lane %d, not in lane order"
+                                % (uop.lane, prev.lane))
+            seen.add(uop.lane)
+
+        pos = self.match(cycle, uops)
+        for g in self.queue[:pos]:
+            g.state = "cancelled"
+        group = self.queue[pos]
+        del self.queue[:pos + 1]
+
+        unit = self.unit
+        for uop in uops:
+            want = 8 * (unit.head % ROWS) + uop.lane
+            if uop.record != want:
+                raise TraceFail(uop.line, "record index 0x%02x, expected 0x%02x (row %d lane %d)"
+                                % (uop.record, want, unit.head % ROWS, uop.lane))
+        try:
+            unit.fire_rules(group)
+        except Mismatch as err:
+            raise TraceFail(uops[0].line, err.args[0])
+
+        # credits
+        self.dispatched += len(uops)
+        if self.credit_check:
+            held = self.dispatched - self.returned
+            if held > CREDITS:
+                raise TraceFail(uops[0].line, "%d micro-ops held by the receiver, %d credits exist"
+                                % (held, CREDITS))
+            while self.credit_seen < len(self.credit_log) and self.credit_log[self.credit_seen][0] <= cycle - 3:
+                self.returned_early += self.credit_log[self.credit_seen][1]
+                self.credit_seen += 1
+            if self.dispatched - self.returned_early > CREDITS:
+                self.stats["strict_credit"] += 1
+                self.note(uops[0].line, "fire used a credit returned less than three cycles before dispatch")
+
+        try:
+            unit.fire(group, {u.lane: u for u in uops}, cycle)
+        except Mismatch as err:
+            text, line = err.args[0]
+            raise TraceFail(line, text)
+
+        self.fired_since_flush = True
+        self.undone = set()
+        self.stats["fired"] += 1
+        self.stats["serialize"] += group.serialize
+        self.stats["block"] += group.block
+        self.stats["uops"] += len(uops)
+        if len(uops) == LANES:
+            self.stats["full_cycles"] += 1
+        self.stats["lat"].append(cycle - group.cycle)
+        if cycle - group.cycle < 4:
+            self.note(uops[0].line, "latency %d cycles, below the pipeline's four" % (cycle - group.cycle))
+        self.last_uop = cycle
+
+    def credit(self, cycle, line, count):
+        self.stats["credit_lines"] += 1
+        self.returned += count
+        self.credit_log.append((cycle, count))
+        if self.returned > self.dispatched:
+            raise TraceFail(line, "receiver returned %d credits for %d micro-ops"
+                            % (self.returned, self.dispatched))
+
+    def retire(self, cycle, line, index):
+        unit = self.unit
+        seq = unit.resolve(index)
+        rec = unit.record(seq)
+        self.stats["retires"] += 1
+        fresh = rec is not None and rec.live() and seq > unit.retire
+        if not fresh:
+            if seq == unit.retire or (seq == self.rob_retired and not (rec and rec.live())):
+                self.retired_now = seq
+                return
+            if index in self.undone or (rec is not None and rec.state == "dead"):
+                raise TraceFail(line, "retire names 0x%02x, which a flush undid (a flush at a lo record "
+                                      "undoes the lo as well)" % index)
+            raise TraceFail(line, "retire names 0x%02x, which is not a dispatched record younger than "
+                                  "the last retired one" % index)
+        self.stats["retire_lag"].append(cycle - rec.cycle)
+        unit.retire_to(seq)
+        self.retired_now = seq
+        self.rob_retired = seq
+
+    def flush(self, cycle, line, index):
+        unit = self.unit
+        seq = unit.resolve(index)
+        rec = unit.record(seq)
+        self.stats["flushes"] += 1
+        if self.retired_now is not None and seq < self.retired_now:
+            raise TraceFail(line, "retire of the same cycle names a record younger than P")
+
+        # the rob may still name a lo record that the unit pulled its retire pointer back over
+        known = seq in (unit.retire, self.rob_retired) or (rec is not None and rec.live())
+        if known and seq >= unit.retire:
+            target = unit.adjust(seq)
+            if not self.fired_since_flush and self.last_target is not None and target >= self.last_target:
+                self.maybe_ignored(cycle, line)
+                return
+            self.stats["pair_flushes"] += target != seq
+            doomed = unit.recover(target)
+            self.cut(cycle, target, doomed)
+            return
+        if index in self.undone:
+            self.maybe_ignored(cycle, line)
+            return
+        raise TraceFail(line, "flush names 0x%02x, which is neither a dispatched live record nor the "
+                              "last retired one" % index)
+
+    def maybe_ignored(self, cycle, line):
+        # taken as a flush during recovery, which the unit ignores, but decode may already have
+        # switched paths, so the groups up to the cut-off may or may not come out
+        self.stats["flushes_ignored"] += 1
+        self.note(line, "flush not older than the recovery target, may be ignored")
+        for g in self.queue:
+            if g.state == "pending" and g.cycle <= cycle + 1:
+                g.state = "optional"
+                self.stats["maybe_cancelled"] += 1
+        self.cut_maybe = cycle + 1
+
+    def flush_all(self, cycle, line):
+        self.stats["flush_alls"] += 1
+        before = self.unit.retire
+        target, doomed = self.unit.flush_all()
+        self.stats["pair_flush_alls"] += target != before
+        self.cut(cycle, target, doomed)
+
+    def cut(self, cycle, target, doomed):
+        self.fired_since_flush = False
+        self.last_target = target
+        self.undone.update(rec.seq & 0xFF for rec in doomed)
+        keep = []
+        for g in self.queue:
+            if g.cycle <= cycle + 1:
+                g.state = "cancelled"
+                g.cut = cycle
+                self.cancelled.append(g)
+                self.stats["cancelled"] += 1
+            else:
+                keep.append(g)
+        self.queue = keep
+        self.cut_sure = cycle + 1
+        self.cancelled = self.cancelled[-64:]
+
+    def summary(self):
+        s = self.stats
+        lat = s["lat"]
+        out = []
+        out.append("%d epochs, %d groups accepted, %d fired, %d cancelled, %d maybe cancelled"
+                   % (s["epochs"], s["accepted"], s["fired"], s["cancelled"], s["maybe_cancelled"]))
+        out.append("%d micro-ops, %d retires, %d commits, %d flushes (%d maybe ignored), %d flush-alls"
+                   % (s["uops"], s["retires"], s["commits"], s["flushes"], s["flushes_ignored"],
+                      s["flush_alls"]))
+        out.append("recovery in the model: %d restores, %d walks, %d rows walked, checkpoints %d taken "
+                   "and %d missed" % (s["restores"], s["walks"], s["walk_rows"], s["ckpt_taken"],
+                                      s["ckpt_missed"]))
+        out.append("%d serialize and %d block groups fired, %d flushes and %d flush-alls moved back from "
+                   "a lo record" % (s["serialize"], s["block"], s["pair_flushes"], s["pair_flush_alls"]))
+        if lat:
+            out.append("latency accept to dispatch: min %d, mean %.2f, max %d cycles, %d groups at 4"
+                       % (min(lat), sum(lat) / len(lat), max(lat), lat.count(4)))
+        if s["busy_cycles"]:
+            out.append("half micro-ops per cycle: %.3f over %d cycles from the first accept to the last "
+                       "dispatch, %d cycles with eight" % (s["uops"] / s["busy_cycles"],
+                                                          s["busy_cycles"], s["full_cycles"]))
+        if s["retire_lag"]:
+            lag = s["retire_lag"]
+            out.append("dispatch to retire: mean %.2f, max %d cycles" % (sum(lag) / len(lag), max(lag)))
+        if s["pick_lanes"]:
+            out.append("new tags equal to the model's pick order: %d of %d (not checked)"
+                       % (s["pick_hits"], s["pick_lanes"]))
+        if s["credit_lines"]:
+            out.append("credits checked on %d CREDIT lines, %d fires used a credit of the last two "
+                       "cycles" % (s["credit_lines"], s["strict_credit"]))
+        else:
+            out.append("credits not checked: the trace has no CREDIT lines")
+        return out
+
+
+def check_file(path, checkpoints=4, drain=64):
+    checker = Checker(checkpoints, drain)
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as err:
+        return False, None, "cannot read trace: %s" % err, checker, []
+    try:
+        summary = checker.run(lines)
+    except TraceFail as fail:
+        text = lines[fail.line - 1] if 0 < fail.line <= len(lines) else ""
+        return False, fail.line, fail.message, checker, [text]
+    return True, None, None, checker, summary
+
+
+def cmd_check(args):
+    ok, line, message, checker, extra = check_file(args.trace, args.checkpoints, args.drain)
+    for note_line, text in checker.notes[:args.notes]:
+        print("note: %s:%d: %s" % (args.trace, note_line, text))
+    if len(checker.notes) > args.notes:
+        print("note: %d more notes" % (len(checker.notes) - args.notes))
+    if not ok:
+        print("FAIL %s:%s: %s" % (args.trace, line, message))
+        for text in extra:
+            if text:
+                print("  " + text)
+        return 1
+    for text in extra:
+        print(text)
+    print("PASS %s" % args.trace)
+    return 0
+
+
+def expectation(path):
+    name = os.path.basename(path)
+    want = ("fail", None, None) if name.startswith("bad_") else ("pass", None, None)
+    with open(path) as handle:
+        for text in handle:
+            if text.startswith("# expect:"):
+                fields = text[len("# expect:"):].split(None, 2)
+                if fields[0] == "pass":
+                    want = ("pass", None, None)
+                else:
+                    want = ("fail", int(fields[1]), fields[2].strip() if len(fields) > 2 else None)
+    return want
+
+
+def unit_cases():
+    results = []
+
+    def case(name, cond):
+        results.append((name, bool(cond)))
+
+    op = Op(1, (1 << 47) | (0x1234 << 32) | (1 << 24) | (1 << 21) | (3 << 5) | 7 | (1 << 20))
+    case("op fields", op.dst == 7 and op.src[0] == 3 and op.src_en == [1, 0, 0] and op.wide
+         and op.lanes() == [2, 3] and op.payload == 0x9234)
+    narrow = Op(3, (1 << 25))
+    case("narrow hi lane", narrow.lanes() == [7])
+    unit = Unit()
+    case("reset map", unit.map[2 * 5 + 1] == 37 and unit.map[2 * 5] == 5 and unit.free_count() == 128)
+    case("reset pick", unit.pick == list(range(64, 72)))
+    unit.head = 3
+    case("resolve window", unit.resolve(0x17) == 0x17 and unit.resolve(0xFF) == -1
+         and unit.resolve(0x18) == 0x18 - RECORDS)
+    unit.head = 40
+    case("resolve wrap", unit.resolve(0x3F) == 0x13F and unit.resolve(0x40) == 0x40)
+
+    # the invariant check must see a broken state
+    def broken(change, text):
+        unit = Unit()
+        change(unit)
+        try:
+            unit.verify()
+        except Mismatch as err:
+            return text in err.args[0]
+        return False
+
+    case("invariant: mapped and free", broken(lambda u: u.free.add(u.map[3]), "both live"))
+    case("invariant: lost tag", broken(lambda u: u.free.discard(100), "neither live nor free"))
+    case("invariant: map against log", broken(lambda u: u.map.__setitem__(3, 100) or u.free.discard(100),
+                                             "the retirement map with the live records"))
+    case("invariant: in-flight vector", broken(lambda u: u.inflight.add(100) or u.free.discard(100),
+                                               "in-flight vector"))
+
+    def stale(u):
+        u.ckpts[0] = Checkpoint(-1, list(u.map))
+        u.ckpts[0].copy[0] = 99
+    case("invariant: checkpoint", broken(stale, "checkpoint"))
+    return results
+
+
+def cmd_selftest(args):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    folder = args.cases or os.path.join(root, "tests", "cases")
+    passed = failed = 0
+    for name, ok in unit_cases():
+        print("%-4s unit: %s" % ("ok" if ok else "FAIL", name))
+        passed += ok
+        failed += not ok
+    paths = sorted(glob.glob(os.path.join(folder, "*.trace")))
+    names = [os.path.basename(p)[:-len(".trace")] for p in paths]
+    if not paths:
+        print("FAIL no traces in %s" % folder)
+        failed += 1
+    for name in names:
+        if not name.startswith("bad_") and not name.startswith("bench_"):
+            if not any(other.startswith("bad_" + name) for other in names):
+                print("FAIL %s: no deliberately wrong partner bad_%s*.trace" % (name, name))
+                failed += 1
+    for path in paths:
+        name = os.path.basename(path)
+        mode, want_line, want_text = expectation(path)
+        ok, line, message, checker, extra = check_file(path, args.checkpoints, args.drain)
+        if mode == "pass":
+            good = ok
+            why = "" if ok else "line %s: %s" % (line, message)
+        else:
+            good = (not ok and (want_line is None or line == want_line)
+                    and (want_text is None or want_text in message))
+            why = ("passed, expected a failure" if ok else
+                   "line %s: %s (expected line %s: %s)" % (line, message, want_line, want_text))
+        if good:
+            detail = "" if mode == "pass" else " (fails at line %s: %s)" % (line, message)
+            print("ok   %s%s" % (name, detail))
+            passed += 1
+        else:
+            print("FAIL %s: %s" % (name, why))
+            failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="ren_model.py")
+    parser.add_argument("--checkpoints", type=int, default=4, help="NUM_CKPT, 2 to 6")
+    parser.add_argument("--drain", type=int, default=64,
+                        help="cycles before the end of an epoch in which a group may still be waiting")
+    sub = parser.add_subparsers(dest="command", required=True)
+    check = sub.add_parser("check")
+    check.add_argument("trace")
+    check.add_argument("--notes", type=int, default=20)
+    selftest = sub.add_parser("selftest")
+    selftest.add_argument("--cases")
+    args = parser.parse_args()
+    if not 2 <= args.checkpoints <= 6:
+        parser.error("--checkpoints must be 2 to 6")
+    if args.command == "check":
+        return cmd_check(args)
+    return cmd_selftest(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,2 @@
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M9
