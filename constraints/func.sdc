@@ -51,6 +51,10 @@ set_input_delay {*}$clk_ports -min 0 $core_inputs
 set_output_delay {*}$clk_ports -max 530 $dec_outputs
 set_output_delay {*}$clk_ports -max 590 $dsp_outputs
 set_output_delay {*}$clk_ports -min 0 [concat $dec_outputs $dsp_outputs]
+# scan_en is timed against clk alone. A second delay against hclk would make
+# its paths into the clk domain look like crossings from hclk and cost them
+# the whole hclk budget. Its paths into the hclk flops are bounded as a
+# crossing from clk below.
 set_input_delay {*}$clk_ports -max $clk_scan_ps [concat $core_scan_in $scan_enable]
 set_input_delay {*}$clk_ports -min 0 [concat $core_scan_in $scan_enable]
 set_output_delay {*}$clk_ports -max $clk_scan_ps $core_scan_out
@@ -65,8 +69,6 @@ set_output_delay {*}$hclk_ports -max 1000 $ahb_outputs
 set_output_delay {*}$hclk_ports -min 0 $ahb_outputs
 set_input_delay {*}$hclk_ports -max $hclk_scan_ps $bus_scan_in
 set_input_delay {*}$hclk_ports -min 0 $bus_scan_in
-set_input_delay {*}$hclk_ports -max $hclk_scan_ps -add_delay $scan_enable
-set_input_delay {*}$hclk_ports -min 0 -add_delay $scan_enable
 set_output_delay {*}$hclk_ports -max $hclk_scan_ps $bus_scan_out
 set_output_delay {*}$hclk_ports -min 0 $bus_scan_out
 
