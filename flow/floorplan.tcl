@@ -1,0 +1,50 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+
+# keep-out on the site and row grid
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set half [expr {round($::env(KEEPOUT_SIZE) * $dbu / 2.0)}]
+set center_x [expr {$core_lx + round($::env(KEEPOUT_X) * ($core_ux - $core_lx))}]
+set center_y [expr {$core_ly + round($::env(KEEPOUT_Y) * ($core_uy - $core_ly))}]
+set keepout_lx [expr {$core_lx + (($center_x - $half - $core_lx) / $site_width) * $site_width}]
+set keepout_ux [expr {$core_lx + int(ceil(double($center_x + $half - $core_lx) / $site_width)) * $site_width}]
+set keepout_ly [expr {$core_ly + (($center_y - $half - $core_ly) / $row_height) * $row_height}]
+set keepout_uy [expr {$core_ly + int(ceil(double($center_y + $half - $core_ly) / $row_height)) * $row_height}]
+set keepout_um [list [expr {double($keepout_lx) / $dbu}] [expr {double($keepout_ly) / $dbu}] \
+  [expr {double($keepout_ux) / $dbu}] [expr {double($keepout_uy) / $dbu}]]
+puts "keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_um]"
+
+# cut the rows at the keep-out
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_ly || [$box yMin] >= $keepout_uy} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set row_ux [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_lx - $origin_x) / $site_width}]
+  set east_sites [expr {($row_ux - $keepout_ux) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $keepout_ux $origin_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+create_blockage -region $keepout_um
+foreach layer {M1 M2 M3 M4} {
+  create_obstruction -region $keepout_um -layer $layer
+}

@@ -1,0 +1,56 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# banks by lane: even lanes west (pins east), odd lanes east (pins west)
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    error "macro [$inst getName] is not a history bank"
+  }
+  dict set banks $lane $inst
+}
+if {[dict size $banks] != 8} {
+  error "expected 8 history banks, found [dict size $banks]"
+}
+
+set gap [expr {round(2.0 * $dbu)}]
+set master [[dict get $banks 0] getMaster]
+set bank_width [$master getWidth]
+set bank_height [$master getHeight]
+set column_height [expr {4 * $bank_height + 3 * $gap}]
+set column_ly [expr {[$core yMin] + (([$core dy] - $column_height) / 2 / $row_height) * $row_height}]
+
+# lane order runs south to north in each column
+dict for {lane inst} $banks {
+  set slot [expr {$lane / 2}]
+  set y [expr {$column_ly + $slot * ($bank_height + $gap)}]
+  if {$lane % 2 == 0} {
+    set x [$core xMin]
+    set orient MY
+  } else {
+    set x [expr {[$core xMax] - $bank_width}]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient -exact
+  puts "bank $lane: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
+}
+
+# room for routing and hold buffers in front of the pins: soft blockages keep
+# placement out but let repairs put buffers there; they start behind the
+# endcaps, which a blockage over them would take out of their rows
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set endcap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set channel [expr {round(3.0 * $dbu)}]
+set column_uy [expr {$column_ly + $column_height}]
+set west_lx [expr {[$core xMin] + $bank_width + $halo + $endcap}]
+set east_ux [expr {[$core xMax] - $bank_width - $halo - $endcap}]
+foreach {lx ux} [list $west_lx [expr {$west_lx + $channel}] [expr {$east_ux - $channel}] $east_ux] {
+  create_blockage -soft -region [list [expr {double($lx) / $dbu}] [expr {double($column_ly) / $dbu}] \
+    [expr {double($ux) / $dbu}] [expr {double($column_uy) / $dbu}]]
+}

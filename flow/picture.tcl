@@ -1,0 +1,39 @@
+# openroad -exit flow/picture.tcl, with QT_QPA_PLATFORM=offscreen,
+# PICTURE_DEF (a DEF of the design) and PICTURE_DIR (where the PNGs go)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_32x46.lef
+read_def $::env(PICTURE_DEF)
+
+# display settings act only in a window, so the pictures are drawn in one
+proc draw_pictures {} {
+  set name [file rootname [file tail $::env(PICTURE_DEF)]]
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  set resolution [expr {$height / 900.0}]
+  gui::fit
+
+  # cells, macros and pins
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_placement.png
+
+  # power grid over the cells
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_grid.png
+
+  # placement density in 5 um bins
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_heatmap Placement GridX 5
+  gui::set_heatmap Placement GridY 5
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_density.png
+}
+gui::show draw_pictures false
