@@ -6,6 +6,7 @@
     "rtl/ren_sync.sv",
     "rtl/ren_log_bank.sv",
     "rtl/ren_decode.sv",
+    "rtl/ren_rename.sv",
     "rtl/ren_map.sv",
     "rtl/ren_ckpt.sv",
     "rtl/ren_free.sv",
@@ -32,7 +33,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=ckpt", "+test=full",
+                 "+test=credits", "+test=review", "+test=resets +seed=1", "+test=resets +seed=2", "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ren_model.py",
