@@ -1,7 +1,7 @@
 module ren
   import ren_pkg::*;
 #(
-  parameter int NUM_CKPT = 4
+  parameter int NUM_CKPT = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
