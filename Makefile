@@ -1,0 +1,209 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/ren.toml", "rb"))["files"]["$(1)"])' 2>/dev/null || echo $(2))
+
+TOP := $(call design,d["top"])
+RTL := $(call design," ".join(d["files"]))
+SDC := $(call design,d["flow"]["sdc"][0])
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
+BENCH_PLUSARGS := $(call design," ".join(d["bench"]["plusargs"]))
+CLOCKS := $(call design," ".join(c["port"] for c in d["clocks"]))
+PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+
+NETLIST := $(call signoff_file,synth,build/synth/$(TOP).v)
+FINAL_DEF := $(call signoff_file,def,build/flow/$(TOP)_final.def)
+FINAL_GDS := $(call signoff_file,gds,build/flow/$(TOP).gds)
+SYNTH_DIR := $(patsubst %/,%,$(dir $(NETLIST)))
+STAMPS := build/stamps
+
+# an empty NUM_CKPT keeps the default of the RTL
+NUM_CKPT ?=
+SYNTH_PARAMETERS := $(if $(NUM_CKPT),NUM_CKPT=$(NUM_CKPT))
+
+include tools/tools.mk
+
+FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' 2>/dev/null | sort) tools/tools.mk
+
+# content stamps
+# a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date
+# is redone on a change of content and never on a touched file
+# $(1) files, $(2) settings
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo 'settings: $(2)'; } > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+.PHONY: synth
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,design.json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)/reports
+	$(call synthesize,$(SYNTH_DIR),$(SDC),$(TOP),$(SYNTH_PARAMETERS),$(RTL)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(if $(filter-out $(SYNTH_DIR)/$(TOP).v,$(NETLIST)),cp $(SYNTH_DIR)/$(TOP).v $(NETLIST))
+	$(call synthesis_summary,$(SYNTH_DIR))
+
+# place and route
+.PHONY: floorplan gplace place cts route final gds
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+gplace: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(STAMPS)/floorplan.sum: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),$(FLOW_VERSION))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	mkdir -p $(FLOW_RESULTS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call flow_stage,1_synth floorplan)
+
+$(STAMPS)/gplace.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call content_stamp,$< $(FLOW_INPUTS))
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.sum | $(FLOW_RESULTS)/2_floorplan.odb
+	$(call flow_stage,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
+
+$(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
+	$(call content_stamp,$< $(FLOW_INPUTS))
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sum | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call flow_stage,3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call content_stamp,$< $(FLOW_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(FLOW_RESULTS)/3_place.odb
+	$(call flow_stage,cts)
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call content_stamp,$< $(FLOW_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum | $(FLOW_RESULTS)/4_cts.odb
+	$(call flow_stage,route)
+
+$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+	$(call content_stamp,$< $(FLOW_INPUTS))
+
+$(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sum | $(FLOW_RESULTS)/5_route.odb
+	$(call flow_stage,finish)
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(call flow_stage,gds)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# views of the placed design
+$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call write_def,$<,$@)
+
+$(FLOW_RESULTS)/3_3_place_gp.v: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call write_netlist,$<,$@)
+
+# equivalence
+REFERENCE := $(SYNTH_DIR)/reference/$(TOP).v
+EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
+
+$(REFERENCE): $(NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),$(SYNTH_PARAMETERS),$(RTL),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: equiv equiv-synth equiv-mutant
+equiv: $(REFERENCE) $(EQUIV_NETLIST)
+	$(call equivalence,$(SYNTH_DIR)/equiv,$(REFERENCE),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+
+equiv-synth: $(REFERENCE) $(NETLIST)
+	$(call equivalence,$(SYNTH_DIR)/equiv-synth,$(REFERENCE),$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+
+# the check must fail on a netlist with one gate changed
+equiv-mutant: $(REFERENCE) $(NETLIST)
+	$(call equivalence_mutant,$(SYNTH_DIR)/equiv-mutant,$(REFERENCE),$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+
+# function
+.PHONY: bench model sim
+bench:
+	signoff run signoff/ren.toml -j $(THREADS) --only design,bench --out build/signoff/bench
+
+model:
+	python3 model/ren_model.py selftest
+
+SEED ?= 1
+sim:
+	mkdir -p build/sim
+	$(call cell_models,build/sim/cells.v)
+	printf '%s\n' build/sim/cells.v $(RTL) $(wildcard sim/*.sv) $(BENCH_FILES) > build/sim/$(BENCH_TOP).f
+	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
+	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
+
+# sign-off
+.PHONY: signoff
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/ren.toml -j $(THREADS) --out build/signoff/full
+
+# continuous integration
+# each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
+CI_DIR := build/ci
+CI_STEPS := signoff-bench model synth gplace equivalence early targets
+run_step = start=$$SECONDS; \
+	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
+	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j 3 ci-steps || true
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); [ -e $(CI_DIR)/$$step.result ] || echo "FAIL: $$step did not run"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
+	[ $$failed -eq 0 ]
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+ci-signoff-bench:
+	@$(call run_step,signoff-bench,signoff run signoff/ren.toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants --out $(CI_DIR)/signoff)
+
+ci-model:
+	@$(call run_step,model,$(MAKE) --no-print-directory model)
+
+ci-synth:
+	@$(call run_step,synth,$(MAKE) --no-print-directory synth)
+
+ci-gplace: ci-synth
+	@$(call run_step,gplace,$(MAKE) --no-print-directory gplace $(FLOW_RESULTS)/3_3_place_gp.def)
+
+ci-equivalence: ci-gplace
+	@$(call run_step,equivalence,$(MAKE) --no-print-directory equiv)
+
+ci-early: ci-gplace
+	@$(call run_step,early,signoff run signoff/ren.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/early)
+
+ci-targets: ci-gplace
+	@$(call run_step,targets,python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def)
+
+, := ,
