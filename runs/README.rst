@@ -1,0 +1,19 @@
+Runs
+====
+
+==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
+run                 commit           stage reached   WNS/ps    TNS/ps      hold  overflow  DRC count  area/um2
+==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
+synth-ckpt4         98131fa + tree   synthesis       +6        -2,361      --    --        --         7,496.3
+synth-ckpt3         98131fa + tree   synthesis       +12       -1,518      --    --        --         7,186.4
+==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
+
+A commit followed by "+ tree" is a run on the working tree over that commit,
+with RTL that was not yet committed. For a synthesis run, WNS is the slack of
+the estimate of the placed design that synthesis works to, and TNS is timed
+with ideal clocks and fan-out wires (``reports/results.txt``). Synthesis does
+not time hold and does not route, so hold, overflow and DRC count are empty.
+The area includes the eight banks (659.3 um2).
+
+Each run has a record of its own in this folder, named after the run, and the
+log excerpts of a run are kept with the tools (``tools/logs``).
