@@ -33,8 +33,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=ckpt", "+test=full",
-                 "+test=credits", "+test=review", "+test=resets +seed=1", "+test=resets +seed=2", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=ckpt +num_ckpt=3", "+test=full",
+                 "+test=credits", "+test=review", "+test=commit", "+test=resets +seed=1", "+test=resets +seed=2", "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ren_model.py",

@@ -160,10 +160,12 @@ module ren_tb;
   bit     started = 1'b0;
   bit     finished = 1'b0;
   real    clk_period = 1.176;
-  longint edge_limit = 400000;
+  longint edge_limit = 100000;
 
   longint unsigned rng_state = 64'h9E3779B97F4A7C15;
 
+  // The pure helpers are kept out of line, because inlining them at every call site made
+  // the bench take several minutes to compile.
   function automatic int unsigned xorshift(inout longint unsigned state);
     /* verilator no_inline_task */
     state ^= state << 13;
@@ -324,6 +326,7 @@ module ren_tb;
   bit          exp_hold = 1'b0;
   logic [13:0] exp_dbg_sel = '0;
   int          num_ckpt = 0;
+  int          want_ckpt = 0;
 
   // op and micro-op helpers
 
@@ -1453,6 +1456,8 @@ module ren_tb;
     longint extra_uops;
     int window = 3000;
     int extra = 600;
+    realtime w_start_ns;
+    realtime w_end_ns;
     int reads = 0;
     real rate;
     void'($value$plusargs("window=%d", window));
@@ -1467,6 +1472,7 @@ module ren_tb;
 
     // steady window with one debug read in it
     w_start = e_done;
+    w_start_ns = $realtime;
     uops_start = disp_uops;
     fork
       begin
@@ -1477,10 +1483,13 @@ module ren_tb;
     join_none
     while (e_done < w_start + window) @(posedge clk);
     w_end = e_done;
+    w_end_ns = $realtime;
     uops_total = disp_uops - uops_start;
     rate = real'(uops_total) / real'(w_end - w_start);
     $display("FIGURE half_uops_per_cycle %0.3f", rate);
     $display("FIGURE rename_latency_cycles %0d", max_latency);
+    $display("FIGURE workload_start_ns %0.1f", w_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", w_end_ns);
     if (reads != 1) fail("the debug read in the window did not complete");
 
     // debug reads back to back at full rate
@@ -1642,6 +1651,7 @@ module ren_tb;
     num_ckpt = int'(d[18:16]);
     $display("ckpt: %0d checkpoints in use with 8 ckpt groups in flight", num_ckpt);
     if (num_ckpt < 2 || num_ckpt > 6) fail($sformatf("STATUS shows %0d checkpoints, outside 2 to 6", num_ckpt));
+    if (want_ckpt != 0 && num_ckpt != want_ckpt) fail($sformatf("STATUS shows %0d checkpoints, the design has %0d", num_ckpt, want_ckpt));
 
     // flushes from the youngest group to the oldest in one setup
     for (int i = n - 1; i >= 0; i -= 2) begin
@@ -1687,6 +1697,7 @@ module ren_tb;
     int hi;
     reg_read(A_STATUS, d);
     rows_bounds(lo, hi);
+    if (verbose) $display("status %s: %08h, live %0d, records in flight %0d", what, d, count_live(), flight.size());
     if (int'(d[7:0]) != 192 - count_live()) fail($sformatf("%s: STATUS free count %0d, expected %0d", what, d[7:0], 192 - count_live()));
     if (int'(d[13:8]) < lo || int'(d[13:8]) > hi) fail($sformatf("%s: STATUS rows in flight %0d, expected %0d to %0d", what, d[13:8], lo, hi));
   endtask
@@ -2193,6 +2204,158 @@ module ren_tb;
     check_stable_all("flush cut-off");
   endtask
 
+  task automatic test_commit();
+    logic [191:0] ops;
+    int g[40];
+    int cases = 0;
+    rob_mode = 0;
+    gen_mode = 0;
+    credit_mode = 0;
+
+    // two writers of one half in one commit batch, for every pair of lanes of a half,
+    // to the same register and to registers one bit apart
+    for (int a = 0; a < 8; a++) begin
+      for (int b = a + 2; b < 8; b += 2) begin
+        for (int same = 0; same < 2; same++) begin
+          int h = a & 1;
+          int r0 = range(0, 31);
+          int r1 = same ? r0 : r0 ^ (1 << (cases % 5));
+          ops = '0;
+          for (int k = 0; k < 4; k++) begin
+            int dst = (k == a / 2) ? r0 : (k == b / 2) ? r1 : (r0 + 7 + 9 * k) % 32;
+            if (dst == r1 && k != b / 2) dst = (dst + 3) % 32;
+            if (dst == r0 && k != a / 2) dst = (dst + 5) % 32;
+            ops[48*k +: 48] = mk_op(dst, range(0, 31), range(0, 31), range(0, 31), 1'b1, 3'(rnd()), 1'b0, 1'(h),
+                                    3'(rnd()), 1'b0, 1'b0, 1'b0, 16'(rnd()));
+          end
+          g[0] = push_group(4'hF, ops);
+          wait_sent();
+          clk_wait(2);
+          retire_all();
+          clk_wait(12);
+          check_map_entry(2 * r0 + h);
+          if (!same) check_map_entry(2 * r1 + h);
+          cases++;
+        end
+      end
+    end
+
+    // walks and restores that undo every register in every lane
+    for (int pass = 0; pass < 8; pass++) begin
+      int turn = pass % 4;
+      g[0] = push_group(4'hF, wide_ops(pass >= 4, range(0, 31)));
+      for (int j = 0; j < 8; j++) begin
+        for (int k = 0; k < 4; k++) begin
+          ops[48*k +: 48] = mk_op(4 * j + (k + turn) % 4, range(0, 31), range(0, 31), range(0, 31), 1'b1, 3'(rnd()),
+                                  1'b1, 1'b0, 3'(rnd()), 1'b0, 1'b0, 1'b0, 16'(rnd()));
+        end
+        g[1 + j] = push_group(4'hF, ops);
+      end
+      wait_sent();
+      clk_wait(2);
+      cmd_flush(8 * gid_row[g[0]] + 7);
+      wait_cmds();
+      clk_wait(RECOVERY_BOUND);
+      probe_map();
+      retire_all();
+      clk_wait(RECOVERY_BOUND);
+    end
+    check_stable_all("after walks and restores");
+
+    // every tag given out after a checkpoint, high tags included, comes back at its restore;
+    // each pass first moves all 64 halves to new tags, then a group of zero to seven new tags
+    // shifts the lanes that the following tags land in, and the groups after the checkpoint
+    // have eight, seven or six lanes, so that over the passes every tag is given out after
+    // the checkpoint in every lane
+    for (int pass = 0; pass < 16; pass++) begin
+      int k = pass < 8 ? 1 : pass % 5 + 1;
+      int lanes = pass < 8 ? 8 : 8 - pass % 3;
+      int shift = pass % 8;
+      for (int i = 0; i < 8; i++) g[i] = push_group(4'hF, wide_ops(1'b0, 4 * i));
+      wait_sent();
+      retire_all();
+      clk_wait(RECOVERY_BOUND);
+
+      // the highest tags are made free too, so that they are the last ones given out
+      for (int m = 0; m < 64; m++) begin
+        if (spec_map[m] >= 184) begin
+          ops = '0;
+          ops[47:0] = mk_op(m >> 1, 0, 0, 0, 1'b1, 3'b000, 1'b0, 1'(m & 1), 3'b000, 1'b0, 1'b0, 1'b0, 16'(rnd()));
+          void'(push_group(4'h1, ops));
+        end
+      end
+      wait_sent();
+      retire_all();
+      clk_wait(RECOVERY_BOUND);
+      // groups that take exactly the 128 free tags, the checkpoint in group k
+      begin
+        int left = 128;
+        int i = 0;
+        while (left > 0) begin
+          int n = (i == 0 && shift > 0) ? shift : (i <= k) ? 8 : lanes;
+          if (n > left) n = left;
+          ops = wide_ops(i == k, range(0, 31));
+          for (int j = 0; j < 4; j++) begin
+            if (2 * j + 1 >= n) ops[48*j + 24] = 1'b0;
+            if (2 * j >= n) ops[48*j + 20] = 1'b0;
+          end
+          g[i] = push_group(4'hF, ops);
+          left -= n;
+          i++;
+        end
+      end
+      clk_wait(200);
+      check_status_partial("every tag in use");
+      send_q.delete();
+      cmd_flush(8 * gid_row[g[k]] + 7);
+      wait_cmds();
+      clk_wait(RECOVERY_BOUND);
+      check_status_partial("after the restore");
+      retire_all();
+      clk_wait(RECOVERY_BOUND);
+      flood_tags();
+    end
+
+    // a recovery clears the valid bits of the lanes after the target in every row,
+    // so a serialize group fires once the log is empty
+    for (int i = 0; i < 34; i++) begin
+      int lane = 2 * range(0, 2) + 1;
+      if (i % 2 == 1) void'(push_group(4'h1, mk_op(range(0, 31), 1, 2, 3, 1'b0, 3'b111, 1'b0, 1'b0, 3'b000, 1'b0, 1'b0,
+                                                   1'b0, 16'h0)));
+      g[0] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
+      wait_sent();
+      clk_wait(2);
+      cmd_retire(8 * gid_row[g[0]] + lane);
+      wait_cmds();
+      clk_wait(2);
+      cmd_flush(8 * gid_row[g[0]] + lane);
+      wait_cmds();
+      ops = '0;
+      ops[47:0] = mk_op(range(0, 31), range(0, 31), range(0, 31), range(0, 31), 1'b1, 3'(rnd()), 1'b0, 1'(rnd()),
+                        3'(rnd()), 1'b0, 1'b1, 1'b0, 16'(rnd()));
+      g[1] = push_group(4'h1, ops, e_done + 3);
+      wait_group(g[1], 300);
+      clk_wait(2);
+      retire_all();
+      clk_wait(4);
+    end
+    clk_wait(RECOVERY_BOUND);
+
+    // a flush-all returns the in-flight vector, so a bit that commit failed to clear
+    // frees a tag that is still mapped; a flood then hands it out twice
+    for (int i = 0; i < 8; i++) begin
+      flood_tags();
+      traffic_with_retire(6, i % 2);
+      for (int j = 0; j < 3; j++) void'(push_group(4'hF, wide_ops(1'b0, range(0, 31))));
+      wait_sent();
+      cmd_flush_all();
+      wait_cmds();
+      clk_wait(RECOVERY_BOUND);
+      flood_tags();
+    end
+    check_stable_all("after the commit test");
+  endtask
+
   // reset of one or both domains during an access to a clk register
   task automatic reset_case(int kind, int offset);
     bit core = (kind != 1);
@@ -2215,6 +2378,7 @@ module ren_tb;
     // random start state
     random_phase(range(60, 250));
     gen_mode = range(0, 1);
+    if (slave && offset < -1) offset = -1;
 
     if (v_new == v_old) v_new = v_old ^ 14'h2;
     case (which)
@@ -2225,15 +2389,20 @@ module ren_tb;
       default: begin addr = A_GROUPS; write = 1'b0; wdata = 32'h0; end
     endcase
 
-    // the access, with the reset asserted offset hclk cycles into its data phase
+    // the access, with the reset asserted offset hclk cycles into its data phase, or
+    // before its address phase for a negative offset
     @(posedge hclk);
-    id = ahb_issue(addr, write, wdata);
     if (offset >= 0) begin
+      id = ahb_issue(addr, write, wdata);
       while (ahb_rsp[id].addr_edge < 0) @(posedge hclk);
       repeat (offset) @(posedge hclk);
     end
     req_rst_low = core;
     req_hrst_low = slave;
+    if (offset < 0) begin
+      repeat (-offset - 1) @(posedge hclk);
+      id = ahb_issue(addr, write, wdata);
+    end
     while (req_rst_low || req_hrst_low) @(posedge hclk);
     t_assert = core ? rst_fall_time : hrst_fall_time;
     if (core) begin
@@ -2331,7 +2500,7 @@ module ren_tb;
   task automatic test_resets();
     int offsets = 14;
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = -1; offset < offsets; offset++) begin
+      for (int offset = -3; offset < offsets; offset++) begin
         reset_case(kind, offset);
         if (kind != 1 && (offset % 5 == 0)) begin
           rob_mode = 0;
@@ -2535,6 +2704,7 @@ module ren_tb;
     reg_read(A_STATUS, d);
     num_ckpt = int'(d[18:16]);
     if (num_ckpt < 2 || num_ckpt > 6) fail($sformatf("STATUS shows %0d checkpoints with 8 ckpt groups in flight", num_ckpt));
+    if (want_ckpt != 0 && num_ckpt != want_ckpt) fail($sformatf("STATUS shows %0d checkpoints, the design has %0d", num_ckpt, want_ckpt));
     cmd_flush(8 * gid_row[gids[num_ckpt - 1]] + 7);
     wait_cmds();
     clk_wait(RECOVERY_BOUND);
@@ -2629,6 +2799,7 @@ module ren_tb;
     trace_on = $test$plusargs("trace");
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("edge_limit=%d", edge_limit));
+    void'($value$plusargs("num_ckpt=%d", want_ckpt));
     rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     if (rng_state == 0) rng_state = 1;
     for (int i = 0; i < 8; i++) void'(rnd());
@@ -2659,7 +2830,7 @@ module ren_tb;
 
     power_on();
     started = 1'b1;
-    if (!(test_name inside {"workload", "random", "ckpt", "full", "credits", "review", "resets", "registers"})) begin
+    if (!(test_name inside {"workload", "random", "ckpt", "full", "credits", "review", "commit", "resets", "registers"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     wait (finished);
@@ -2716,6 +2887,14 @@ module ren_tb;
     wait (started);
     if (test_name == "review") begin
       test_review();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "commit") begin
+      test_commit();
       finished = 1'b1;
     end
   end
