@@ -22,6 +22,8 @@ ASPECT = (1.6, 0.02)
 KEEPOUT = {"size": 12.0, "x": 0.40, "y": 0.50, "tolerance": 0.6}
 BANK = "fakeregfile_32x46"
 BANK_GAP = 2.0
+# the banks stand on whole M4 tracks, so a gap may be one track over
+BANK_GAP_TOLERANCE = 0.048
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SLVT_LIMIT = 0.35
 SCAN_CLK_CHAINS = 8
@@ -386,10 +388,10 @@ def check_banks(design, report, core, sizes):
     for parity in (0, 1):
         column = sorted(banks[lane][1] for lane in banks if lane % 2 == parity)
         gaps = [b - a - height for a, b in zip(column, column[1:])]
-        if any(abs(gap - BANK_GAP) > 0.005 for gap in gaps):
+        if any(gap < BANK_GAP - 0.005 or gap > BANK_GAP + BANK_GAP_TOLERANCE for gap in gaps):
             faults.append(f"{'lo' if parity == 0 else 'hi'} column gaps {' '.join(f'{g:.3f}' for g in gaps)}")
     report.check("banks", not faults, "; ".join(faults) if faults else "lo banks MY on the west edge, hi banks R0 "
-                 "on the east edge, 2 um apart")
+                 "on the east edge, 2 um apart to the next M4 track")
 
 
 def check_scan(design, report, sync_pattern):

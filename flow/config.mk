@@ -67,6 +67,7 @@ export SCAN_CHAINS_CLK = 8
 export SCAN_CHAINS_HCLK = 1
 export SCAN_ENABLE = scan_en
 export SCAN_SYNC_PATTERN = *sync*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
@@ -84,3 +85,16 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# clock tree: the banks leave it and come back on an early tap, 60 ps ahead
+# of the registers that launch into them
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export BANK_MASTER = fakeregfile_32x46
+export BANK_CLOCK = clk
+export BANK_CLOCK_LEAD = 60
+export BANK_TAP_CELL = BUFx4f_ASAP7_75t_L
+export BANK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export BANK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

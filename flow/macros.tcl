@@ -22,13 +22,24 @@ set gap [expr {round(2.0 * $dbu)}]
 set master [[dict get $banks 0] getMaster]
 set bank_width [$master getWidth]
 set bank_height [$master getHeight]
-set column_height [expr {4 * $bank_height + 3 * $gap}]
+
+# the router reaches the banks' M4 pins only on M4 tracks, so each bank stands
+# a whole number of tracks above the first, and the gaps come out 16 nm over
+# 2 um
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set pin_box [[$master findMTerm {rdata_out[0]}] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set slot_pitch [expr {int(ceil(double($bank_height + $gap) / $track_step)) * $track_step}]
+set column_height [expr {3 * $slot_pitch + $bank_height}]
 set column_ly [expr {[$core yMin] + (([$core dy] - $column_height) / 2 / $row_height) * $row_height}]
+set column_ly [expr {$column_ly + (($track_origin - $column_ly - $pin_offset) % $track_step)}]
 
 # lane order runs south to north in each column
 dict for {lane inst} $banks {
   set slot [expr {$lane / 2}]
-  set y [expr {$column_ly + $slot * ($bank_height + $gap)}]
+  set y [expr {$column_ly + $slot * $slot_pitch}]
   if {$lane % 2 == 0} {
     set x [$core xMin]
     set orient MY

@@ -42,6 +42,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $m7_pitch -offset $m7_offset
+# The banks stand outside the outer M7 straps, so their current ran 15 um
+# along a single M6 strap, and sign-off found 31% of drop at the east column
+# (run flow-run11). A pair of M7 straps over each bank column takes it up to
+# M8 above the banks.
+set bank_width [expr {double([[[ord::get_db] findMaster fakeregfile_32x46] getWidth]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set m7_pair [expr {2 * 0.544 + 0.5}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {$core_width - $bank_width}] \
+  -offset [expr {($bank_width - $m7_pair) / 2}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
@@ -52,9 +61,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# banks: M5 straps over their M4 supply pins, tied to the core's M6
+# banks: M5 straps over their M4 supply pins and M6 straps across them
 define_pdn_grid -name banks -macro -cells {fakeregfile_32x46} -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+# With one M6 strap across each bank, the thin M5 straps carried the bank's
+# current for up to 16 um and sign-off still found 9.8% of drop (run
+# flow-run13), so M6 pairs cross the banks every 2.4 um and meet the M7 pair
+# over the column.
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078

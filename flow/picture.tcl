@@ -1,5 +1,6 @@
 # openroad -exit flow/picture.tcl, with QT_QPA_PLATFORM=offscreen,
-# PICTURE_DEF (a DEF of the design) and PICTURE_DIR (where the PNGs go)
+# PICTURE_DEF (a DEF of the design) and PICTURE_DIR (where the PNGs go);
+# PICTURE_CONGESTION=1 adds the congestion map of a global route of the DEF
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -7,6 +8,15 @@ foreach flavour {L R SL} {
 }
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(PICTURE_DEF)
+
+# the flow's database does not open here, so the map comes from a global
+# route of the DEF with the flow's layers and capacities
+set congestion [expr {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)}]
+if {$congestion} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  source [file join [file dirname [info script]] pre_global_route.tcl]
+  global_route -congestion_iterations 30 -allow_congestion
+}
 
 # display settings act only in a window, so the pictures are drawn in one
 proc draw_pictures {} {
@@ -35,5 +45,13 @@ proc draw_pictures {} {
   gui::set_heatmap Placement ShowLegend 1
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_density.png
+
+  # routing congestion in the gcells of the global route
+  if {$::congestion} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_congestion.png
+  }
 }
 gui::show draw_pictures false

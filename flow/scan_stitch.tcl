@@ -154,6 +154,7 @@ proc order_chains {flops count} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set port_nets {}
 set plan [list clk $::env(SCAN_CHAINS_CLK) 0 hclk $::env(SCAN_CHAINS_HCLK) $::env(SCAN_CHAINS_CLK)]
 foreach {root count first} $plan {
   if {![dict exists $domains $root]} {
@@ -177,10 +178,18 @@ foreach {root count first} $plan {
       }
     }
 
+    # the last flop's output also feeds logic, so the port gets a buffer of its own
     set scan_out [port_by_index $block scan_out $index]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    lappend port_nets "scan_out_net_$index"
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    $buffer setLocation {*}[lrange [lindex $chain end] 1 2]
+    $buffer setPlacementStatus PLACED
     remove_dead $tied
 
     puts $report "chain $index $root [llength $chain] [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]"
@@ -189,6 +198,7 @@ foreach {root count first} $plan {
   }
 }
 close $report
+global_connect
 
 # scan enable: the tree that placement repair grew is taken down and built
 # again by location, leaves of 24 loads under two trunk levels, because the
@@ -284,6 +294,11 @@ foreach {size cell} {24 BUFx4f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 24 BUFx12f_ASAP7
   lappend levels [buffer_loads $block $root $size $cell]
 }
 puts "scan enable tree: [join $levels { + }] buffers from the leaves up"
+
+# timing repair moved a flop's enable onto the port net and took the scan
+# output buffers for its own, which leaves a port on logic; the port nets of
+# the enable and the outputs are kept as built
+set_dont_touch [get_nets [concat [$root getName] $port_nets]]
 
 # cells that global placement left over the keep-out go to its nearest edge
 set keepout ""
