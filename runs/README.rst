@@ -6,6 +6,13 @@ run                 commit           stage reached   WNS/ps    TNS/ps      hold 
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 synth-ckpt4         98131fa + tree   synthesis       +6        -2,361      --    --        --         7,496.3
 synth-ckpt3         98131fa + tree   synthesis       +12       -1,518      --    --        --         7,186.4
+flow-run9           edd005a + tree   GDS             +28.3     0           +12   6         0          8,935
+flow-run10          edd005a + tree   global route    +16.5     0           +20   9         --         8,998
+flow-run11          edd005a + tree   GDS             +31.5     0           +14   4         0          8,945
+flow-run12          edd005a + tree   GDS             +28.4     0           +11   4         0          8,953
+flow-run13          edd005a + tree   GDS             +40.3     0           +16   4         0          8,988
+flow-run14          edd005a + tree   GDS             +29.5     0           +16   5         0          8,949
+signoff-full        edd005a + tree   sign-off        +38.7     0           +15   --        0          8,895
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,

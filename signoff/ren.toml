@@ -19,6 +19,16 @@ name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
 [[allow]]
+what = "constant_output"
+names = [
+  "dsp_uop[32]", "dsp_uop[33]", "dsp_uop[34]", "dsp_uop[88]", "dsp_uop[89]", "dsp_uop[90]",
+  "dsp_uop[144]", "dsp_uop[145]", "dsp_uop[146]", "dsp_uop[200]", "dsp_uop[201]", "dsp_uop[202]",
+  "dsp_uop[256]", "dsp_uop[257]", "dsp_uop[258]", "dsp_uop[312]", "dsp_uop[313]", "dsp_uop[314]",
+  "dsp_uop[368]", "dsp_uop[369]", "dsp_uop[370]", "dsp_uop[424]", "dsp_uop[425]", "dsp_uop[426]",
+]
+reason = "the low three bits of a micro-op's record index are its lane number, which the specification fixes per lane"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are served alike, so only the upper bit of htrans is decoded"
