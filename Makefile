@@ -186,7 +186,7 @@ ci:
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff-bench:
-	@$(call run_step,signoff-bench,signoff run signoff/ren.toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants --out $(CI_DIR)/signoff)
+	@$(call run_step,signoff-bench,signoff run signoff/ren.toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants$(,)coverage --out $(CI_DIR)/signoff)
 
 ci-model:
 	@$(call run_step,model,$(MAKE) --no-print-directory model)

@@ -71,7 +71,7 @@ the fix.
        A write that reached the core before ``hresetn`` fell completes
        (specification, Clocks, resets and test, and interface specification,
        Resets).
-     - ``test=reset``
+     - ``test=resets``
    * - R6
      - Debug reads of the banks starve under sustained commit and hang the
        AHB-Lite bus.
@@ -149,7 +149,7 @@ the fix.
      - The address-phase capture works while the synchronizer still holds the
        slave in reset, keeps ``ahb_hreadyout`` low and performs the transfer
        afterwards (interface specification, Resets).
-     - ``test=reset``
+     - ``test=resets``
    * - S3
      - No rule said which decode transfers a flush cancels.
      - A group transferred at the edge after the flush edge can be taken as

@@ -129,12 +129,18 @@ Resets
 
 A reset of one domain alone leaves the other domain working.
 
-``rst_n`` low. ``dec_ready`` and ``dsp_valid`` are low, and ``rob_*`` and
-``dsp_credit`` are ignored. The maps, the free list, the log, the checkpoints,
+``rst_n`` low. From the third rising edge of ``clk`` after ``rst_n`` falls,
+because the reset passes a two-flop synchronizer and a register,
+``dec_ready`` and ``dsp_valid`` are low, and ``rob_*`` and ``dsp_credit`` are
+ignored. The sender and the ROB keep their inputs idle from the fall of
+``rst_n``. The maps, the free list, the log, the checkpoints,
 the credits and the ``clk`` registers return to their reset values. An AHB-Lite
-access to a ``clk`` register that is in progress, or starts, ends with ERROR.
+access to a ``clk`` register that is in progress, or starts, ends with ERROR,
+except that one whose request the ``clk`` side had already taken may still end
+with OKAY and its data within four ``hclk`` cycles of the fall of ``rst_n``.
 
-``hresetn`` low. The slave is idle, with ``ahb_hreadyout`` high and OKAY. A
+``hresetn`` low. From the third rising edge of ``hclk`` after ``hresetn``
+falls, the slave is idle, with ``ahb_hreadyout`` high and OKAY. A
 write whose request reached the ``clk`` domain before ``hresetn`` fell
 completes there with the value sent. Renaming goes on.
 

@@ -216,6 +216,9 @@ recovery walk comes first, then commit, then a debug read. A debug read that
 has waited 16 cycles takes the port for one cycle ahead of commit, but never
 ahead of a walk. Between two walks there is always at least one cycle without
 a walk, so a debug read is served within 56 ``clk`` cycles of its request.
+An aged debug read takes a cycle from commit, so at the full rate each such
+read delays the return of tags by one cycle. One read now and then fits in the
+slack of the retire bound, but a stream of debug reads lowers the rate.
 A debug read that has not aged goes only in a cycle where no walk reads and
 commit has no record to read. Commit reads its records of one cycle together,
 so it waits for the whole cycle that an aged debug read takes.
@@ -391,3 +394,12 @@ The banks' clock pins hang on an early tap about 60 ps ahead of their launching
 registers at SS, so that the banks' 50 ps hold is paid from the setup slack of
 the short write paths. The tap shrinks to about 34 ps at FF, so hold into the
 banks is judged at FF with the tap as built.
+
+RTL freeze
+----------
+
+The RTL of revision A0 is frozen at commit edd005a, with ``NUM_CKPT`` = 3.
+Every layout run from flow-run9 on starts from the netlist synthesized from it.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the functional changes of revision B0 are made as patches
+on the routed A0 database.
