@@ -74,9 +74,11 @@ Bank columns
 ------------
 
 Each column holds four ``fakeregfile_32x46`` macros of 6.08 x 16.8 um, stacked
-along the core edge with 2 um gaps and placed flush with the edge. A column is
-4 x 16.8 + 3 x 2 = 73.2 um long, which leaves 25.8 um of the example height
-for the north and south bands.
+along the core edge with gaps of 2.016 um and placed flush with the edge. The
+gap is 2 um rounded up to a whole M4 track (48 nm), because the banks' signal
+pins lie on M4 and have no access point off the track grid. A column is
+4 x 16.8 + 3 x 2.016 = 73.2 um long, which leaves 25.8 um of the example
+height for the north and south bands.
 
 ======  ===============  ===========  ===============  ==================
 column  lanes            orientation  pins face        edge
@@ -87,8 +89,8 @@ hi      1, 3, 5, 7       R0           west             east
 
 The macro has its signal pins on M4 along one long side and obstructs M1 to
 M4 over its whole area. Its supply pins are horizontal M4 stripes, which are
-picked up by the M5 straps. The 2 um gaps match the macro halo and are kept
-free of cells.
+picked up by the M5 straps. The gaps match the macro halo and are kept free of
+cells.
 
 Pins
 ----
