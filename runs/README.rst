@@ -24,3 +24,7 @@ The area includes the eight banks (659.3 um2).
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).
+
+``signoff.csv`` in this folder is generated: the sign-off command writes it
+when it runs with ``--record`` (``signoff run signoff/ren.toml --record``), and
+its later runs hold their main figures to it.
