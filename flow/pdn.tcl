@@ -51,7 +51,12 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set m7_pair [expr {2 * 0.544 + 0.5}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {$core_width - $bank_width}] \
   -offset [expr {($bank_width - $m7_pair) / 2}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# Each bank draws about 6 mW, four times what the plan assumed. With M8 pairs
+# every 21.6 um its current ran up to 15 um along M8 from the nearest M9 strap
+# and up to 10 um along the M7 pair over the column, and sign-off found 7.7% of
+# drop at the east banks (run flow-run14). M8 pairs every 5.4 um shorten both
+# runs; M8 carries no signals, so this costs no routing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -72,4 +77,4 @@ add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offs
 add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
