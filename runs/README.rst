@@ -12,7 +12,9 @@ flow-run11          edd005a + tree   GDS             +31.5     0           +14  
 flow-run12          edd005a + tree   GDS             +28.4     0           +11   4         0          8,953
 flow-run13          edd005a + tree   GDS             +40.3     0           +16   4         0          8,988
 flow-run14          edd005a + tree   GDS             +29.5     0           +16   5         0          8,949
-signoff-full        edd005a + tree   sign-off        +38.7     0           +15   --        0          8,895
+flow-run15          edd005a + tree   placement       --        --          --    --        --         --
+flow-run16          edd005a + tree   GDS             +27.8     0           +11   5         0          8,944
+signoff-full        edd005a + tree   sign-off        +40.9     0           +13   --        0          8,891
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
