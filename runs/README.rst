@@ -15,6 +15,7 @@ flow-run14          edd005a + tree   GDS             +29.5     0           +16  
 flow-run15          edd005a + tree   placement       --        --          --    --        --         --
 flow-run16          edd005a + tree   GDS             +27.8     0           +11   5         0          8,944
 signoff-full        edd005a + tree   sign-off        +40.9     0           +13   --        0          8,891
+signoff-full3       2c3c937          sign-off        +40.9     0           +13   --        0          8,891
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
