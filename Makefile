@@ -157,10 +157,17 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off
-.PHONY: signoff
+# sign-off, then the own checks beside it
+.PHONY: signoff checks
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/ren.toml -j $(THREADS) --out build/signoff/full
+	$(MAKE) --no-print-directory -k checks
+
+checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
+	python3 scripts/xprop.py
+	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v
+	python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def
+	python3 scripts/xprop.py --netlist $(NETLIST)
 
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed

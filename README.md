@@ -89,8 +89,10 @@ floorplan target check, and ends with a count of passed and failed steps.
 
 `make synth`, `make place`, `make route` and `make gds` build the stages
 under `build/`, each redone only when the content of its inputs changes.
-`make signoff` rebuilds the layout from a clean checkout and runs the whole
-sign-off. `make bench` runs the testbench alone.
+`make signoff` rebuilds the layout from a clean checkout, runs the whole
+sign-off and then `make checks`, the project's own checks: the four-state
+reset simulation on the RTL and on the synthesized netlist, the scan shift
+simulation through every chain, and the floorplan target check. `make bench` runs the testbench alone.
 
 ## Tools
 
