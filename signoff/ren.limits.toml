@@ -91,3 +91,8 @@ min = 8.0
 [[goal]]
 figure = "bench_rename_latency_cycles"
 max = 5
+
+# outline frozen with the RTL: 1.6:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17109
