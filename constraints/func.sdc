@@ -84,7 +84,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n and hresetn reach only the first stage of their synchronizers, so
-# they get the same bound as a crossing and no hold check.
+# rst_n and hresetn reach the first stage of their synchronizers, and hresetn
+# also clears the AHB-Lite parked flag, whose input is low whenever hresetn
+# rises, so a late release leaves it cleared either way. Both resets get the
+# same bound as a crossing and no hold or removal check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -362,8 +362,16 @@ Clocks, resets and test
 shift both run at 10 ns with ``scan_en`` set.
 
 Every control register resets synchronously from a two-flop synchronizer of
-its own domain's reset. The crossing's held address, write data and read data
-have no reset. Each changes only while the other side's synchronized request
+its own domain's reset, with one exception. The AHB-Lite slave's parked flag,
+which holds a transfer whose address phase falls while the slave's
+synchronizer still shows reset, is cleared asynchronously by ``hresetn`` and
+released without the synchronizer's delay. Its value therefore reaches
+``ahb_hreadyout`` defined from the fall of ``hresetn``, also where the fabric
+feeds ``ahb_hready`` back from ``ahb_hreadyout``, and the first transfer after
+the release is still captured. The master drives IDLE while ``hresetn`` is
+low, so the flag's input is low when the reset is released and a release near
+a clock edge leaves it cleared. The crossing's held address, write data and
+read data have no reset. Each changes only while the other side's synchronized request
 or acknowledge is low, so a reset of one domain alone never changes a word
 that the other side is sampling.
 

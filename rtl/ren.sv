@@ -486,6 +486,7 @@ module ren
 
   ren_ahb u_ahb (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .hresetn_sync_n(hrst_sync_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -1,5 +1,6 @@
 module ren_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hresetn_sync_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -46,7 +47,6 @@ module ren_ahb (
   kind_t       parked_kind;
   logic        bus_valid;
   logic        parked;
-  logic [1:0]  parked_cycles;
   logic [9:0]  bus_word;
   logic        bus_id;
   logic        parked_id;
@@ -88,23 +88,18 @@ module ren_ahb (
   end
 
   // A transfer whose address phase falls while the slave is still held in
-  // reset is parked with hreadyout low. The parked flag needs no reset: the
-  // master drives IDLE while hresetn is low, which clears it. A parked flag
-  // that has stayed set for four cycles in reset cannot come from after the
-  // release of hresetn, so it is dropped, which also clears a power-up value
-  // when ahb_hready is fed back from ahb_hreadyout.
-  always_ff @(posedge hclk) begin
-    if (hresetn_sync_n) begin
+  // reset is parked with hreadyout low. The flag is cleared asynchronously by
+  // hresetn itself, so it is defined as soon as a reset starts, and it is
+  // released without the synchronizer's delay so that it can take the first
+  // transfer after the release. The master drives IDLE while hresetn is low,
+  // so the flag's input equals its cleared value when hresetn rises.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       parked <= 1'b0;
-      parked_cycles <= 2'd0;
-    end else if (parked && parked_cycles == 2'd3) begin
+    end else if (hresetn_sync_n) begin
       parked <= 1'b0;
-      parked_cycles <= 2'd0;
-    end else if (parked) begin
-      parked_cycles <= parked_cycles + 2'd1;
-    end else begin
+    end else if (!parked) begin
       parked <= ahb_hready & (bus_kind != KIND_NONE);
-      parked_cycles <= 2'd0;
     end
   end
 

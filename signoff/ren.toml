@@ -44,6 +44,13 @@ reason = "no register has a writable field above bit 13"
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.parked"]
+modes = ["func"]
+reason = "asynchronous clear of the AHB-Lite parked flag, released without a synchronizer because the master drives IDLE while hresetn is low, so the flag's input is low at the release"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
