@@ -167,6 +167,7 @@ checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	python3 scripts/xprop.py
 	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v
 	python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def
+	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def
 	python3 scripts/xprop.py --netlist $(NETLIST)
 
 # continuous integration
@@ -211,6 +212,8 @@ ci-early: ci-gplace
 	@$(call run_step,early,signoff run signoff/ren.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/early)
 
 ci-targets: ci-gplace
-	@$(call run_step,targets,python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def)
+	@$(call run_step,targets,python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def && \
+		! python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def --settings tests/cases/bad_outline.mk && \
+		! python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def --settings tests/cases/bad_keepout.mk)
 
 , := ,

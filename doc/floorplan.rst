@@ -12,36 +12,50 @@ port group is registered by the stage beside it.
 Outline
 -------
 
-The outline is derived from the synthesized netlist, never from an estimate.
-The checkpoint copies are the largest part of the cell area that the design
-can still change (about 2,500 cells a copy, so the range of 2 to 6 copies
-moves the block by about 10,000 cells). ``NUM_CKPT`` is therefore set from a
-first synthesis, the block is synthesized again at that count, and the
-outline is computed from the second netlist.
+The outline was derived once, from the netlist of synthesis run synth-ckpt3,
+and has been frozen since the netlist freeze of revision A0. The flow no
+longer derives it, so an ECO netlist or a later A0 netlist leaves the die, the
+core, the keep-out and the bank columns where they are. Only the placement
+regions still follow the netlist.
 
-The core area holds the standard cells and the eight banks at a starting
-utilization of 46%, with a width to height ratio of 1.6:1::
+The core holds the standard cells and the eight banks at a utilization of
+46%, with a width to height ratio of 1.6:1. The height is rounded to whole
+rows (0.27 um) and the width to whole sites (0.054 um). The die adds a margin
+of 8 rows on every side for the pins::
 
-    A_macro = 8 x 6.08 um x 16.8 um        = 817 um2
-    A_core  = (A_cell + A_macro) / 0.46
-    H       = sqrt(A_core / 1.6)
-    W       = 1.6 x H
+    A_cell  = 6,527.1 um2 (synth-ckpt3, slow-corner Liberty areas)
+    A_macro = 8 x 6.08 um x 16.8 um             = 817.2 um2
+    A_core  = (A_cell + A_macro) / 0.46         = 15,965.8 um2
+    H       = sqrt(A_core / 1.6) = 99.89 um     -> 370 rows   = 99.90 um
+    W       = A_core / H         = 159.82 um    -> 2960 sites = 159.84 um
+    die     = (159.84 + 2 x 2.16) x (99.90 + 2 x 2.16) = 164.16 x 104.22 um
 
-``A_cell`` is the standard-cell area reported by the synthesis run at the
-chosen ``NUM_CKPT``, and the outline of a release is computed from the run
-record of that synthesis. As an example, 6,400 um2 of cells gives
-``A_core`` = 15,690 um2 and an outline of about 158.4 x 99.0 um. The figures
-in the rest of this document use this example outline.
+==========  ===============================================  ==============
+item        box (um)                                         area (um2)
+==========  ===============================================  ==============
+die         0, 0 to 164.16, 104.22                           17,108.8
+core        2.16, 2.16 to 162.00, 102.06                     15,968.0
+keep-out    60.048, 45.900 to 72.144, 58.320                 150.2
+==========  ===============================================  ==============
+
+The figures are the settings ``DIE_AREA``, ``CORE_AREA`` and ``KEEPOUT_BOX``
+of the flow, and the target check fails when a placed or final DEF differs
+from them by 1 nm or more. The specification's limit on the die area is
+17,109 um2.
 
 Keep-out
 --------
 
 A box of 12 x 12 um is kept free for the core's thermal and process monitor.
 Its centre lies 40% of the core width from the west edge, at half the core
-height (x from 57.4 to 69.4 um and y from 43.5 to 55.5 um in the example).
+height (66.096, 52.110 um). Its edges are moved outward to the site and row
+grid, which gives the frozen box of 12.096 x 12.420 um above.
 
 * The placement rows are cut at the box.
-* Nothing is drawn on M1 to M4 inside it.
+* Nothing is drawn on M1 to M4 inside it. A routing blockage on M1 to M4
+  covers the box from the floorplan to the final DEF. The finish stage deletes
+  every routing blockage before it writes the final DEF, so a hook of that
+  stage puts the keep-out back just ahead of the write.
 * Signals of the block may cross it on M5 to M7.
 * Supply straps may pass over it, but none steps down to a lower layer inside
   it.
@@ -77,8 +91,10 @@ Each column holds four ``fakeregfile_32x46`` macros of 6.08 x 16.8 um, stacked
 along the core edge with gaps of 2.016 um and placed flush with the edge. The
 gap is 2 um rounded up to a whole M4 track (48 nm), because the banks' signal
 pins lie on M4 and have no access point off the track grid. A column is
-4 x 16.8 + 3 x 2.016 = 73.2 um long, which leaves 25.8 um of the example
-height for the north and south bands.
+4 x 16.8 + 3 x 2.016 = 73.2 um long, which leaves 26.7 um of the core
+height for the north and south bands. The lo banks stand at x = 2.16 um and
+the hi banks at x = 155.92 um, with their lower edges at y = 15.408, 34.224,
+53.04 and 71.856 um (``BANK_COLUMN_X`` and ``BANK_COLUMN_Y``).
 
 ======  ===============  ===========  ===============  ==================
 column  lanes            orientation  pins face        edge
@@ -161,7 +177,7 @@ one register-to-register budget.
 
 Map loop. The fire decision and the pick register drive the write enables of
 all 64 map entries, and the map values return to the rename logic in the next
-cycle. On the planned regions of the example outline the farthest entries are 95 to
+cycle. On the planned regions of the outline the farthest entries are 95 to
 109 um away in each direction (Manhattan distance), not the 70 um first
 assumed. The budget takes about 100 um each way unless the two map halves are
 shaped around the free list, and the map loop report of the placed timing run

@@ -30,6 +30,8 @@ SCAN_CLK_CHAINS = 8
 SCAN_HCLK_CHAINS = 1
 LO_LANES_FIRST = [0, 2, 4, 6, 1, 3, 5, 7]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+# fill, decap and tap cells carry no logic and stay out of the flavour share
+PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 # hold repair strings buffers into the chains
 BUFFER_DEPTH = 32
@@ -264,6 +266,19 @@ def check_outline(design, figures, report, core):
     aspect = width / height
     report.check("aspect", abs(aspect - ASPECT[0]) <= ASPECT[1],
                  f"core {width:.3f} x {height:.3f} um, {aspect:.3f} (target {ASPECT[0]})")
+
+
+def check_frozen(design, settings, report, core):
+    for name, built in (("DIE_AREA", design.die), ("CORE_AREA", core)):
+        frozen = tuple(float(v) for v in settings[name].split())
+        same = len(frozen) == 4 and all(abs(a - b) < 0.001 for a, b in zip(built, frozen))
+        report.check("frozen " + name.split("_")[0].lower(), same,
+                     " ".join(f"{v:.3f}" for v in built) + " um (frozen " + settings[name] + ")")
+    frozen = tuple(float(v) for v in settings["KEEPOUT_BOX"].split())
+    boxes = [box for layer, box in design.layer_blockages if layer == "M1"]
+    same = len(boxes) == 1 and all(abs(a - b) < 0.001 for a, b in zip(boxes[0], frozen))
+    built = " ".join(f"{v:.3f}" for v in boxes[0]) if len(boxes) == 1 else f"{len(boxes)} M1 blockages"
+    report.check("frozen keep-out", same, f"{built} (frozen {settings['KEEPOUT_BOX']})")
 
 
 def check_keepout(design, report, core, sizes):
@@ -543,7 +558,7 @@ def check_layers(design, settings, report):
 
 
 def check_flavours(design, report):
-    cells = [cell for cell, place in design.components.values() if cell != BANK]
+    cells = [cell for cell, place in design.components.values() if cell != BANK and not PHYSICAL_CELLS.match(cell)]
     slvt = sum(1 for cell in cells if cell.endswith("_SL"))
     share = slvt / len(cells) if cells else 1.0
     report.check("slvt share", share < SLVT_LIMIT, f"{100 * share:.1f}% of {len(cells)} cells (limit {100 * SLVT_LIMIT:.0f}%)")
@@ -551,10 +566,12 @@ def check_flavours(design, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed or final DEF")
     parser.add_argument("--floorplan", default=os.path.join(ROOT, "build", "flow", "floorplan", "floorplan.json"),
                         help="figures written by flow/floorplan.py")
     parser.add_argument("--config", default=os.path.join(HERE, "config.mk"))
+    parser.add_argument("--settings", action="append", default=[],
+                        help="further make settings that replace those of --config")
     parser.add_argument("--lef", action="append", help="LEF files with cell sizes")
     args = parser.parse_args()
 
@@ -563,12 +580,15 @@ def main():
         design = Design(args.def_file)
         figures = json.load(open(args.floorplan))
         settings = read_config(args.config)
+        for path in args.settings:
+            settings.update(read_config(path))
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = args.lef or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
             [os.path.join(platform, BANK + ".lef")]
         sizes = lef_sizes(lefs)
         core = core_box(design)
         check_outline(design, figures, report, core)
+        check_frozen(design, settings, report, core)
         check_keepout(design, report, core, sizes)
         check_pins(design, report)
         check_banks(design, report, core, sizes)

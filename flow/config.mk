@@ -27,23 +27,28 @@ export GDS_ALLOW_EMPTY = fake.*
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 export DONT_USE_CELLS
 
+# outline, frozen at the netlist freeze; doc/floorplan.rst derives it
+export DIE_AREA = 0 0 164.16 104.22
+export CORE_AREA = 2.16 2.16 162.0 102.06
+export KEEPOUT_BOX = 60.048 45.900 72.144 58.320
+export BANK_COLUMN_X = 2.16 155.92
+export BANK_COLUMN_Y = 15.408 34.224 53.04 71.856
+
 # keep-out: 12 um square at 40% of the core width and half its height
 export KEEPOUT_SIZE = 12.0
 export KEEPOUT_X = 0.40
 export KEEPOUT_Y = 0.50
 
-# floorplan: outline and regions from the netlist
+# regions from the netlist, in the frozen core
 export FLOORPLAN_OUT = $(PROJECT_ROOT)/build/flow/floorplan
 export FLOORPLAN_REGIONS = $(FLOORPLAN_OUT)/regions.tcl
 ifneq ($(wildcard $(SYNTH_NETLIST_FILES)),)
-FLOORPLAN_AREAS := $(shell python3 $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST_FILES) \
+FLOORPLAN_STATUS := $(shell python3 $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST_FILES) \
   --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --lef $(BANK_LEF) --out $(FLOORPLAN_OUT) \
-  --keepout-x $(KEEPOUT_X) --keepout-size $(KEEPOUT_SIZE) --print areas)
-ifeq ($(words $(FLOORPLAN_AREAS)),8)
-export DIE_AREA = $(wordlist 1,4,$(FLOORPLAN_AREAS))
-export CORE_AREA = $(wordlist 5,8,$(FLOORPLAN_AREAS))
-else
-$(error flow/floorplan.py gave no outline for $(SYNTH_NETLIST_FILES))
+  --die "$(DIE_AREA)" --core "$(CORE_AREA)" \
+  --keepout-x $(KEEPOUT_X) --keepout-size $(KEEPOUT_SIZE) --print areas >/dev/null && echo ok)
+ifneq ($(FLOORPLAN_STATUS),ok)
+$(error flow/floorplan.py gave no regions for $(SYNTH_NETLIST_FILES))
 endif
 endif
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -95,6 +100,9 @@ export BANK_CLOCK_LEAD = 60
 export BANK_TAP_CELL = BUFx4f_ASAP7_75t_L
 export BANK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export BANK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+
+# final DEF
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_keepout.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -196,12 +196,18 @@ def plan(args):
     if not macros:
         sys.exit("floorplan: no macro found in the netlist")
 
-    core_area = (cell_area + macro_area) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap(core_area / height, SITE_WIDTH)
-    margin = MARGIN_ROWS * ROW_HEIGHT
-    die = (0.0, 0.0, snap(width + 2 * margin, SITE_WIDTH), snap(height + 2 * margin, ROW_HEIGHT))
-    core = (margin, margin, margin + width, margin + height)
+    if args.core:
+        # frozen outline: a later netlist must not move the die
+        die = tuple(float(v) for v in args.die.split())
+        core = tuple(float(v) for v in args.core.split())
+        width, height = core[2] - core[0], core[3] - core[1]
+    else:
+        core_area = (cell_area + macro_area) / UTILIZATION
+        height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+        width = snap(core_area / height, SITE_WIDTH)
+        margin = MARGIN_ROWS * ROW_HEIGHT
+        die = (0.0, 0.0, snap(width + 2 * margin, SITE_WIDTH), snap(height + 2 * margin, ROW_HEIGHT))
+        core = (margin, margin, margin + width, margin + height)
 
     compiled = [(name, [re.compile(p) for p in patterns]) for name, patterns, _, _ in REGIONS]
     owner = assign_regions(instances, compiled, sequential | set(sizes))
@@ -300,13 +306,17 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF with macro sizes")
     parser.add_argument("--keepout-x", type=float, default=0.40, help="keep-out centre as a share of the core width")
     parser.add_argument("--keepout-size", type=float, default=12.0, help="keep-out side in um")
+    parser.add_argument("--die", help="frozen die box in um (x0 y0 x1 y1)")
+    parser.add_argument("--core", help="frozen core box in um (x0 y0 x1 y1); derived from the netlist without it")
     parser.add_argument("--out", required=True, help="folder for floorplan.json and regions.tcl")
     parser.add_argument("--print", dest="show", choices=["areas", "summary"], default="summary")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     inputs = [args.netlist] + (args.liberty or []) + (args.lef or [])
-    key = digest(inputs) + f"-{args.keepout_x}-{args.keepout_size}"
+    if bool(args.die) != bool(args.core):
+        sys.exit("floorplan: --die and --core go together")
+    key = digest(inputs) + f"-{args.keepout_x}-{args.keepout_size}-{args.die}-{args.core}"
     cache = os.path.join(args.out, "floorplan.json")
     result = None
     if os.path.exists(cache):

@@ -6,17 +6,17 @@ set core_ly [$core yMin]
 set core_ux [$core xMax]
 set core_uy [$core yMax]
 
-# keep-out on the site and row grid
+# frozen keep-out, which must lie on the site and row grid
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
-set half [expr {round($::env(KEEPOUT_SIZE) * $dbu / 2.0)}]
-set center_x [expr {$core_lx + round($::env(KEEPOUT_X) * ($core_ux - $core_lx))}]
-set center_y [expr {$core_ly + round($::env(KEEPOUT_Y) * ($core_uy - $core_ly))}]
-set keepout_lx [expr {$core_lx + (($center_x - $half - $core_lx) / $site_width) * $site_width}]
-set keepout_ux [expr {$core_lx + int(ceil(double($center_x + $half - $core_lx) / $site_width)) * $site_width}]
-set keepout_ly [expr {$core_ly + (($center_y - $half - $core_ly) / $row_height) * $row_height}]
-set keepout_uy [expr {$core_ly + int(ceil(double($center_y + $half - $core_ly) / $row_height)) * $row_height}]
+lassign [lmap value $::env(KEEPOUT_BOX) {expr {round($value * $dbu)}}] keepout_lx keepout_ly keepout_ux keepout_uy
+foreach {value origin step} [list $keepout_lx $core_lx $site_width $keepout_ux $core_lx $site_width \
+                               $keepout_ly $core_ly $row_height $keepout_uy $core_ly $row_height] {
+  if {($value - $origin) % $step != 0} {
+    error "keep-out edge [expr {double($value) / $dbu}] is off the placement grid"
+  }
+}
 set keepout_um [list [expr {double($keepout_lx) / $dbu}] [expr {double($keepout_ly) / $dbu}] \
   [expr {double($keepout_ux) / $dbu}] [expr {double($keepout_uy) / $dbu}]]
 puts "keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_um]"

@@ -47,6 +47,11 @@ dict for {lane inst} $banks {
     set x [expr {[$core xMax] - $bank_width}]
     set orient R0
   }
+  set frozen_x [expr {round([lindex $::env(BANK_COLUMN_X) [expr {$lane % 2}]] * $dbu)}]
+  set frozen_y [expr {round([lindex $::env(BANK_COLUMN_Y) $slot] * $dbu)}]
+  if {$frozen_x != $x || $frozen_y != $y} {
+    error "bank $lane would stand at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}], off its frozen column"
+  }
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -orientation $orient -exact
   puts "bank $lane: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"

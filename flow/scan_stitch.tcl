@@ -214,11 +214,13 @@ proc enable_tree {block name} {
     lappend nets $net
     foreach iterm [input_iterms [$net getITerms]] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      # buffers and inverters are told by their Liberty function, because
+      # the repair may use any of them (CKINVDC included) in the tree
+      set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      if {$lib_cell ne "" && ([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
         lappend cells $inst
         lappend pending [list [[output_iterm [$inst getITerms]] getNet] \
-          [expr {$parity ^ [string match INV* $master]}]]
+          [expr {$parity ^ [$lib_cell is_inverter]}]]
       } else {
         lappend sinks [list $iterm $parity]
       }
