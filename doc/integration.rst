@@ -116,7 +116,10 @@ The supply pins are the VDD and VSS straps on M9. The block routes no signal
 above M7 and uses M8 and M9 for its supply mesh only.
 
 The static drop of the block is signed off within 3% of the supply on each
-rail, measured from the M9 straps, with 1.5 mW assumed for each bank. The
+rail, measured from the M9 straps. The requirements assume 1.5 mW for each
+bank. Sign-off adds the specification's 1.5 mW for each bank to the 4.7 mW
+that the bank's own timing view gives, so it judges the drop at 6.2 mW a bank,
+which bounds the case of 1.5 mW. The grid is sized for the larger figure. The
 drop of the chip's grid down to the straps adds to the block's own, so the 3%
 per rail is shared between the block and the chip's levels. The chip's grid
 must be sized for the part that the block's sign-off figure leaves.
@@ -137,7 +140,7 @@ Throughput
 The block sustains eight half micro-ops per cycle only if the ROB retires
 each micro-op within eight ``clk`` cycles of sampling it at the dispatch port
 (Argali-REN specification, section Throughput). In revision B0 the bound is
-about seven cycles.
+seven cycles, derived below.
 
 The 32 dispatch credits cover four fires of eight micro-ops. The count is
 reduced at the fire, one edge before the micro-ops are sampled, and a returned
@@ -158,3 +161,29 @@ keeps the outline, pins and supply grid of A0.
 The chip's decode sets the reserved bit (op bit 47, which becomes payload
 bit 15 of each micro-op) only with revision B0. Revision A0 passes the bit
 through with no other effect.
+
+Revision B0
+-----------
+
+Decode marks zero idioms with the reserved bit, op bit 47, in revision B0
+only. A zero idiom is an op whose result is zero whatever its sources hold,
+and decode sets the bit only together with ``dst_en``. In a system with
+revision A0, decode keeps the bit clear. The block ignores it there apart
+from passing it to payload bit 15, so a set bit has no effect on renaming,
+but the receiver would then see payload bit 15 set on ordinary micro-ops.
+
+Tag 191 is the zero tag in revision B0. The register file must read physical
+half 191 as zero and must never write it. A micro-op with payload bit 15 set
+and ``dst_tag`` = 191 writes no result, and its credit and retire are as for
+any micro-op.
+
+The ROB bound follows the derivation of the specification's section
+Throughput. Revision B0 has 127 free tags, and while rows are in flight a
+group fires only if four tags stay free after it. A stream of wide, full
+groups without zero idioms therefore holds at most 123 tags between fire and
+return. At eight tags a fire, a tag must come back within 123 / 8 = 15.4, so
+15 whole cycles of its fire, against 128 / 8 = 16 in revision A0. The block's
+own share of the loop is unchanged, so the ROB must retire each micro-op
+within seven ``clk`` cycles of sampling it at the dispatch port. Zero-idiom
+lanes take no tag and only relax the bound. The latency from the decode
+transfer to the dispatch port stays four cycles.

@@ -150,3 +150,32 @@ phase falls in the first cycles after ``hresetn`` rises, while the slave's own
 synchronizer still holds it in reset, is captured, held with
 ``ahb_hreadyout`` low until the slave leaves reset, and then performed. Decode
 transfers start when ``dec_ready`` rises after ``rst_n``.
+
+Revision B0
+-----------
+
+Revision B0 has the ports and the register map of revision A0. It differs
+where the zero idiom and the allocation reserve show at the ports (Argali-REN
+specification, section Revision B0).
+
+==================  ===========================  ===========================
+item                revision A0                  revision B0
+==================  ===========================  ===========================
+``STATUS[7:0]``     128 after reset              127 after reset
+tag 191             allocated like any tag       zero tag, never allocated
+op bit 47           passes to payload bit 15     with ``dst_en`` set, marks
+                                                 a zero-idiom op
+fire rules          1 to 7                       1 to 8
+==================  ===========================  ===========================
+
+A zero-idiom op is dispatched like any op. Each of its micro-ops is presented
+with ``dst_tag`` = 191, its source tags and record index as usual and payload
+bit 15 set, and takes one credit. A later micro-op of the same or a later
+group that reads the destination half gets source tag 191 until the half is
+written again. The ROB retires and flushes it as any micro-op. ``DBG_LOG``
+shows its record with new tag 191 and the old tag of the half, and ``DBG_MAP``
+shows 191 for the half once it is renamed or retired.
+
+The free count in ``STATUS`` never includes tag 191, so it reads at most 127.
+A group may wait in C while rows are in flight and fewer than ``need + 4``
+tags are free, and each such cycle counts in ``STALLS``.

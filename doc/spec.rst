@@ -78,7 +78,8 @@ bits       field       value
 =========  ==========  ==========================================================
 
 The reserved bit is payload bit 15. In revision A0 it passes through and has
-no other effect.
+no other effect. Revision B0 uses it to mark a zero-idiom op, see section
+Revision B0.
 
 A record in the history log holds 24 of the 46 bits of a bank word. Bits 45:24
 are written as zero.
@@ -136,6 +137,8 @@ The group in C fires when every condition holds. Each comes from a register.
 5. If an op of the group has ``serialize`` set, no row is in flight.
 6. No earlier group with ``block`` set is still in flight.
 7. The ``hold`` bit of ``CTRL`` is clear.
+
+Revision B0 adds an eighth condition, given in section Revision B0.
 
 Renaming
 --------
@@ -406,8 +409,105 @@ banks is judged at FF with the tap as built.
 RTL freeze
 ----------
 
-The RTL of revision A0 is frozen at commit edd005a, with ``NUM_CKPT`` = 3.
-Every layout run from flow-run9 on starts from the netlist synthesized from it.
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and the functional changes of revision B0 are made as patches
-on the routed A0 database.
+The RTL of revision A0 was frozen at commit edd005a, with ``NUM_CKPT`` = 3,
+and every layout run from flow-run9 to flow-run16 starts from the netlist
+synthesized from it. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and the functional changes of revision B0
+are made as patches on the routed A0 database.
+
+One change followed, for a failing check. The four-state reset simulation of
+the synthesized netlist left ``ahb_hreadyout`` unknown after reset, because
+the AHB-Lite parked flag had no reset (section Clocks, resets and test).
+Commit 5442127 clears the flag by ``hresetn``, and the freeze moved to that
+commit. The outline stays the one derived from the netlist of edd005a.
+
+Revision B0
+-----------
+
+Revision B0 is revision A0 with two functional changes: a reserve of free
+tags that only the oldest group may use, and the zero idiom. Everything not
+named here is as in revision A0.
+
+Zero tag. Tag 191 is the zero tag. It names a physical half that always reads
+as zero, and it is never allocated from the pick register. Its free-vector bit
+resets to 0 and is never set, so after reset tags 64 to 190 are free and the
+free count is 127.
+
+Zero-idiom op. An op with ``dst_en`` set and the reserved bit (op bit 47) set
+is a zero-idiom op. Each of its lanes, one for a narrow op and both for a wide
+op, is renamed as follows:
+
+- The new tag is 191, and no tag is taken from the pick register for the lane.
+- The old tag is found as for any lane, from an older lane of the group that
+  writes the same half, else from the map entry.
+- The speculative map entry of the half takes 191 when the lane is the
+  youngest writer of the half in the group.
+- A later source or old tag in the same group that reads the half gets 191 by
+  the intra-group override.
+- The record holds the old tag and new tag 191, and ``dsp_uop`` shows
+  ``dst_tag`` = 191 with the payload passed through, so bit 15 of the payload
+  is 1.
+
+``need`` counts only the lanes whose op has ``dst_en`` set and is not a
+zero-idiom op. The pick register gives its tags to these lanes in lane order.
+An op with the reserved bit set and ``dst_en`` clear is an ordinary op without
+a destination. Its lanes take credits and records as in revision A0.
+
+Fire rule 8. At each edge the group in C fires only if, in addition to fire
+rules 1 to 7, one of the following holds:
+
+- The free count at that edge is at least ``need + 4``.
+- No log row is in flight.
+
+Here the free count is the number of tags in the free vector and the pick
+register at that edge, not the copy in ``STATUS``, which lags one cycle. With no row
+in flight the group in C is the oldest group in the block, and it may use the
+four reserved tags. The rule is decided from registers alone, like rules 1 to
+7, for example from a registered comparison or from a free count that is kept
+exact with the tags that leave and return in the same cycle.
+
+The reserve never holds the oldest group. With no row in flight the only live
+tags are those of the two maps and tag 191. The maps hold at most 64 distinct
+tags, so at least 127 tags are free or in the pick register, and once the pick
+register is refilled rule 1 holds for any group.
+
+Returns of tag 191. Tag 191 never goes back to the free list:
+
+==============================  ==================================================
+event                           effect
+==============================  ==================================================
+commit, old tag 191             the new tag enters the retirement map, nothing is
+                                freed
+commit of a zero-idiom record   the old tag is freed as for any record, 191 enters
+                                the retirement map
+walk, zero-idiom record         the map entry is set back to the old tag, nothing
+                                is freed
+walk, old tag 191               the map entry is set to 191, the new tag is freed
+checkpoint restore              the map is loaded from the checkpoint, 191 is not
+                                freed
+flush-all                       the map is loaded from the retirement map, 191 is
+                                not freed
+==============================  ==================================================
+
+Bit 191 of the in-flight vector and of every allocation-since vector is never
+set, or is masked wherever those vectors free tags, so a restore and a
+flush-all never return it.
+
+Live tags. Tag 191 is always live, whether or not a map entry or record holds
+it, and may be held by many map entries and records at once. It is never in
+the free vector or the pick register. Each of the other 191 tags is, at every
+edge, in exactly one of three places: the free vector, the pick register or
+the live set.
+
+Revision A0 keeps the exact rule: fire rules 1 to 7, 128 free tags after reset
+and tag 191 as an ordinary tag. In revision A0 the reserved bit only passes
+through to payload bit 15.
+
+Throughput in revision B0. A zero-idiom lane takes no tag, so the bound is set
+by a stream of wide, full groups without zero idioms. With 127 free tags and
+four of them held in reserve while rows are in flight, at most 123 tags are
+out between fire and return. A fire at every edge takes eight, so a tag must
+come back within 15 cycles of its fire, one cycle less than in revision A0.
+The block's own stages are unchanged, so the ROB must retire each micro-op
+within seven cycles of sampling it at the dispatch port. The rename latency
+stays four cycles, under the specification's limit of five.
