@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import random
 import sys
 
 TAGS = 192
@@ -14,6 +15,9 @@ RECORDS = ROWS * LANES
 ROW_LIMIT = 31
 CREDITS = 32
 OP_BITS = 48
+ZERO_TAG = 191
+RESERVE = 4
+REVISIONS = ("a0", "b0")
 
 EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
 EVENT_FIELDS = {"ACCEPT": 4, "UOP": 4, "RETIRE": 3, "FLUSH": 3, "FLUSHALL": 2, "RESET": 2, "CREDIT": 3}
@@ -36,7 +40,7 @@ def half_name(entry):
 
 class Op:
     __slots__ = ("slot", "dst", "src", "dst_en", "src_en", "wide", "hi", "cross",
-                 "ckpt", "serialize", "block", "payload")
+                 "ckpt", "serialize", "block", "payload", "reserved")
 
     def __init__(self, slot, bits):
         self.slot = slot
@@ -51,6 +55,7 @@ class Op:
         self.serialize = (bits >> 30) & 1
         self.block = (bits >> 31) & 1
         self.payload = (bits >> 32) & 0xFFFF
+        self.reserved = (bits >> 47) & 1
 
     def lanes(self):
         if self.wide:
@@ -124,10 +129,11 @@ class Checkpoint:
 class Unit:
     """Rename state of one epoch, with absolute record numbers (seq = 8 * row + lane)."""
 
-    def __init__(self, checkpoints=4):
+    def __init__(self, checkpoints=4, revision="a0"):
+        self.b0 = revision == "b0"
         self.map = [32 * h + r for r in range(32) for h in range(2)]
         self.retired = list(self.map)
-        self.free = set(range(64, TAGS))
+        self.free = set(range(64, ZERO_TAG if self.b0 else TAGS))
         self.pick = []
         self.inflight = set()
         self.rows = {}
@@ -137,7 +143,8 @@ class Unit:
         self.ckpts = [None] * checkpoints
         self.blocking = []
         self.stats = {"restores": 0, "walk_rows": 0, "walks": 0, "ckpt_taken": 0,
-                      "ckpt_missed": 0, "pick_hits": 0, "pick_lanes": 0, "commits": 0}
+                      "ckpt_missed": 0, "pick_hits": 0, "pick_lanes": 0, "commits": 0,
+                      "zero_lanes": 0, "reserve_margin": None}
         self.refill()
 
     # free list and pick register
@@ -156,9 +163,26 @@ class Unit:
 
     def give_back(self, tag):
         self.inflight.discard(tag)
-        self.free.add(tag)
+        if not self.is_zero(tag):
+            self.free.add(tag)
+
+    # revision B0: zero tag and zero idiom
+
+    def is_zero(self, tag):
+        return self.b0 and tag == ZERO_TAG
+
+    def zero_idiom(self, op):
+        return self.b0 and op.dst_en and op.reserved
+
+    def need(self, group):
+        return sum(len(op.lanes()) for op in group.ops if op.dst_en and not self.zero_idiom(op))
+
+    def in_flight(self):
+        return next(self.live_records(), None) is not None
 
     def holder(self, tag):
+        if self.is_zero(tag):
+            return "the zero tag"
         places = [half_name(e) for e in range(64) if self.map[e] == tag]
         if places:
             return "mapped to " + ", ".join(places)
@@ -208,6 +232,17 @@ class Unit:
                 raise Mismatch("group fired while the block group of row %d (accepted at cycle %d) "
                                "is still in flight" % (earlier.row % ROWS, earlier.cycle))
 
+        # the model frees tags and releases rows no later than the unit, so a fire that fails
+        # here also broke fire rule 8 in the unit, while a late fire in the unit can pass
+        if self.b0 and self.in_flight():
+            need = self.need(group)
+            margin = self.free_count() - need
+            if margin < RESERVE:
+                raise Mismatch("fire rule 8: %d tags free with rows in flight, the group needs %d "
+                               "and the reserve %d" % (self.free_count(), need, RESERVE))
+            low = self.stats["reserve_margin"]
+            self.stats["reserve_margin"] = margin if low is None else min(low, margin)
+
     def block_in_flight(self, group):
         block_records = [rec for rec in group.records if rec.valid and group.lane_op[rec.seq & 7].block]
         if all(rec.state == "dead" for rec in block_records):
@@ -232,21 +267,27 @@ class Unit:
                     else:
                         want = NONE
                         what = "unused"
-                    if uop.src[i] != want:
+                    if uop.src[i] is not None and uop.src[i] != want:
                         raise Mismatch(("lane %d src%d tag %d differs from the model's %d (%s)"
                                         % (lane, i, uop.src[i], want, what), uop.line))
                 if op.dst_en:
                     entry = 2 * op.dst + half
                     tag = uop.dst
-                    if tag >= TAGS:
-                        raise Mismatch(("lane %d new tag %d is out of range" % (lane, tag), uop.line))
-                    if tag in given:
-                        raise Mismatch(("lane %d new tag %d was already given to lane %d"
-                                        % (lane, tag, given[tag]), uop.line))
-                    if not self.is_free(tag):
-                        raise Mismatch(("lane %d new tag %d is not free: %s"
-                                        % (lane, tag, self.holder(tag)), uop.line))
-                    given[tag] = lane
+                    if self.zero_idiom(op):
+                        if tag != ZERO_TAG:
+                            raise Mismatch(("lane %d of a zero-idiom op has new tag %d, not the zero tag %d"
+                                            % (lane, tag, ZERO_TAG), uop.line))
+                        self.stats["zero_lanes"] += 1
+                    else:
+                        if tag >= TAGS:
+                            raise Mismatch(("lane %d new tag %d is out of range" % (lane, tag), uop.line))
+                        if tag in given:
+                            raise Mismatch(("lane %d new tag %d was already given to lane %d"
+                                            % (lane, tag, given[tag]), uop.line))
+                        if not self.is_free(tag):
+                            raise Mismatch(("lane %d new tag %d is not free: %s"
+                                            % (lane, tag, self.holder(tag)), uop.line))
+                        given[tag] = lane
                     old = writers.get(entry, self.map[entry])
                     records[lane] = Record(8 * row + lane, True, op.dst, half, old, tag, op.wide, group)
                     updates.append((entry, tag))
@@ -260,7 +301,8 @@ class Unit:
                 writers[entry] = tag
 
         # tags leave the pick register
-        tags = [records[lane].new for lane in sorted(uops) if records[lane].new != NONE]
+        tags = [records[lane].new for lane in sorted(uops)
+                if records[lane].new != NONE and not self.is_zero(records[lane].new)]
         self.stats["pick_lanes"] += len(tags)
         self.stats["pick_hits"] += sum(1 for a, b in zip(tags, self.pick) if a == b)
         for tag in tags:
@@ -317,7 +359,7 @@ class Unit:
                 if rec.new != NONE:
                     self.retired[rec.entry()] = rec.new
                     self.inflight.discard(rec.new)
-                    if rec.old != NONE:
+                    if rec.old != NONE and not self.is_zero(rec.old):
                         self.free.add(rec.old)
                 rec.state = "committed"
                 self.stats["commits"] += 1
@@ -410,7 +452,8 @@ class Unit:
         for rec in self.live_records():
             if rec.new != NONE:
                 expect[rec.entry()] = rec.new
-                live_new.add(rec.new)
+                if not self.is_zero(rec.new):
+                    live_new.add(rec.new)
         if expect != self.map:
             bad = [e for e in range(64) if expect[e] != self.map[e]]
             raise Mismatch("model invariant: map %s holds %d, the retirement map with the live records "
@@ -419,6 +462,8 @@ class Unit:
             raise Mismatch("model invariant: in-flight vector differs from the live records' new tags "
                            "(%s)" % sorted(live_new ^ self.inflight)[:4])
         live = set(self.map) | set(self.retired) | self.inflight
+        if self.b0:
+            live.add(ZERO_TAG)
         both = live & (self.free | set(self.pick))
         if both:
             raise Mismatch("model invariant: tag %d is both live (%s) and free"
@@ -440,7 +485,7 @@ class Unit:
                 if rec.seq >> 3 <= ckpt.row:
                     if rec.new != NONE:
                         image[rec.entry()] = rec.new
-                elif rec.new != NONE:
+                elif rec.new != NONE and not self.is_zero(rec.new):
                     younger.add(rec.new)
             if image != ckpt.copy:
                 raise Mismatch("model invariant: checkpoint of row %d no longer matches the log"
@@ -453,8 +498,9 @@ class Unit:
 
 
 class Checker:
-    def __init__(self, checkpoints=4, drain=64):
+    def __init__(self, checkpoints=4, drain=64, revision="a0"):
         self.checkpoints = checkpoints
+        self.revision = revision
         self.drain = drain
         self.notes = []
         self.stats = {"epochs": 0, "accepted": 0, "fired": 0, "uops": 0, "cancelled": 0,
@@ -463,7 +509,7 @@ class Checker:
                       "busy_cycles": 0, "full_cycles": 0, "strict_credit": 0, "restores": 0,
                       "walks": 0, "walk_rows": 0, "ckpt_taken": 0, "ckpt_missed": 0,
                       "pick_hits": 0, "pick_lanes": 0, "commits": 0, "serialize": 0, "block": 0,
-                      "pair_flushes": 0, "pair_flush_alls": 0}
+                      "pair_flushes": 0, "pair_flush_alls": 0, "zero_lanes": 0, "reserve_margin": None}
         self.unit = None
         self.last_cycle = 0
 
@@ -477,7 +523,7 @@ class Checker:
             self.end_epoch(cycle)
             if self.first_accept is None:
                 self.stats["epochs"] -= 1
-        self.unit = Unit(self.checkpoints)
+        self.unit = Unit(self.checkpoints, self.revision)
         self.queue = []
         self.cancelled = []
         self.cut_sure = -1
@@ -501,8 +547,11 @@ class Checker:
                 raise TraceFail(g.line, "group accepted at cycle %d was not cancelled and never came out "
                                         "(epoch ends at cycle %d)" % (g.cycle, cycle))
         for key in ("restores", "walks", "walk_rows", "ckpt_taken", "ckpt_missed",
-                    "pick_hits", "pick_lanes", "commits"):
+                    "pick_hits", "pick_lanes", "commits", "zero_lanes"):
             self.stats[key] += self.unit.stats[key]
+        margins = [m for m in (self.stats["reserve_margin"], self.unit.stats["reserve_margin"])
+                   if m is not None]
+        self.stats["reserve_margin"] = min(margins) if margins else None
         if self.first_accept is not None and self.last_uop is not None:
             self.stats["busy_cycles"] += self.last_uop - self.first_accept + 1
 
@@ -828,16 +877,34 @@ class Checker:
                        "cycles" % (s["credit_lines"], s["strict_credit"]))
         else:
             out.append("credits not checked: the trace has no CREDIT lines")
+        if self.revision == "b0":
+            margin = s["reserve_margin"]
+            out.append("revision B0: %d zero-idiom lanes, lowest free count less need at a fire with rows "
+                       "in flight %s (fire rule 8 needs %d, the model's count is an upper bound)"
+                       % (s["zero_lanes"], "none" if margin is None else margin, RESERVE))
         return out
 
 
-def check_file(path, checkpoints=4, drain=64):
-    checker = Checker(checkpoints, drain)
+def trace_revision(lines):
+    for text in lines:
+        if text.startswith("# revision:"):
+            return text[len("# revision:"):].strip().lower()
+    return None
+
+
+def check_file(path, checkpoints=4, drain=64, revision=None):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as err:
-        return False, None, "cannot read trace: %s" % err, checker, []
+        return False, None, "cannot read trace: %s" % err, Checker(checkpoints, drain), []
+    named = trace_revision(lines)
+    if named is not None and named not in REVISIONS:
+        return False, None, "unknown revision %r in the trace" % named, Checker(checkpoints, drain), []
+    if named is not None and revision is not None and named != revision:
+        return (False, None, "trace is for revision %s, --revision %s given" % (named, revision),
+                Checker(checkpoints, drain), [])
+    checker = Checker(checkpoints, drain, named or revision or "a0")
     try:
         summary = checker.run(lines)
     except TraceFail as fail:
@@ -847,7 +914,7 @@ def check_file(path, checkpoints=4, drain=64):
 
 
 def cmd_check(args):
-    ok, line, message, checker, extra = check_file(args.trace, args.checkpoints, args.drain)
+    ok, line, message, checker, extra = check_file(args.trace, args.checkpoints, args.drain, args.revision)
     for note_line, text in checker.notes[:args.notes]:
         print("note: %s:%d: %s" % (args.trace, note_line, text))
     if len(checker.notes) > args.notes:
@@ -860,7 +927,7 @@ def cmd_check(args):
         return 1
     for text in extra:
         print(text)
-    print("PASS %s" % args.trace)
+    print("PASS %s (revision %s)" % (args.trace, checker.revision.upper()))
     return 0
 
 
@@ -922,14 +989,152 @@ def unit_cases():
     return results
 
 
+def b0_unit_cases():
+    results = []
+
+    def case(name, cond):
+        results.append((name, bool(cond)))
+
+    unit = Unit(revision="b0")
+    case("reset free count 127", unit.free_count() == 127 and ZERO_TAG not in unit.free
+         and unit.pick == list(range(64, 72)))
+    op = Op(0, (1 << 47) | (1 << 24) | (1 << 20) | 4)
+    plain = Op(1, (1 << 47) | (1 << 21) | 4)
+    case("zero idiom needs dst_en", unit.zero_idiom(op) and not unit.zero_idiom(plain)
+         and not Unit().zero_idiom(op))
+
+    def broken(change, text):
+        unit = Unit(revision="b0")
+        change(unit)
+        try:
+            unit.verify()
+        except Mismatch as err:
+            return text in err.args[0]
+        return False
+
+    case("invariant: zero tag free", broken(lambda u: u.free.add(ZERO_TAG), "tag 191 is both live"))
+    case("invariant: zero tag in flight", broken(lambda u: u.inflight.add(ZERO_TAG), "in-flight vector"))
+    case("invariant: tag 190 lost", broken(lambda u: u.free.discard(190), "tag 190 is neither live nor free"))
+
+    for seed in range(1, 9):
+        error, seen = explore(Unit(revision="b0"), seed, 3000)
+        case("random sequence %d: nothing in flight never holds a group (%d holds by the reserve, "
+             "%d empty logs, %d flush-alls)" % (seed, seen["reserve"], seen["empty"], seen["flush_all"]),
+             error is None and seen["reserve"] and seen["empty"])
+        if error:
+            print("     " + error)
+    leaky, seen = explore(LeakyFlushAll(revision="b0"), 1, 3000, invariants=False)
+    case("random sequence with a flush-all that loses its in-flight tags is caught",
+         leaky is not None and "cannot fire" in leaky)
+    return results
+
+
+class LeakyFlushAll(Unit):
+    """Deliberately wrong unit: a flush-all drops its in-flight tags instead of freeing them."""
+
+    def give_back(self, tag):
+        if self.leaking:
+            self.inflight.discard(tag)
+        else:
+            Unit.give_back(self, tag)
+
+    def flush_all(self):
+        self.leaking = True
+        try:
+            return Unit.flush_all(self)
+        finally:
+            self.leaking = False
+
+    leaking = False
+
+
+def explore(unit, seed, steps, invariants=True):
+    """Random groups, retires, flushes and flush-alls under fire rules 1, 4 and 8."""
+    rng = random.Random(seed)
+    seen = {"reserve": 0, "empty": 0, "flush_all": 0}
+    for step in range(steps):
+        live = list(unit.live_records())
+        if not live:
+            seen["empty"] += 1
+            if unit.free_count() < LANES + RESERVE or len(unit.pick) < LANES:
+                return ("seed %d step %d: nothing in flight, %d tags free and %d in the pick register, "
+                        "a group of eight lanes cannot fire" % (seed, step, unit.free_count(),
+                                                                 len(unit.pick))), seen
+
+        # alternate phases that drain the free list into the reserve and phases that return tags
+        draining = (step // 64) % 2 == 0
+        choice = rng.random()
+        try:
+            if choice < (0.9 if draining else 0.5):
+                seen["reserve"] += fire_random(unit, rng, step, draining) == "reserve"
+            elif choice < (0.96 if draining else 0.85) and live:
+                younger = [r for r in live if r.seq > unit.retire]
+                if younger:
+                    reach = 3 if draining else len(younger)
+                    unit.retire_to(rng.choice(younger[:reach]).seq)
+            elif choice < (0.99 if draining else 0.97) and live:
+                target = rng.choice([unit.retire] + [r.seq for r in live if r.seq > unit.retire])
+                unit.recover(unit.adjust(target))
+            elif choice >= (0.99 if draining else 0.97):
+                seen["flush_all"] += 1
+                unit.flush_all()
+            if invariants:
+                unit.verify()
+        except Mismatch as err:
+            text = err.args[0][0] if isinstance(err.args[0], tuple) else err.args[0]
+            return "seed %d step %d: %s" % (seed, step, text), seen
+    return None, seen
+
+
+def fire_random(unit, rng, step, full=False):
+    bits = 0
+    valid = 0
+    for k in range(4 if full else rng.randint(1, 4)):
+        word = rng.randrange(32) | rng.randrange(32) << 5 | rng.randrange(32) << 10
+        word |= (rng.random() < 0.9) << 20 | (rng.random() < 0.7) << 21 | (rng.random() < 0.4) << 22
+        word |= (rng.random() < (0.95 if full else 0.7)) << 24 | rng.randrange(2) << 25
+        word |= rng.randrange(2) << 26 | (rng.random() < 0.1) << 29
+        word |= (rng.random() < (0.1 if full else 0.3)) << 47
+        bits |= word << (OP_BITS * k)
+        valid |= 1 << k
+    group = Group(0, step, valid, bits)
+
+    # held by fire rule 1, 4 or 8
+    need = unit.need(group)
+    if len(unit.pick) < need or unit.rows_after_fire() > ROW_LIMIT:
+        return "held"
+    if unit.in_flight() and unit.free_count() < need + RESERVE:
+        return "reserve"
+
+    uops = {}
+    tags = iter(list(unit.pick))
+    for lane in sorted(group.lane_op):
+        op = group.lane_op[lane]
+        uop = Uop(0, lane, 0)
+        uop.src = [None, None, None]
+        if not op.dst_en:
+            uop.dst = NONE
+        elif unit.zero_idiom(op):
+            uop.dst = ZERO_TAG
+        else:
+            uop.dst = next(tags)
+        uops[lane] = uop
+    unit.fire_rules(group)
+    unit.fire(group, uops, step)
+    return "fired"
+
+
 def cmd_selftest(args):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     folder = args.cases or os.path.join(root, "tests", "cases")
     passed = failed = 0
-    for name, ok in unit_cases():
-        print("%-4s unit: %s" % ("ok" if ok else "FAIL", name))
-        passed += ok
-        failed += not ok
+    tally = {revision: [0, 0] for revision in REVISIONS}
+    for revision, cases in (("a0", unit_cases()), ("b0", b0_unit_cases())):
+        for name, ok in cases:
+            print("%-4s unit %s: %s" % ("ok" if ok else "FAIL", revision.upper(), name))
+            passed += ok
+            failed += not ok
+            tally[revision][0 if ok else 1] += 1
     paths = sorted(glob.glob(os.path.join(folder, "*.trace")))
     names = [os.path.basename(p)[:-len(".trace")] for p in paths]
     if not paths:
@@ -944,6 +1149,7 @@ def cmd_selftest(args):
         name = os.path.basename(path)
         mode, want_line, want_text = expectation(path)
         ok, line, message, checker, extra = check_file(path, args.checkpoints, args.drain)
+        revision = checker.revision
         if mode == "pass":
             good = ok
             why = "" if ok else "line %s: %s" % (line, message)
@@ -954,11 +1160,14 @@ def cmd_selftest(args):
                    "line %s: %s (expected line %s: %s)" % (line, message, want_line, want_text))
         if good:
             detail = "" if mode == "pass" else " (fails at line %s: %s)" % (line, message)
-            print("ok   %s%s" % (name, detail))
+            print("ok   %s %s%s" % (revision.upper(), name, detail))
             passed += 1
         else:
-            print("FAIL %s: %s" % (name, why))
+            print("FAIL %s %s: %s" % (revision.upper(), name, why))
             failed += 1
+        tally[revision][0 if good else 1] += 1
+    for revision in REVISIONS:
+        print("revision %s: %d passed, %d failed" % (revision.upper(), *tally[revision]))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
@@ -968,6 +1177,8 @@ def main():
     parser.add_argument("--checkpoints", type=int, default=4, help="NUM_CKPT, 2 to 6")
     parser.add_argument("--drain", type=int, default=64,
                         help="cycles before the end of an epoch in which a group may still be waiting")
+    parser.add_argument("--revision", choices=REVISIONS,
+                        help="a0 or b0 for a trace without a '# revision:' line, a0 when neither is given")
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check")
     check.add_argument("trace")
