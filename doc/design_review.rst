@@ -174,3 +174,143 @@ The following points were checked and need no change.
 * The allocation reserve of revision B0 cannot deadlock. It refuses a fire
   only while the log holds records whose commit will free tags, and with the
   log empty at least 127 tags are free against a need of at most eight.
+
+Revision B0
+-----------
+
+Findings B1 to B7 were raised against the documents of revision B0 alone,
+without its RTL, testbench or model. Each fix is now part of
+section Revision B0 of the Argali-REN specification, the Argali-REN interface
+specification or the Argali-REN integration notes. Where a fix sets the edge
+at which something happens, it states what the RTL of revision B0 does. A test
+marked as in preparation is a model case or bench run of revision B0 that is
+not yet part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 8 30 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - The free count was said to read at most 127.
+     - Eight groups of four wide zero idioms write v0 to v31 after reset. Once
+       they are committed, tags 0 to 63 are free and the count reads 191. One
+       committed wide zero idiom already gives 129.
+     - medium
+     - The count is 127 after reset and can reach 191, and every counter of
+       it is 8 bits wide (specification and interface specification,
+       Revision B0).
+     - Model case and bench run on B0 (in preparation), with a count above
+       127. No test yet reaches 191.
+   * - B2
+     - No state was shown in which clause 2 of fire rule 8 decides a fire.
+     - With no row in flight at least 111 tags are free or in the pick
+       register, so clause 1 holds as well. A fire with rows in flight leaves
+       at least 4, so no group ever uses the reserve.
+     - medium
+     - The specification gives the bound of 4 at every edge with its argument.
+       Clause 1 holds whenever clause 2 does, except at the first edge after a
+       flush-all, where the count register of rule 8 still lacks the returned
+       tags and clause 2 alone lets the group fire. A design without clause 2
+       fires that group one cycle later, so the mutant that deletes clause 2
+       is not equivalent. The clause is kept as the requirements state it.
+     - The testbench asserts the bound of 4 at every edge (bench run on B0, in
+       preparation). No test yet holds a full group across a flush-all with 8
+       to 11 free tags and checks its fire edge, so the clause-2 mutant is
+       not killed.
+   * - B3
+     - Rule 8 did not say whether the tags returned at the deciding edge count.
+     - With rows in flight, 11 free tags, commit returning eight at edge ``e``
+       and a group of need 8 in C, the group could fire at ``e`` or at
+       ``e+1``. A comparison registered from the count before the last fire
+       lets a second group of need 8 into the reserve.
+     - medium
+     - Rule 8 reads a register loaded at each edge with the free count plus
+       the commit and walk returns of that edge minus its fire, so returns
+       count from the next edge. Returns of a restore or a flush-all count one
+       edge later (specification, Revision B0).
+     - No test yet. The model checks rule 8 only against its own count, which
+       is never below the unit's, so a group held one cycle too long passes.
+   * - B4
+     - The edge at which a row leaves the count of rows in flight was not set
+       against the edge at which its tags return.
+     - A group committed alone leaves no row in flight two edges before its
+       freed tags reach the free vector. The three-place invariant and the
+       bound with an empty log did not hold in that window as written.
+     - medium
+     - Commit releases a row when it reads the last valid record, a recovery
+       releases its rows when it has chosen its target, and a record stays
+       live until it is applied two edges after its read. The bound with no
+       row in flight allows for the 16 records that commit still holds
+       (specification, Revision B0).
+     - Model case and bench run on B0 (in preparation). No test yet fires a
+       group in the two edges after the last commit read.
+   * - B5
+     - The returns of tag 191 conflicted for a record with old tag 191 and new
+       tag 191.
+     - A narrow zero idiom writes v5 lo, and a later one writes it again with
+       old tag 191. One row of the table freed 191 at its commit and another
+       freed nothing, and the same held for the walk.
+     - low
+     - A freed tag equal to 191 is dropped in commit, the walk, a restore and
+       a flush-all, whatever the other tag, and the table has a row for old
+       and new tag 191 (specification, Revision B0).
+     - No test yet. The model cases on B0 (in preparation) cover old tag 191
+       and zero-idiom records apart, not one record with both.
+   * - B6
+     - The ROB bound of seven cycles was derived from the reserve.
+     - Fire rule 1 needs eight tags in the pick register and eight in the
+       free vector, which allows 13 edges from fire to return with 127 tags.
+       The reserve alone would allow 14.
+     - low
+     - The bound is derived from rule 1, (127 - 16) / 8 = 13.9, so 13 edges
+       against 14 in revision A0, and the reserve does not bind at the full
+       rate (specification and integration notes, Revision B0).
+     - Workload bench run on B0 (in preparation). No run measures the rate
+       with a ROB that retires in eight cycles.
+   * - B7
+     - Source tag 191 and ``DBG_MAP`` were said to last until the half is
+       written again.
+     - A flush that undoes the zero idiom sets the entry back to its old tag.
+     - low
+     - Both sentences add "or the zero-idiom op is flushed" (interface
+       specification, Revision B0).
+     - Model case and bench run on B0 (in preparation), a walk and a restore
+       over zero-idiom records.
+
+The following cases were checked against the text and hold as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - case
+     - check
+     - covered by
+   * - a
+     - A walk, a restore and a flush-all never return tag 191, and a restore
+       frees a tag that a zero idiom replaced exactly once.
+     - Model case and bench run on B0 (in preparation).
+   * - b
+     - Commit of a record with old tag 191 and of a zero-idiom record,
+       including both on one half in one commit cycle.
+     - Model case and bench run on B0 (in preparation). No test yet puts both
+       in one commit cycle.
+   * - c
+     - The intra-group override from a zero-idiom lane, for a source, an old
+       tag and a cross read of a wide zero idiom.
+     - Model case and bench run on B0 (in preparation).
+   * - d
+     - With nothing in flight every group can fire, so the reserve never
+       deadlocks the block.
+     - Seeded random sequences on the model (in preparation). No bench run
+       yet.
+   * - e
+     - A flush or a flush-all while rule 8 holds a group cancels or drops the
+       group whole and frees its tags once.
+     - Model case and bench run on B0 (in preparation).

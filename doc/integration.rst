@@ -177,13 +177,14 @@ half 191 as zero and must never write it. A micro-op with payload bit 15 set
 and ``dst_tag`` = 191 writes no result, and its credit and retire are as for
 any micro-op.
 
-The ROB bound follows the derivation of the specification's section
-Throughput. Revision B0 has 127 free tags, and while rows are in flight a
-group fires only if four tags stay free after it. A stream of wide, full
-groups without zero idioms therefore holds at most 123 tags between fire and
-return. At eight tags a fire, a tag must come back within 123 / 8 = 15.4, so
-15 whole cycles of its fire, against 128 / 8 = 16 in revision A0. The block's
-own share of the loop is unchanged, so the ROB must retire each micro-op
-within seven ``clk`` cycles of sampling it at the dispatch port. Zero-idiom
-lanes take no tag and only relax the bound. The latency from the decode
-transfer to the dispatch port stays four cycles.
+The ROB bound follows from fire rule 1 (Argali-REN specification, section
+Revision B0). A tag returns to the free vector six edges plus the ROB's retire
+time after its fire, so with eight tags taken at every edge, eight times that
+many tags are out. The pick register needs eight tags and the free vector
+eight more for the next refill. With 127 free tags a tag must therefore be
+back within (127 - 16) / 8 = 13.9, so 13 edges of its fire, against
+(128 - 16) / 8 = 14 in revision A0, and the ROB must retire each micro-op
+within seven ``clk`` cycles of sampling it at the dispatch port. The reserve
+of four tags would allow 14 edges, so it does not bind at the full rate.
+Zero-idiom lanes take no tag and only relax the bound. The latency from the
+decode transfer to the dispatch port stays four cycles.

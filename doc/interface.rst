@@ -161,7 +161,7 @@ specification, section Revision B0).
 ==================  ===========================  ===========================
 item                revision A0                  revision B0
 ==================  ===========================  ===========================
-``STATUS[7:0]``     128 after reset              127 after reset
+``STATUS[7:0]``     128 after reset              127 after reset, up to 191
 tag 191             allocated like any tag       zero tag, never allocated
 op bit 47           passes to payload bit 15     with ``dst_en`` set, marks
                                                  a zero-idiom op
@@ -172,10 +172,14 @@ A zero-idiom op is dispatched like any op. Each of its micro-ops is presented
 with ``dst_tag`` = 191, its source tags and record index as usual and payload
 bit 15 set, and takes one credit. A later micro-op of the same or a later
 group that reads the destination half gets source tag 191 until the half is
-written again. The ROB retires and flushes it as any micro-op. ``DBG_LOG``
-shows its record with new tag 191 and the old tag of the half, and ``DBG_MAP``
-shows 191 for the half once it is renamed or retired.
+written again or the zero-idiom op is flushed. The ROB retires and flushes it
+as any micro-op. ``DBG_LOG`` shows its record with new tag 191 and the old tag
+of the half, and ``DBG_MAP`` shows 191 for the half once it is renamed or
+retired, until the half is written again or the zero-idiom op is flushed.
 
-The free count in ``STATUS`` never includes tag 191, so it reads at most 127.
-A group may wait in C while rows are in flight and fewer than ``need + 4``
-tags are free, and each such cycle counts in ``STALLS``.
+The free count in ``STATUS`` never includes tag 191. It reads 127 after reset
+and can reach 191 once zero idioms have replaced mapped tags and retired. A
+group may wait in C while rows are in flight and fewer than ``need + 4`` tags
+are free in the cycle that ends at the edge, and each such cycle counts in
+``STALLS``. Tags that return at an edge count for the reserve from the next
+edge on.

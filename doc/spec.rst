@@ -431,7 +431,10 @@ named here is as in revision A0.
 Zero tag. Tag 191 is the zero tag. It names a physical half that always reads
 as zero, and it is never allocated from the pick register. Its free-vector bit
 resets to 0 and is never set, so after reset tags 64 to 190 are free and the
-free count is 127.
+free count is 127. The count rises above 127 once a zero idiom has replaced a
+mapped tag and its record has been committed, and it reaches 191 when every
+entry of both maps holds 191 and nothing is in flight. Every counter of the
+free count is therefore 8 bits wide.
 
 Zero-idiom op. An op with ``dst_en`` set and the reserved bit (op bit 47) set
 is a zero-idiom op. Each of its lanes, one for a narrow op and both for a wide
@@ -456,58 +459,120 @@ a destination. Its lanes take credits and records as in revision A0.
 Fire rule 8. At each edge the group in C fires only if, in addition to fire
 rules 1 to 7, one of the following holds:
 
-- The free count at that edge is at least ``need + 4``.
+- The free count of rule 8 is at least ``need + 4``.
 - No log row is in flight.
 
-Here the free count is the number of tags in the free vector and the pick
-register at that edge, not the copy in ``STATUS``, which lags one cycle. With no row
-in flight the group in C is the oldest group in the block, and it may use the
-four reserved tags. The rule is decided from registers alone, like rules 1 to
-7, for example from a registered comparison or from a free count that is kept
-exact with the tags that leave and return in the same cycle.
+With no row in flight the group in C is the oldest group in the block, and it
+may use the four reserved tags. Like rules 1 to 7, the rule is decided from
+registers alone.
 
-The reserve never holds the oldest group. With no row in flight the only live
-tags are those of the two maps and tag 191. The maps hold at most 64 distinct
-tags, so at least 127 tags are free or in the pick register, and once the pick
-register is refilled rule 1 holds for any group.
+Free count of rule 8. Rule 8 reads a register of its own, not the copy in
+``STATUS``. At every edge this register is loaded with the number of tags in
+the free vector and the pick register during the cycle that ends at the edge,
+plus the tags that commit and the walk return at the edge, minus the tags that
+the group firing at the edge takes. At edge ``e`` rule 8 therefore sees the
+tags that are in the free vector and the pick register in the cycle before
+``e``. The returns of edge ``e - 1`` count, and those of edge ``e`` do not.
+For example, with rows in flight, 11 free tags and commit returning eight at
+edge ``e``, a group with ``need`` = 8 waits at ``e`` and can fire at ``e + 1``.
 
-Returns of tag 191. Tag 191 never goes back to the free list:
+The register must hold the count after the edge, including that edge's fire.
+A comparison registered from the count before the fire lags by one fire and
+lets a group that is not the oldest take the reserve.
 
-==============================  ==================================================
-event                           effect
-==============================  ==================================================
-commit, old tag 191             the new tag enters the retirement map, nothing is
-                                freed
-commit of a zero-idiom record   the old tag is freed as for any record, 191 enters
-                                the retirement map
-walk, zero-idiom record         the map entry is set back to the old tag, nothing
-                                is freed
-walk, old tag 191               the map entry is set to 191, the new tag is freed
-checkpoint restore              the map is loaded from the checkpoint, 191 is not
-                                freed
-flush-all                       the map is loaded from the retirement map, 191 is
-                                not freed
-==============================  ==================================================
+Tags that a restore or a flush-all returns are left out of the register until
+the next edge. After a restore the recovery goes on, so fire rule 3 holds the
+group in that cycle. After a flush-all no row is in flight, so clause 2 lets
+the group fire.
 
-Bit 191 of the in-flight vector and of every allocation-since vector is never
-set, or is masked wherever those vectors free tags, so a restore and a
-flush-all never return it.
+Rows in flight and returns. Commit releases a row at the edge at which it
+reads the last valid record of the row, or passes the empty lanes after it. A
+recovery releases the rows after ``P`` when it has chosen its target, before
+the walk reads them. Commit and the walk apply a record two edges after reading
+it, and its freed tag enters the free vector at that edge. A record therefore
+stays live, with its old and new tag, from its fire until it is applied,
+although its row has already left the count of rows in flight that fire rules
+4, 5 and 8 and ``STATUS[13:8]`` read. The last returns of a walk land at the
+edge that ends the recovery, so fire rule 3 holds every group until they are
+in the free vector.
+
+The reserve never holds the oldest group. From reset on, the free count is at
+least 4 at every edge. Wherever fire rule 3 allows a fire, clause 1 of rule 8
+holds whenever clause 2 does, except at the first edge after a flush-all. The
+argument has two parts:
+
+- With no row in flight and no recovery in progress, every record has been
+  read by commit, and at most 16 of them, from its last two reads, are not yet
+  applied. A retirement map entry is either the speculative entry of its half
+  or the old tag of such a record, and so is the new tag of such a record. The
+  live tags other than 191 are therefore at most the 64 speculative entries
+  and 16 old tags, so at least 191 - 80 = 111 tags are free or in the pick
+  register, and 127 once commit has applied its reads. Clause 1 needs at most
+  12.
+- A fire with rows in flight never falls in the cycle after a restore or a
+  flush-all, so the register holds the exact count there, and the fire leaves
+  at least 4. A fire with no row in flight leaves at least 103. Nothing else
+  lowers the count.
+
+Clause 2 decides a fire in one case only. At the first edge after a flush-all
+the register lacks the returned tags and can read below ``need + 4``, while
+the free count itself is at least 127, because the log is empty and both maps
+hold the same entries. The group fires there by clause 2, and a design without
+clause 2 would hold it for one more cycle. A testbench of revision B0 must
+assert the bound of 4 at every edge. Once the pick register is refilled, rule
+1 holds for any group with no row in flight as well.
+
+Returns of tag 191. A freed tag equal to 191 is dropped in commit, the walk, a
+restore and a flush-all, whatever the other tag of the record. Bit 191 of the
+in-flight vector and of every allocation-since vector is never set, because
+both are set from the tags that leave the pick register, and every return
+leaves bit 191 of the free vector clear.
+
+=======================================  ===========================================
+event                                    effect
+=======================================  ===========================================
+commit, old tag 191                      the new tag enters the retirement map,
+                                         nothing is freed
+commit of a zero-idiom record            the old tag is freed as for any record,
+                                         191 enters the retirement map
+commit, old tag 191 and new tag 191      191 enters the retirement map, nothing is
+                                         freed
+walk, old tag 191                        the map entry takes the old tag 191 as for
+                                         any record, the new tag is freed
+walk of a zero-idiom record              the map entry is set back to the old tag,
+                                         nothing is freed
+walk, old tag 191 and new tag 191        the map entry takes the old tag 191,
+                                         nothing is freed
+checkpoint restore                       the map is loaded from the checkpoint, 191
+                                         is not freed
+flush-all                                the map is loaded from the retirement map,
+                                         191 is not freed
+=======================================  ===========================================
+
+Within a row the walk sets each half to the old tag of its lowest lane, as in
+revision A0, whether or not that tag is 191.
 
 Live tags. Tag 191 is always live, whether or not a map entry or record holds
 it, and may be held by many map entries and records at once. It is never in
 the free vector or the pick register. Each of the other 191 tags is, at every
 edge, in exactly one of three places: the free vector, the pick register or
-the live set.
+the live set, in which a record counts until it is applied.
 
 Revision A0 keeps the exact rule: fire rules 1 to 7, 128 free tags after reset
 and tag 191 as an ordinary tag. In revision A0 the reserved bit only passes
 through to payload bit 15.
 
 Throughput in revision B0. A zero-idiom lane takes no tag, so the bound is set
-by a stream of wide, full groups without zero idioms. With 127 free tags and
-four of them held in reserve while rows are in flight, at most 123 tags are
-out between fire and return. A fire at every edge takes eight, so a tag must
-come back within 15 cycles of its fire, one cycle less than in revision A0.
-The block's own stages are unchanged, so the ROB must retire each micro-op
-within seven cycles of sampling it at the dispatch port. The rename latency
-stays four cycles, under the specification's limit of five.
+by a stream of wide, full groups without zero idioms. A tag comes back to the
+free vector ``R`` edges after its fire, where ``R`` is the ROB's retire time,
+counted from the sampling at the dispatch port, plus six (two edges to the
+dispatch port, one to register the retire and three to read and apply the
+records). With a fire of eight tags at every edge, 8R tags are out. Fire rule
+1 needs eight tags in the pick register and eight more in the free vector for
+the next refill, so 8R must not exceed 127 - 16. That gives R at most
+(127 - 16) / 8 = 13.9, so 13 edges, against (128 - 16) / 8 = 14 in revision
+A0. The ROB must therefore retire each micro-op within seven cycles of
+sampling it at the dispatch port, one cycle less than in revision A0. Fire
+rule 8 needs 127 - 8R to be at least 12, which allows 14 edges, so the reserve
+does not bind at the full rate and the cycle is lost to tag 191. The rename
+latency stays four cycles, under the specification's limit of five.
