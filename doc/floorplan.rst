@@ -223,7 +223,110 @@ Room for revision B0
 --------------------
 
 Revision B0 adds the allocation reserve and the zero idiom as functional
-changes on the routed A0 database. The placement density is kept lower around
-the fire logic, the free list and the crack stage, where these changes land,
-and the leaf clock nets there are left with spare fanout so that added
-registers can be clocked without rebuilding the tree.
+changes on the routed A0 database, in the fire logic, the free list and the
+crack stage. The first global placement keeps the density of the free-list and
+decode regions at 50% (``SPARSE_REGIONS``), but the limit is lifted before
+legalization and the timing repairs, and the crack stage ends denser than the
+core. The measurements below show that the room and the clock leaves are
+still ample for both changes.
+
+Room on the A0 layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The room was measured on the final databases of flow-run16 and of the A0
+layout with the frozen outline, run flow-run17 (called a0 below).
+The router runs ``flow/eco_room.tcl`` with the database, its SDC and its SPEF
+named in ``ECO_DATABASE``, ``ECO_SDC`` and ``ECO_SPEF``, and the script writes
+its figures to the file named in ``ECO_REPORT``. It stops with an error on a
+database that is not placed or not routed, or when a scan flop is missing from
+the chains.
+
+Only the registers keep their names after synthesis, so each area is found from
+its registers and the logic ahead of them.
+
+========  ==============================================================  ==========  =====
+area      cells                                                           flow-run16  a0
+========  ==============================================================  ==========  =====
+decision  ``u_rename.r_valid``, the clock gate ``u_rename.u_cg`` and the  103         105
+          whole logic cone of the fire decision
+pick      ``u_free.pick`` and ``u_free.pick_count``, with two logic       331         326
+          levels ahead of them
+free      every ``u_free`` register, with two logic levels ahead          2,294       2,305
+crack     the crack register (``u_decode.c_*``, ``u_decode.g_crack``)     956         970
+          and ``u_decode.u_crack_cg``, with two logic levels ahead
+========  ==============================================================  ==========  =====
+
+Free room is the row length within 10 um of these cells that no cell covers
+once the fill and decap cells are removed. Tap cells count as covered. A small
+gate is taken as a NAND2x1 (6 sites, 0.087 um2), so the allocation reserve
+needs about 720 sites (10.5 um2) and the zero idiom about 1,500 sites
+(21.9 um2). A flop slot is a free gap as wide as an SDFHx1 (25 sites). Each
+cell of the table gives flow-run16 first and a0 second.
+
+==========  =============  ===============  =================  =============
+area        utilization    free area (um2)  free sites         flop slots
+==========  =============  ===============  =================  =============
+decision    54.6%, 50.1%   2,807, 2,693     192,501, 184,715   3,331, 3,288
+pick        43.3%, 36.9%   1,673, 1,560     114,766, 106,973   2,177, 2,062
+free        48.4%, 46.8%   5,153, 4,700     353,394, 322,325   6,447, 5,816
+crack       62.1%, 57.7%   1,354, 1,575     92,894, 107,991    1,557, 1,826
+whole core  55.1%, 54.9%   6,620, 6,651
+==========  =============  ===============  =================  =============
+
+The smallest room, at the crack stage of flow-run16, holds 62 times the sites
+that the zero idiom needs in all, so room is not short in any area. Note that
+the crack stage is denser than the core as a whole in both layouts, although
+the decode region carries the sparse density. That limit acts only on the
+global placement after the scan stitch and is removed before legalization,
+and the timing repair after it adds cells without the limit. The pick register
+and the free list are sparser than the core.
+
+A new flop joins the clock leaf of the register beside it that has the same
+clock gate. The slew with three more flops is the present slew scaled by
+(loads + 3) / loads, which overstates it because part of the slew does not
+grow with the load. The clock pin slew limit is 60 ps at the typical corner.
+
+==========  ====================  =======================  =====  ========  ========  ===========  ==========
+layout      register              leaf                     loads  TT (ps)   SS (ps)   TT, 3 more   load/limit
+==========  ====================  =======================  =====  ========  ========  ===========  ==========
+flow-run16  ``u_rename.r_valid``  clknet_leaf_94_clk       19     24.5      34.9      28.4         4.4%
+flow-run16  ``pick_count``        clknet_leaf_103_clk      28     25.8      33.9      28.6         1.9%
+flow-run16  ``free_count``        clknet_leaf_35_clk       27     26.6      35.2      29.6         1.9%
+flow-run16  ``c_need``            clknet_leaf_5__006415_   26     25.3      36.7      28.2         4.9%
+flow-run16  ``c_count``           clknet_leaf_2__006415_   25     23.3      34.2      26.1         4.5%
+a0          ``u_rename.r_valid``  clknet_leaf_70_clk       17     22.7      30.4      26.7         4.3%
+            and ``pick_count``
+a0          ``free_count``        clknet_leaf_68_clk       15     23.6      35.1      28.3         6.4%
+a0          ``c_need``            clknet_leaf_2__006413_   51     32.7      45.0      34.6         4.8%
+a0          ``c_count``           clknet_leaf_3__006413_   54     31.4      43.6      33.2         4.7%
+==========  ====================  =======================  =====  ========  ========  ===========  ==========
+
+Of the clock nets that reach a register of these areas, 53 in flow-run16 and
+52 in a0, all but two stay at or below 35 ps at the typical corner with three
+more flops, and none uses more than 8% of its driver's Liberty load limit. The
+two others must not take a new flop. The clock gate ``u_rename.u_cg`` hangs on
+a trunk net of the tree (clknet_leaf_0_clk, 40.8 ps now and 61.2 ps by the
+bound in flow-run16), and ``u_decode.u_crack_cg`` has a net of its own in
+flow-run16 (58.0 ps by the bound) and shares one with a skid buffer gate in a0
+(63.0 ps by the bound). No setting of the flow needs to change for revision B0.
+
+The scan chains run through the areas as follows. A new flop is stitched in
+after the region register next to it. The SDFHx1 flops have only an inverted
+output, so every flop added to a chain inverts what that chain shifts out
+behind it, and the chain flush test must expect the new polarity.
+
+========  ===================  ===========  ===================================================
+area      chains (flow-run16)  chains (a0)  neighbours of ``u_rename.r_valid``
+========  ===================  ===========  ===================================================
+decision  5                    5            ``u_rename.r_src[163]`` and ``u_rename.r_src[190]``
+                                            in flow-run16, ``u_rename.r_old[19]`` and
+                                            ``u_free.pick[15]`` in a0
+pick      2, 3, 4, 5           3, 4, 5
+free      0 to 5               0 to 6
+crack     5, 6, 7              5, 6, 7
+========  ===================  ===========  ===================================================
+
+The chain order differs between the two layouts, so an ECO reads the chains
+from the database it changes. Routing room, the slack of the fire decision and
+of the pick loop with the new logic, and the skew that added loads bring were
+not measured here.
