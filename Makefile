@@ -217,3 +217,5 @@ ci-targets: ci-gplace
 		! python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def --settings tests/cases/bad_keepout.mk)
 
 , := ,
+include eco/source.mk
+include flow/handoff.mk

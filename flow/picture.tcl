@@ -38,6 +38,14 @@ proc draw_pictures {} {
   gui::set_display_controls "Shape Types/*" visible true
   save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_grid.png
 
+  # routed layout up to M3, so that the banks and the keep-out show through the upper wires and the mesh
+  foreach layer {V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  gui::set_display_controls "Blockages/*" visible true
+  save_image -resolution [expr {$resolution * 2}] $::env(PICTURE_DIR)/${name}_layout.png
+  gui::set_display_controls "Layers/*" visible true
+
   # placement density in 5 um bins
   gui::set_display_controls "Nets/*" visible false
   gui::set_heatmap Placement GridX 5

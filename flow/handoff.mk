@@ -1,0 +1,74 @@
+# hand-off views of each revision
+# The databases are taken as built and never made here, so that a missing
+# one stops the hand-off rather than starting the layout flow.
+HANDOFF_A0_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_A0_GDS ?= $(FINAL_GDS)
+HANDOFF_B0_DB ?= build/b0/eco2/ren.odb
+HANDOFF_B0_GDS ?= build/b0/eco2/ren.gds
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := build/handoff
+HANDOFF_CHECKS := build/h
+
+# one script of flow/handoff in a session of its own
+# $(1) revision, $(2) script, $(3) corner, $(4) log name
+# the netlist named here does not exist, so the flow's configuration leaves the floorplan outputs alone
+handoff_session = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DIR=$(abspath $(HANDOFF_VIEWS)/$(1)) \
+	HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECKS)/$(1)) HANDOFF_CORNER=$(3) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	HANDOFF_MODES='$(HANDOFF_MODES)' \
+	$(flow) run RUN_SCRIPT=$(abspath flow/handoff/$(2).tcl) WORK_HOME=$(abspath $(HANDOFF_CHECKS)/$(1)/work) \
+	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
+	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
+upper = $(subst a,A,$(subst b,B,$(1)))
+
+define handoff_revision
+$(1)_views := $(HANDOFF_VIEWS)/$(1)
+
+$$($(1)_views)/ren.odb: $$(wildcard $$(HANDOFF_$(call upper,$(1))_DB))
+	test -f $$(HANDOFF_$(call upper,$(1))_DB) || { echo "no database $$(HANDOFF_$(call upper,$(1))_DB)"; exit 1; }
+	mkdir -p $$(@D) $(HANDOFF_CHECKS)/$(1)
+	cp $$(HANDOFF_$(call upper,$(1))_DB) $$@
+
+$$($(1)_views)/ren.gds: $$(wildcard $$(HANDOFF_$(call upper,$(1))_GDS))
+	test -f $$(HANDOFF_$(call upper,$(1))_GDS) || { echo "no GDS $$(HANDOFF_$(call upper,$(1))_GDS)"; exit 1; }
+	mkdir -p $$(@D)
+	cp $$(HANDOFF_$(call upper,$(1))_GDS) $$@
+
+$$($(1)_views)/ren_ss.spef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/handoff/spef.tcl
+	$$(call handoff_session,$(1),spef,ss,spef)
+
+$$($(1)_views)/ren_tt.spef $$($(1)_views)/ren_ff.spef: $$($(1)_views)/ren_ss.spef
+
+$$($(1)_views)/ren.v: $$($(1)_views)/ren_ss.spef flow/handoff/netlist.tcl $(wildcard constraints/*.sdc)
+	$$(call handoff_session,$(1),netlist,ss,netlist)
+
+$$($(1)_views)/ren_func.sdc $$($(1)_views)/ren_shift.sdc: $$($(1)_views)/ren.v
+
+$$($(1)_views)/ren.lef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/handoff/abstract.tcl
+	$$(call handoff_session,$(1),abstract,ss,abstract)
+
+$$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef flow/handoff/liberty.tcl constraints/func.sdc
+	$$(call handoff_session,$(1),liberty,$$*,liberty_$$*)
+
+$(HANDOFF_CHECKS)/$(1)/lef.pass: $$($(1)_views)/ren.lef flow/handoff/check_lef.tcl
+	$$(call handoff_session,$(1),check_lef,ss,check_lef)
+	touch $$@
+
+$(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/ren.v flow/handoff/check_liberty.tcl
+	$$(call handoff_session,$(1),check_liberty,$$*,check_liberty_$$*)
+	touch $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(addprefix $$($(1)_views)/,ren.odb ren.gds ren.lef ren.v \
+		$$(foreach corner,$(HANDOFF_CORNERS),ren_$$(corner).lib ren_$$(corner).spef) \
+		$$(foreach mode,$(HANDOFF_MODES),ren_$$(mode).sdc)) \
+	$(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/liberty_ss.pass $(HANDOFF_CHECKS)/$(1)/liberty_ff.pass
+	ls -l $$($(1)_views)
+endef
+
+$(eval $(call handoff_revision,a0))
+$(eval $(call handoff_revision,b0))
+
+.PHONY: handoff
+handoff: handoff-a0 handoff-b0
