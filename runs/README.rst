@@ -16,6 +16,8 @@ flow-run15          edd005a + tree   placement       --        --          --   
 flow-run16          edd005a + tree   GDS             +27.8     0           +11   5         0          8,944
 signoff-full        edd005a + tree   sign-off        +40.9     0           +13   --        0          8,891
 signoff-full3       2c3c937          sign-off        +40.9     0           +13   --        0          8,891
+flow-run17          5442127 + tree   GDS             +38.7     0           +11   1         0          8,860
+signoff-a0try       5442127 + tree   sign-off        +53.6     0           +12   --        0          8,860
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
