@@ -2,15 +2,45 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOORPLAN_REGIONS)
 
+# keep-out from its obstruction on M1
+set keepout ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "no keep-out obstruction on M1"
+}
+set keepout_lx [expr {double([$keepout xMin]) / $dbu}]
+set keepout_ux [expr {double([$keepout xMax]) / $dbu}]
+
+# A region border close beside the keep-out puts the logic of both regions
+# against the box, and their wires then bend round its corners on M2 and M4,
+# where the box leaves part of each gcell. Such a border is moved 6 um clear
+# of the box (run flow-gr-drc).
+set border_clearance 6.0
+
 # regions, made just before placement: the scan swap and the floorplan's
 # timing repair replace cells, which would drop out of their groups
 set groups {}
 set patterns {}
 foreach entry $flow_regions {
   lassign $entry name box region_patterns
+  lassign $box lx ly ux uy
+  foreach edge {lx ux} {
+    foreach side [list $keepout_lx $keepout_ux] direction {-1 1} {
+      set distance [expr {([set $edge] - $side) * $direction}]
+      if {$distance > 0 && $distance < $border_clearance} {
+        set $edge [expr {$side + $direction * $border_clearance}]
+      }
+    }
+  }
+  set box [list $lx $ly $ux $uy]
+  puts "region $name: [format {%.3f %.3f %.3f %.3f} {*}$box]"
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box lx ly ux uy
   odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
     [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
   dict set groups $name [odb::dbGroup_create $region $name]

@@ -18,6 +18,7 @@ signoff-full        edd005a + tree   sign-off        +40.9     0           +13  
 signoff-full3       2c3c937          sign-off        +40.9     0           +13   --        0          8,891
 flow-run17          5442127 + tree   GDS             +38.7     0           +11   1         0          8,860
 signoff-a0try       5442127 + tree   sign-off        +53.6     0           +12   --        0          8,860
+flow-gr-drc         edd005a + tree   GDS             +30.9     0           +12   1         0          8,899
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
