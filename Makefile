@@ -157,11 +157,19 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off, then the own checks beside it
-.PHONY: signoff checks
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/ren.toml -j $(THREADS) --out build/signoff/full
-	$(MAKE) --no-print-directory -k checks
+# sign-off of both revisions, each with the own checks beside it
+# SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-a0 signoff-b0 checks checks-b0
+signoff:
+	a0=0; $(MAKE) --no-print-directory signoff-a0 || a0=$$?; \
+	b0=0; $(MAKE) --no-print-directory signoff-b0 || b0=$$?; \
+	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0"; [ $$a0 -eq 0 ] && [ $$b0 -eq 0 ]
+
+signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
+	status=0; signoff run signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
+	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	python3 scripts/xprop.py
@@ -218,4 +226,6 @@ ci-targets: ci-gplace
 
 , := ,
 include eco/source.mk
+-include eco/layout.mk
+include eco/signoff.mk
 include flow/handoff.mk
