@@ -421,6 +421,19 @@ the AHB-Lite parked flag had no reset (section Clocks, resets and test).
 Commit 5442127 clears the flag by ``hresetn``, and the freeze moved to that
 commit. The outline stays the one derived from the netlist of edd005a.
 
+Netlist freeze
+--------------
+
+The netlist and layout of revision A0 are frozen at commit 12c9aa1. From a
+clean checkout of that commit, ``make signoff-a0`` synthesizes the RTL of
+commit 5442127, builds the layout of run flow-run18 and signs it off (run
+signoff-a0-final: SIGNOFF PASS, and every check of the project passes). The
+routed database from which revision B0 starts is that run's
+``build/flow/results/asap7/ren/base/6_final.odb``, which make rebuilds and
+which is never committed. From the freeze on, the A0 RTL and flow scripts
+change only where a later fault in them is found, and revision B0 is made by
+the ECO stages on that database.
+
 Revision B0
 -----------
 

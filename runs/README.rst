@@ -19,6 +19,8 @@ signoff-full3       2c3c937          sign-off        +40.9     0           +13  
 flow-run17          5442127 + tree   GDS             +38.7     0           +11   1         0          8,860
 signoff-a0try       5442127 + tree   sign-off        +53.6     0           +12   --        0          8,860
 flow-gr-drc         edd005a + tree   GDS             +30.9     0           +12   1         0          8,899
+flow-run18          12c9aa1          GDS             +28.8     0           +16   1         0          8,935
+signoff-a0-final    12c9aa1          sign-off        +43.0     0           +11   --        0          8,935
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,

@@ -3,16 +3,16 @@ ren,bench_half_uops_per_cycle,8
 ren,bench_rename_latency_cycles,4
 ren,bench_workload_end_ns,3663.8
 ren,bench_workload_start_ns,135.8
-ren,cell_area_um2,8073.95
+ren,cell_area_um2,8117.41
 ren,core_area_um2,15968
 ren,die_area_um2,17108.8
-ren,excepted_endpoints,442
+ren,excepted_endpoints,440
 ren,exceptions,13
-ren,hold_slack_ns,0.012614
+ren,hold_slack_ns,0.011113
 ren,max_delays_ns,1.176
 ren,period_ns,1.176
-ren,power_mw,61.751
-ren,setup_slack_ns,0.040855
-ren,synth_cells,50798
-ren,timed_endpoints,32145
-ren,wire_length_um,716843
+ren,power_mw,62.196
+ren,setup_slack_ns,0.04299
+ren,synth_cells,50497
+ren,timed_endpoints,32134
+ren,wire_length_um,734999
