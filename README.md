@@ -7,73 +7,59 @@ four decoded ops per cycle, cracks them into up to eight half micro-ops,
 renames them in one stage and dispatches them four cycles after they arrive.
 Eight history banks keep one record per micro-op, so that a flush can be
 undone and a retirement can free the old tag. It is built flat in ASAP7 for
-850 MHz at the slow corner (SS, 0.63 V, 100 C), as revision A0.
+850 MHz at the slow corner (SS, 0.63 V, 100 C). Revision A0 is the base, and
+revision B0 adds an allocation reserve and a zero idiom as functional ECOs on
+the routed A0 layout.
 
-<img src="doc/images/flow-run14-routed.png" width="360" alt="routed layout of run flow-run14, whose placement and routing flow-run16 repeats">
+<img src="doc/images/flow-run18-layout.png" width="360" alt="layout of run flow-run18 up to M3: the cells, the eight banks on the west and east edges and the keep-out">
 
 ## Targets and results
 
-Figures come from the runs named, on the netlist synthesized from commit
-edd005a (the RTL freeze) at `NUM_CKPT` = 3. Run records are in `runs/`.
+The A0 figures come from run signoff-a0-final: `make signoff-a0` in a clean
+clone of commit 12c9aa1, which rebuilt the layout of run flow-run18 from the
+RTL of commit 5442127. Run records are in `runs/`.
 
-| target | specification | measured | run |
+| target | specification | A0 measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup slack +40.9 ps at SS | signoff-full3 on flow-run16 |
-| clock `hclk` | 400 MHz, asynchronous | met in the same run | signoff-full3 on flow-run16 |
-| hold | met at SS and FF, 8 ps uncertainty | +12.6 ps at FF, +22.0 ps at SS | signoff-full3 on flow-run16 |
-| scan shift mode | 10 ns | setup +759.2 ps, hold +12.6 ps | signoff-full3 on flow-run16 |
-| cells | about 50,000 | 50,563 logic cells (50,798 in all) | synth-ckpt3 |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup slack +43.0 ps at SS | signoff-a0-final |
+| clock `hclk` | 400 MHz, asynchronous | met in the same run | signoff-a0-final |
+| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | signoff-a0-final |
+| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | signoff-a0-final |
+| cells | about 50,000 | 50,274 logic cells (50,497 in all) | signoff-a0-final |
 | checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells | synth-ckpt3 |
-| outline | 1.6:1, 46% start | 159.8 x 99.9 um core, 46.0% at the floorplan, 56.0% routed | flow-run16 |
-| keep-out | 12 x 12 um, 40% from west | no cell, rail or M1 to M4 wire inside it | flow-run16 |
-| SLVT share | at most 35% of cells | 7.3% | flow-run14 |
-| signal layers | M1 to M7 | M2 to M7 | signoff-full3 on flow-run16 |
-| static IR drop | within 3% per rail | 2.27% VDD, 2.04% VSS | signoff-full3 on flow-run16 |
-| throughput | 8 half micro-ops per cycle | 8.0 | signoff-full3, bench `test=workload` |
-| rename latency | at most 5 cycles | 4 | signoff-full3, bench `test=workload` |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | signoff-full3 on flow-run16 |
-| coverage | 90% of lines and branches | 99.4% and 98.7% | signoff-full3 |
-| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | signoff-full3 |
-| clock skew | port registers within 5% or 30 ps | 14.9 ps at the ports, 26.4 ps overall | signoff-full3 on flow-run16 |
-
-The layout of run flow-run16 was built from the flow scripts of commit
-2c3c937 and signed off in run signoff-full3 (`runs/signoff-full.rst`):
-SIGNOFF PASS, 28 checks passed, and frozen, antenna, rebuilt, levels, faults
-and record not applicable.
+| outline | 1.6:1, 46% start, die at most 17,109 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | signoff-a0-final |
+| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage in the final DEF | signoff-a0-final |
+| SLVT share | at most 35% of cells | 9.1% of the final cells | signoff-a0-final |
+| signal layers | M1 to M7 | M2 to M7 | signoff-a0-final |
+| static IR drop | within 3% per rail | 2.54% VDD, 2.36% VSS | signoff-a0-final |
+| throughput | 8 half micro-ops per cycle | 8.0 | signoff-a0-final, bench `test=workload` |
+| rename latency | at most 5 cycles | 4 | signoff-a0-final, bench `test=workload` |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | signoff-a0-final |
+| coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-a0-final |
+| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | signoff-a0-final |
+| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | signoff-a0-final |
 
 ## Status
 
-Revision A0 passes the whole sign-off (run signoff-full3: SIGNOFF PASS). The
-RTL is frozen at commit edd005a.
+Revision A0 is signed off: run signoff-a0-final ended SIGNOFF PASS with 28
+checks passed, and the project's own checks passed in the same run (scan
+shift through all nine chains, the target check on the placed and the final
+DEF, and the four-state reset simulation on the RTL and the netlist). The
+netlist is frozen at commit 12c9aa1 (doc/spec.rst, section Netlist freeze).
 
-Passed in that run: function (testbench, gate simulation, coverage, mutants),
-equivalence of the final netlist with the synthesized one and with the RTL,
-structure, crossings, timing in both modes at SS, TT and FF, clocks,
-electrical rules, placement, grid, power, static drop, routing, DRC, LVS and
-the throughput and latency goals. Beside it, the scan shift simulation passes
-through all nine chains and the floorplan target check passes on the placed
-design.
+Revision B0 is specified (doc/spec.rst, section Revision B0), reviewed
+(doc/design_review.rst, section Revision B0) and checked by the reference
+model. Its RTL is written as patches in `eco/`, and its bench, layout ECOs
+and sign-off are not finished: B0 is not signed off.
 
 Open:
 
-- The four-state reset simulation passes on the RTL and fails on the
-  synthesized netlist, because the AHB-Lite slave's capture flag has no reset
-  by design and the bench feeds `ahb_hready` back from `ahb_hreadyout`. It is
-  listed in `signoff/pending` as `xprop-netlist`.
-- Sign-off takes 6.2 mW per bank (the kit view's 4.7 mW plus the 1.5 mW that
-  the specification's limit adds), where the requirements assume 1.5 mW per
-  bank in all. The grid was sized for the larger figure.
-
-Weaknesses found and not yet mended: global route leaves 5 gcell edges one
-track over capacity around the keep-out (detailed route then ends with no
-violation); the final DEF keeps no routing blockage over the keep-out, so the
-target check's keep-out item fails on it while a trace of the routed wires
-finds nothing on M1 to M4 inside the box; the scan stitcher's check on the
-scan enable stopped one placement (run flow-run15) and is sensitive to small
-grid changes; the regions act as fences for the first global placement only;
-DRC markers of the rules that stock blocks break rose to 26,476 with the
-denser M8 mesh and were not examined. Revision B0 (allocation reserve and
-zero idiom) has not been started, and the hand-off views are not built yet.
+- Global route leaves one gcell edge one track over at the keep-out before
+  detailed routing, which ends with no violation (runs/flow-run18.rst).
+- The Liberty views of the hand-off do not line up with the flat timing at the
+  ports, so they are not fit for hold at the chip yet (runs/handoff.rst).
+- Markers of rules that stock blocks also break: 18,336, 742 of them
+  V7.M8.AUX.2, which every cut under a wider M8 strap breaks.
 
 ## Building and testing
 
@@ -89,10 +75,15 @@ floorplan target check, and ends with a count of passed and failed steps.
 
 `make synth`, `make place`, `make route` and `make gds` build the stages
 under `build/`, each redone only when the content of its inputs changes.
-`make signoff` rebuilds the layout from a clean checkout, runs the whole
-sign-off and then `make checks`, the project's own checks: the four-state
-reset simulation on the RTL and on the synthesized netlist, the scan shift
-simulation through every chain, and the floorplan target check. `make bench` runs the testbench alone.
+`make signoff` rebuilds both revisions from a clean checkout: A0 to GDS, then
+B0 by its two ECOs on the A0 database, and runs the whole sign-off of each
+(`signoff/ren.toml`, `signoff/ren_b0.toml`) and the project's own checks: the
+four-state reset simulation on the RTL and on the synthesized netlist, the
+scan shift simulation through every chain, and the floorplan target check on
+the placed and the final DEF. `make signoff-a0` and `make signoff-b0` run one
+revision, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make handoff` writes the hand-off views of both revisions under
+`build/handoff/`. `make bench` runs the testbench alone.
 
 ## Tools
 
@@ -110,9 +101,10 @@ with the ASAP7 platform, KLayout, Verilator and Python 3.11 are needed too.
 | `tb/` | self-checking top-level testbench |
 | `model/` | group-level reference model and trace checker |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, pins, regions, scan and clock scripts |
+| `flow/` | floorplan, power grid, pins, regions, scan, clock, ECO and hand-off scripts |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `scripts/` | own checks: four-state reset, scan shift |
+| `eco/` | revision B0: RTL and bench patches, ECO and sign-off make rules |
 | `doc/` | specification, interface, floorplan and budgets, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs (`cases/`), reset and scan benches |
