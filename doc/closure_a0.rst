@@ -1,0 +1,60 @@
+Closure of revision A0
+======================
+
+Revision A0 is the rename unit without the ECOs of revision B0. Its RTL is
+that of commit 5442127 at ``NUM_CKPT`` = 3, and its netlist and layout are
+frozen at commit 12c9aa1.
+
+Sign-off
+--------
+
+Run signoff-a0-final is ``make signoff-a0 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 12c9aa1, with an empty build folder. It synthesized the RTL,
+built the layout of run flow-run18 and signed it off::
+
+  SIGNOFF PASS ren: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks passed in the same run: the scan shift through all
+nine chains (6,037 flops), the target check on the placed and the final DEF
+(23 of 23 each), and the four-state reset simulation on the RTL and on the
+synthesized netlist (nine runs each).
+
+=============================  ============================================
+figure                         value
+=============================  ============================================
+setup slack                    +43.0 ps at SS
+hold slack                     +11.1 ps at FF
+static drop                    2.54% VDD, 2.36% VSS
+power                          62.2 mW on the workload
+cells                          50,497 synthesized, 65,085 placed
+die                            17,108.8 um2 (164.16 x 104.22 um)
+throughput, latency            8.0 half micro-ops per cycle, 4 cycles
+coverage, mutants              99.7% and 99.0%; 96.7% and 95.0%
+DRC, LVS                       0 violations, pass
+=============================  ============================================
+
+Changes since the RTL freeze
+----------------------------
+
+* The AHB-Lite parked flag is cleared asynchronously by ``hresetn``, so the
+  four-state reset simulation passes on the netlist (commit 5442127).
+* The outline, keep-out and bank columns are settings of the flow, and the
+  target check fails when a layout departs from them.
+* The keep-out's routing blockage on M1 to M4 is kept in the final DEF.
+* The scan stitcher reads buffers and inverters from Liberty, which makes its
+  scan-enable check independent of the cells that timing repair picks.
+* Region borders lie 6 um clear of the keep-out (global route overflow from
+  5 edges to 1), and the M7 to M8 via arrays have 12 cuts instead of 147
+  (V7.M8.AUX.2 markers from 8,637 to 742, drop from 2.27% to 2.54%).
+
+ECO cell counts do not apply to A0.
+
+Open
+----
+
+* Global route leaves one gcell edge one track over before detailed routing,
+  which ends with no violation.
+* The hand-off Liberty views do not agree with the flat timing at the ports
+  (runs/handoff.rst), so chip integration must not use them for hold yet.
+* The bank view has one typical corner, so paths through the banks are
+  estimates in sign-off.
