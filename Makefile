@@ -181,7 +181,7 @@ checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci
-CI_STEPS := signoff-bench model synth gplace equivalence early targets
+CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets
 run_step = start=$$SECONDS; \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
 	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
@@ -203,6 +203,10 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff-bench:
 	@$(call run_step,signoff-bench,signoff run signoff/ren.toml -j $(THREADS) --only lock$(,)design$(,)bench$(,)mutants$(,)coverage --out $(CI_DIR)/signoff)
+
+ci-signoff-b0-bench:
+	@$(call run_step,signoff-b0-bench,$(MAKE) --no-print-directory b0-source && \
+		signoff run signoff/ren_b0.toml -j $(THREADS) --only design$(,)bench --out $(CI_DIR)/signoff-b0)
 
 ci-model:
 	@$(call run_step,model,$(MAKE) --no-print-directory model)

@@ -68,7 +68,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, the reference model's self-test, synthesis,
+testbench, coverage and mutants, the testbench of revision B0 on the patched
+sources, the reference model's self-test, synthesis,
 the flow through global placement with its checks, the equivalence of the
 placed netlist with the RTL, early sign-off on the placed DEF and the
 floorplan target check, and ends with a count of passed and failed steps.
