@@ -182,9 +182,9 @@ Findings B1 to B7 were raised against the documents of revision B0 alone,
 without its RTL, testbench or model. Each fix is now part of
 section Revision B0 of the Argali-REN specification, the Argali-REN interface
 specification or the Argali-REN integration notes. Where a fix sets the edge
-at which something happens, it states what the RTL of revision B0 does. A test
-marked as in preparation is a model case or bench run of revision B0 that is
-not yet part of the repository.
+at which something happens, it states what the RTL of revision B0 does. The bench runs named below are
+parts of the directed run ``test=b0`` of the B0 testbench, and each can also
+be run alone with its own ``+test=``.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ not yet part of the repository.
      - The count is 127 after reset and can reach 191, and every counter of
        it is 8 bits wide (specification and interface specification,
        Revision B0).
-     - Model case and bench run on B0 (in preparation), with a count above
-       127. No test yet reaches 191.
+     - Bench run ``zero_commit`` on B0, which reads 191 in ``STATUS`` with
+       every half on the zero tag.
    * - B2
      - No state was shown in which clause 2 of fire rule 8 decides a fire.
      - With no row in flight at least 111 tags are free or in the pick
@@ -219,8 +219,8 @@ not yet part of the repository.
        tags and clause 2 alone lets the group fire. A design without clause 2
        fires that group one cycle later, so the mutant that deletes clause 2
        is not equivalent. The clause is kept as the requirements state it.
-     - The testbench asserts the bound of 4 at every edge (bench run on B0, in
-       preparation). No test yet holds a full group across a flush-all with 8
+     - The B0 testbench checks rule 8 at every fire with rows in flight, in
+       every run. No test yet holds a full group across a flush-all with 8
        to 11 free tags and checks its fire edge, so the clause-2 mutant is
        not killed.
    * - B3
@@ -248,8 +248,9 @@ not yet part of the repository.
        live until it is applied two edges after its read. The bound with no
        row in flight allows for the 16 records that commit still holds
        (specification, Revision B0).
-     - Model case and bench run on B0 (in preparation). No test yet fires a
-       group in the two edges after the last commit read.
+     - The B0 testbench's free-count check, which counts a retired tag four
+       edges after its retire. No test yet fires a group in the two edges
+       after the last commit read on purpose.
    * - B5
      - The returns of tag 191 conflicted for a record with old tag 191 and new
        tag 191.
@@ -260,8 +261,9 @@ not yet part of the repository.
      - A freed tag equal to 191 is dropped in commit, the walk, a restore and
        a flush-all, whatever the other tag, and the table has a row for old
        and new tag 191 (specification, Revision B0).
-     - No test yet. The model cases on B0 (in preparation) cover old tag 191
-       and zero-idiom records apart, not one record with both.
+     - No test yet. Model case ``b0_zero_retire`` and bench run
+       ``zero_commit`` cover old tag 191 and zero-idiom records apart, not one
+       record with both.
    * - B6
      - The ROB bound of seven cycles was derived from the reserve.
      - Fire rule 1 needs eight tags in the pick register and eight in the
@@ -271,8 +273,9 @@ not yet part of the repository.
      - The bound is derived from rule 1, (127 - 16) / 8 = 13.9, so 13 edges
        against 14 in revision A0, and the reserve does not bind at the full
        rate (specification and integration notes, Revision B0).
-     - Workload bench run on B0 (in preparation). No run measures the rate
-       with a ROB that retires in eight cycles.
+     - Bench run ``workload`` on B0 (8.0 at a retire delay of 7 cycles).
+       Without zero idioms a delay of 8 cycles gives 7.997, seen once with
+       ``+zero_pct=0 +retire_delay=8``.
    * - B7
      - Source tag 191 and ``DBG_MAP`` were said to last until the half is
        written again.
@@ -280,8 +283,8 @@ not yet part of the repository.
      - low
      - Both sentences add "or the zero-idiom op is flushed" (interface
        specification, Revision B0).
-     - Model case and bench run on B0 (in preparation), a walk and a restore
-       over zero-idiom records.
+     - Model case ``b0_zero_recover`` and bench run ``zero_recover``, a walk
+       and a restore over zero-idiom records.
 
 The following cases were checked against the text and hold as written.
 
@@ -295,22 +298,24 @@ The following cases were checked against the text and hold as written.
    * - a
      - A walk, a restore and a flush-all never return tag 191, and a restore
        frees a tag that a zero idiom replaced exactly once.
-     - Model case and bench run on B0 (in preparation).
+     - Model case ``b0_zero_recover``, bench run ``zero_recover``.
    * - b
      - Commit of a record with old tag 191 and of a zero-idiom record,
        including both on one half in one commit cycle.
-     - Model case and bench run on B0 (in preparation). No test yet puts both
-       in one commit cycle.
+     - Model case ``b0_zero_retire``, bench run ``zero_commit``. No test yet
+       puts both in one commit cycle.
    * - c
      - The intra-group override from a zero-idiom lane, for a source, an old
        tag and a cross read of a wide zero idiom.
-     - Model case and bench run on B0 (in preparation).
+     - Model case ``b0_zero_override``, bench run ``zero_override``.
    * - d
      - With nothing in flight every group can fire, so the reserve never
        deadlocks the block.
-     - Seeded random sequences on the model (in preparation). No bench run
-       yet.
+     - Eight seeded random sequences in the model's self-test, model case
+       ``b0_empty_log_flushall``, bench run ``reserve_oldest`` and the B0
+       testbench's liveness check in every run.
    * - e
      - A flush or a flush-all while rule 8 holds a group cancels or drops the
        group whole and frees its tags once.
-     - Model case and bench run on B0 (in preparation).
+     - Model cases ``b0_reserve_flush`` and ``b0_empty_log_flushall``, bench
+       run ``reserve_flush``.
