@@ -230,6 +230,6 @@ ci-targets: ci-gplace
 
 , := ,
 include eco/source.mk
--include eco/layout.mk
+include eco/layout.mk
 include eco/signoff.mk
 include flow/handoff.mk

@@ -97,3 +97,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 [power]
 mode = "func"
+
+# revision B0 is A0 with two functional ECOs on the frozen A0 layout
+[frozen]
+start = "build/flow/results/asap7/ren/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco1_*", "eco2_*"]
+reason = "the cells and nets of the two ECOs carry these prefixes: the reserve's and the zero idiom's logic, their new scan flops on existing clock leaves, and the buffers of their timing repair"
+
+# budget of the two ECOs, at most 300 cells added or moved each
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 600
