@@ -21,6 +21,8 @@ signoff-a0try       5442127 + tree   sign-off        +53.6     0           +12  
 flow-gr-drc         edd005a + tree   GDS             +30.9     0           +12   1         0          8,899
 flow-run18          12c9aa1          GDS             +28.8     0           +16   1         0          8,935
 signoff-a0-final    12c9aa1          sign-off        +43.0     0           +11   --        0          8,935
+release-a0          12c9aa1          sign-off        +43.0     0           +11   --        0          8,935
+eco-b0-reserve      fa6db10 + tree   GDS             -477.4    -10,840     +11   0         0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,

@@ -41,6 +41,10 @@ RTL of commit 5442127. Run records are in `runs/`.
 
 ## Status
 
+Release 1.0 ships revision A0: `signoff run signoff/ren.toml --release` on the
+layout of run signoff-a0-final ended SIGNOFF PASS with 29 checks passed (run
+release-a0). Revision B0 is not signed off and is not part of the release.
+
 Revision A0 is signed off: run signoff-a0-final ended SIGNOFF PASS with 28
 checks passed, and the project's own checks passed in the same run (scan
 shift through all nine chains, the target check on the placed and the final
@@ -49,8 +53,11 @@ netlist is frozen at commit 12c9aa1 (doc/spec.rst, section Netlist freeze).
 
 Revision B0 is specified (doc/spec.rst, section Revision B0), reviewed
 (doc/design_review.rst, section Revision B0) and checked by the reference
-model. Its RTL is written as patches in `eco/`, and its bench, layout ECOs
-and sign-off are not finished: B0 is not signed off.
+model, and its testbench passes on the patched sources (8.0 half micro-ops per
+cycle, latency 4). The layout ECO of the reserve adds 205 cells and routes
+cleanly, but is not yet equal to the patched RTL and misses setup by 477 ps
+(run eco-b0-reserve); the zero-idiom ECO, the B0 sign-off and its hand-off
+views are not made (doc/closure_b0.rst, `signoff/pending`).
 
 Open:
 
