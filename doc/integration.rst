@@ -19,7 +19,7 @@ view       corner or mode   content
 =========  ===============  ==========================================================
 GDS                         layout of the block
 LEF                         abstract with pins, obstructions and the M9 supply straps
-Liberty    SS, FF           timing at the pins
+Liberty    SS, TT, FF       timing at the pins, func mode
 netlist                     routed netlist with the scan chains stitched
 SPEF                        parasitics of the routed block
 SDC        func, shift      constraints of each mode
@@ -27,8 +27,57 @@ SDC        func, shift      constraints of each mode
 
 The banks are the ASAP7 flow platform's ``fakeregfile_32x46``, which comes as
 LEF, a typical-corner Liberty and a Verilog model, without a layout. The GDS
-therefore has no layout inside the eight bank instances, and both Liberty
-views of the block time the banks with the typical model.
+therefore has no layout inside the eight bank instances, and every Liberty
+view of the block times the banks with the typical model.
+
+Each Liberty view is written with the block's clocks propagated and holds the
+block's clock tree, so the chip times it with its own clocks propagated to the
+``clk`` and ``hclk`` pins. Port delays then count from the clock edge at the
+block's pin. With ideal clocks at the chip, the views move every port figure
+by the block's insertion delay and must not be used for sign-off. The input
+arcs hold the block's 5% derates, while the output arcs are written
+without them and take the chip's own. The views were written without an input
+driver, so the chip times its drivers into the block itself.
+
+The specification's port budgets count from the mean clock arrival at the
+block's registers. To place them on the views, each input delay is raised
+and each output delay lowered by that arrival, taken late for setup inputs
+and hold outputs and early for the others.
+
+=======  =================  =================  ===============
+corner   ``clk`` (ps)       ``hclk`` (ps)      run
+=======  =================  =================  ===============
+SS       246.6 to 285.3     71.9 to 85.8       handoff-a0-2
+TT       179.1 to 208.2     54.0 to 64.2       handoff-a0-2
+FF       140.4 to 164.7     43.6 to 51.5       handoff-a0-2
+=======  =================  =================  ===============
+
+Placed this way, the output figures read up to 17.8 ps (``clk``) and 6.9 ps
+(``hclk``) pessimistic at SS, the only corner where this was measured,
+because the flat block removes the pessimism of the clock path that it shares
+with its reference register.
+
+With every port delay counted from the clock at the pin, the views give the
+flat block's setup and hold slack within 1 ps at every port, except for the
+following, as read in run handoff-a0-2.
+
+================================  =====  ==========  ==========  ==========================
+paths                             check  SS (ps)     FF (ps)     use
+================================  =====  ==========  ==========  ==========================
+into ``dsp_credit``               setup  +21.0       +10.9       keep the margin
+out of ``ahb_hreadyout``          hold   -16.5       -7.3        pessimistic, may stand
+``rst_n`` to ``clk``              setup  +236.7      +132.5      time on the flat netlist
+``hresetn`` to ``hclk``           setup  +28.0       +24.4       time on the flat netlist
+``scan_en`` to ``hclk``           setup  +71.4       +43.8       time on the flat netlist
+================================  =====  ==========  ==========  ==========================
+
+A positive figure is slack that the views show and the block does not have.
+The views leave out the arc from CON to SN inside the full adders behind
+``dsp_credit``, so a chip path into those inputs must keep the listed margin.
+The three bounds ignore clock latency, which the views have folded into their
+arcs. They are checked with the routed netlist, its SPEF and ``ren_func.sdc``,
+whose port budgets are resolved at the block's reference registers for SS.
+The shift mode has no Liberty view.
 
 Clocks
 ------

@@ -48,14 +48,14 @@ $$($(1)_views)/ren_func.sdc $$($(1)_views)/ren_shift.sdc: $$($(1)_views)/ren.v
 $$($(1)_views)/ren.lef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/handoff/abstract.tcl
 	$$(call handoff_session,$(1),abstract,ss,abstract)
 
-$$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef flow/handoff/liberty.tcl constraints/func.sdc
+$$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef flow/handoff/liberty.tcl flow/handoff/port_slack.tcl constraints/func.sdc
 	$$(call handoff_session,$(1),liberty,$$*,liberty_$$*)
 
 $(HANDOFF_CHECKS)/$(1)/lef.pass: $$($(1)_views)/ren.lef flow/handoff/check_lef.tcl
 	$$(call handoff_session,$(1),check_lef,ss,check_lef)
 	touch $$@
 
-$(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/ren.v flow/handoff/check_liberty.tcl
+$(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/ren.v flow/handoff/check_liberty.tcl flow/handoff/port_slack.tcl
 	$$(call handoff_session,$(1),check_liberty,$$*,check_liberty_$$*)
 	touch $$@
 

@@ -1,12 +1,14 @@
-Hand-off views of revision A0 (run handoff-a0)
-==============================================
+Hand-off views of revision A0 (run handoff-a0-2)
+================================================
 
-The views were written from the routed database of run flow-run16 with
-``make handoff-a0``, its database and GDS given as
-``HANDOFF_A0_DB=build/flow/run16/results/asap7/ren/base/6_final.odb`` and
-``HANDOFF_A0_GDS=build/flow/run16/results/asap7/ren/base/6_final.gds``. The
-scripts are those of ``flow/handoff``, each run in a session of its own with
-two threads.
+The views were written from the signed-off A0 database
+(``build/flow/results/asap7/ren/base/6_final.odb`` and the GDS of the same
+build) with ``make handoff-a0 HANDOFF_THREADS=4``, with ``HANDOFF_VIEWS`` and
+``HANDOFF_CHECKS`` set to folders of the run's own. Every script of
+``flow/handoff`` ran in a session of its own with four threads, one corner a
+session. The make ended with the abstract readback passed and the timing
+model readback failed at SS and at FF, on the five and three port figures
+listed below.
 
 Views
 -----
@@ -14,90 +16,169 @@ Views
 ==============================  ========  ===============================================
 file                            size      content
 ==============================  ========  ===============================================
-``ren.odb``                     146 MB    routed database, copied
-``ren.gds``                     99.5 MB   layout, copied
-``ren.lef``                     118 kB    abstract, keep-out open on M1 to M4
+``ren.odb``                     153 MB    routed database, copied
+``ren.gds``                     104 MB    layout, copied
+``ren.lef``                     120 kB    abstract, keep-out open on M1 to M4
 ``ren_ss.lib``                  2.0 MB    timing model at SS, func mode
 ``ren_tt.lib``                  2.0 MB    timing model at TT, func mode
 ``ren_ff.lib``                  2.1 MB    timing model at FF, func mode
-``ren.v``                       10.5 MB   routed netlist
-``ren_ss.spef`` and the others  114 MB    parasitics, one file a corner
-``ren_func.sdc``                342 kB    func mode, port budgets resolved at SS
-``ren_shift.sdc``               343 kB    shift mode, port budgets resolved at SS
+``ren.v``                       11.0 MB   routed netlist
+``ren_ss.spef`` and the others  123 MB    parasitics, one file a corner
+``ren_func.sdc``                324 kB    func mode, port budgets resolved at SS
+``ren_shift.sdc``               325 kB    shift mode, port budgets resolved at SS
 ==============================  ========  ===============================================
 
-The platform has one set of extraction rules, so the three SPEF files are
-the same extraction and the corners differ in their Liberty alone. The bank
-Liberty has one corner, and every timing model uses it at SS, TT and FF.
+The three timing models are the same files, byte for byte, as those that the
+scripts of run handoff-a0 write from this database. The fault was in the
+readback, not in the models.
 
-Each timing model was written from the func constraints with the
-``set_driving_cell`` line taken out, and with clock source latency 0. Timing
-models leave out exceptions given with ``-through`` or ``-to``, and the
-crossing bounds between ``clk`` and ``hclk`` are of that kind. 24 output
-pins have no arc in the models (the first is ``dsp_uop[426]``). They were
-not examined.
+Cause
+-----
 
-The SDC of each mode was written after the mode's constraints were read
-against the built tree at SS. The reference pins that place the port
-budgets are therefore those of the SS session (``u_ckpt`` for ``clk`` and
-``u_ahb.state[0]`` for ``hclk``). At FF the sign-off picks other registers
-near the mean arrival.
+The old readback timed the model in a top whose port delays were moved by
+the clock arrival at the flat block's reference pins. Four checks were made
+on the A0 database, each in a session of its own at SS and at FF.
 
-Readback
---------
+Derates. The model's setup and hold arcs at the inputs already hold the 5%
+derates, and a derate set at the top does not change them. Its output arcs
+are written without derates. The old readback left the derates out of the
+top, so the outputs read 5% fast. With the clocks at the port, setup at the
+``clk`` outputs read -76.7 ps against -107.2 ps flat at SS, and hold 383.2
+against 363.6. With the derates kept at the top, the outputs agree within
+1 ps. The derates are therefore not counted twice. They were missing once.
 
-The abstract was read with the technology and cell LEF into an empty top,
-placed there at (10, 10) um and checked. It has 785 signal pins, which
-equals the port bits of the netlist, and VDD and VSS on M9 alone. Each of M1
-to M4 has four obstructions that leave the keep-out box (60.048, 45.900 to
-72.144, 58.320 um) open, and M5 to M9 are blocked over the whole block. The
-placement check passed. The same check failed, as it must, on a copy of the
-abstract with the M2 blockage over the whole die
-(``an obstruction on M2 reaches into the keep-out``).
+Clock reconvergence pessimism removal. With the port delays counted from
+the clock at the port, turning the removal off changes no port figure of the
+flat block, because a port path has no common clock path. With the delays
+counted from a reference pin, the flat output paths share the tree with the
+reference pin and get 17.8 ps (``clk``) and 6.9 ps (``hclk``) of credit at
+SS, which a model cannot give. The inputs get none.
 
-The timing model check failed at SS and at FF. A top that only wires the
-ports through to the model was timed with the port budgets of
-``ren_func.sdc``, each delay moved by the clock arrival at its reference
-pin, and compared with the flat block in the session that wrote the model.
-The tolerance is 5 ps.
+Reference pins. The old script took the clock arrival as the arrival at the
+first point of the worst path from the reference pin. That point is the
+register's output, so the clock-to-output delay was added (380.2 ps against
+285.3 ps at ``u_rename.r_old[9]`` for ``clk`` at SS). For ``hclk`` the worst
+path was a crossing bounded with ``-ignore_clock_latency``, so the early
+figure (157.0 ps) came out above the late one (97.3 ps). These two errors
+and the missing derates account for the 60 to 160 ps of run handoff-a0.
+With the arrivals that ``report_arrival`` gives (246.6 and 285.3 ps for
+``clk``, 71.9 and 85.8 ps for ``hclk`` at SS) and the derates kept, the
+moved comparison agreed within 1 ps apart from the output credit above and
+the misses listed below.
 
-===================  ========  =========  ========  =========
-worst slack (ps)     SS flat   SS model   FF flat   FF model
-===================  ========  =========  ========  =========
-setup, clk input     57.2      -43.0      300.4     238.8
-setup, clk output    170.1     327.1      376.6     470.8
-setup, hclk input    247.9     225.7      434.9     421.0
-setup, hclk output   1,162.4   1,268.5    1,319.6   1,300.7
-hold, clk input      1.2       89.5       5.1       58.4
-hold, clk output     91.2      48.6       31.7      6.0
-hold, hclk input     50.3      124.7      17.8      43.5
-hold, hclk output    105.7     51.9       45.0      31.6
-===================  ========  =========  ========  =========
+Constant outputs. The 24 pins without arcs are bits 34:32 of each lane of
+``dsp_uop``, the low bits of the record field, which hold the lane number.
+Each is driven in ``ren.v`` by a ``TIEHIx1_ASAP7_75t_L`` or
+``TIELOx1_ASAP7_75t_L`` cell alone (``dsp_uop[34:32]`` = 0 to
+``dsp_uop[426:424]`` = 7), and the model marks each with ``same_signal``
+as the constant. A constant output has no timing arc, so nothing is missing.
 
-Inputs read worse for setup and better for hold through the model, and
-outputs the other way round. That fits a clock that the model places later
-than the moved port budgets assume, by 60 to 160 ps. The cause was not
-found. Either the model's arcs hold part of the insertion delay in a way
-that the shift by the reference pin's arrival does not match, or the
-comparison pairs different paths. Until it is found, the models must not be
-used for hold at the chip.
+Fix
+---
 
-A second SS comparison with no shift at all gave differences of +281 ps
-(setup, ``clk`` inputs), -237 (hold, ``clk`` inputs), -224 (setup, ``clk``
-outputs) and +283 (hold, ``clk`` outputs). The shift that would match each
-group therefore lies between 224 and 283 ps, against 381 ps (late) and
-325 ps (early) at the reference pin of the flat block. The SS model's clock
-tree arcs on ``clk`` give 281 to 339 ps late and 185 to 230 ps early. No
-single shift matches all four groups, so the chip cannot place the
-specification's port budgets on the models by one latency per clock.
+The model is written and the flat figures are taken in one session, from the
+func constraints without ``set_driving_cell``, read as before the tree, so
+that every port delay counts from the clock at the port, with the clocks
+propagated. The readback top reads the same constraints with the 5% derates
+kept (only the bank's own derate, which names a library that the top lacks,
+is left out), and propagates its clocks. With ideal clocks at the top, the
+model moves every figure by its clock tree arcs (setup at the ``clk``
+inputs read 202.1 ps against 406.8 ps flat at SS).
 
-Without the input driver, flat hold at the ``clk`` inputs is 1.2 ps at SS
-and 5.1 ps at FF, against 12.6 ps at FF in sign-off with the driver.
+The comparison is now made for every port. An input gets a setup and a hold
+figure for each clock that captures a path from it, an output one of each for
+its worst path, and the clock ports are left out. A figure whose path is
+launched by another clock or by none (a crossing or a reset input) is listed
+as ``bound`` and not judged, because its bound ignores clock latency, which
+the model has folded into its arcs. The tolerance is 5 ps. 1,476 figures are
+judged at each corner, and 3 are listed as bounds.
+
+Results
+-------
+
+The largest difference (model minus flat) of each group, before and after.
+Before is the readback of run handoff-a0 run again on the A0 database, which
+compared the worst figure of each group. After compares each port.
+
+=====================  ==========  ==========  ==========  ==========
+difference (ps)        SS before   SS after    FF before   FF after
+=====================  ==========  ==========  ==========  ==========
+setup, clk input       -77.8       +21.0       -58.5       +10.9
+setup, clk output      +146.3      -0.9        +80.9       -0.6
+setup, hclk input      -23.5       -0.1        -14.7       -0.0
+setup, hclk output     +35.3       -0.6        +48.7       -0.5
+hold, clk input        +83.1       +0.1        +48.7       +0.1
+hold, clk output       -42.6       -0.8        -32.0       -0.4
+hold, hclk input       +85.2       +0.1        +32.0       +0.1
+hold, hclk output      -68.1       -16.5       -22.9       -7.3
+=====================  ==========  ==========  ==========  ==========
+
+Apart from the misses below, every judged figure is within 0.9 ps at SS and
+0.6 ps at FF. The TT model was compared by hand with the same script and
+gave the same picture (largest 14.4 ps at ``dsp_credit[1]``, -10.2 ps at
+``ahb_hreadyout``, all others within 0.6 ps).
+
+Misses
+------
+
+===================  =====  =======  =======  ==================================
+port                 check  SS (ps)  FF (ps)  cause
+===================  =====  =======  =======  ==================================
+``dsp_credit[1]``    setup  +21.0    +10.9    adder arc from CON to SN dropped
+``dsp_credit[0]``    setup  +6.3     +6.5     the same
+``dsp_credit[2]``    setup  +6.7     +3.7     the same
+``dsp_credit[3]``    setup  +6.2     +3.6     the same
+``ahb_hreadyout``    hold   -16.5    -7.3     not found
+===================  =====  =======  =======  ==================================
+
+The worst ``dsp_credit`` paths pass from the CON output to the SN output
+inside ``FAx1_ASAP7_75t_L`` cells, and the model leaves that arc out. With it
+disabled in the flat block (``set_disable_timing -from CON -to SN`` on the
+FAx1 cells), the four flat figures at SS equal the model's to 0.1 ps. The
+model is therefore optimistic there, by up to 21.0 ps at SS. This was
+checked at SS only.
+
+At ``ahb_hreadyout`` the model reads hold 16.5 ps short of the flat block,
+which is on the safe side. The model marks the pin ``behind_joint_inputs``,
+and ``ahb_hresp``, marked the same, agrees within 0.8 ps. Timing the flat
+block with inputs of a gate switching one by one did not change its
+figure, and the cause was not found.
+
+Bounds
+------
+
+=====================  ======  =======  =======
+path                   check   SS (ps)  FF (ps)
+=====================  ======  =======  =======
+``rst_n`` to ``clk``   setup   +236.7   +132.5
+``hresetn`` to hclk    setup   +28.0    +24.4
+``scan_en`` to hclk    setup   +71.4    +43.8
+=====================  ======  =======  =======
+
+Each is a ``set_max_delay -ignore_clock_latency`` bound, and the model is
+optimistic by about the clock latency at the capturing register. The flat
+slack of each is at least 530.9 ps.
+
+Readback of a wrong model
+-------------------------
+
+The check failed, as it must, on two wrong SS models. With the FF model in
+its place, 1,422 of the 1,476 figures differed by more than 5 ps. With the
+hold tables of ``dec_valid[0]`` raised by 10 ps, that figure failed
+(``hold clk from clk flat -136.1 model -146.1 difference -10.0``) beside the
+five misses above.
+
+The abstract readback passed as in run handoff-a0: 785 signal pins against
+785 port bits, VDD and VSS on M9 alone, the keep-out open on M1 to M4 and
+covered on M5 to M7.
 
 Not run
 -------
 
-- Revision B0, whose database was not yet built.
-- The TT model was written but not compared.
+- Revision B0, whose database is not yet equal to its RTL.
 - The shift mode has no timing model and no readback of its SDC.
+- The readback of port budgets counted from the mean register arrival is not
+  part of the check. It was made by hand at SS only.
+- The cause at ``ahb_hreadyout`` was not found, and the adder arc was
+  confirmed at SS only.
 - The GDS was copied and not read back.

@@ -16,32 +16,25 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 
-set ::clock_tree_built 1
+# Read as before the tree, the port budgets count from the clock at the port
+# and not from a register inside, which the top of the readback can name too.
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 
 source [file join [file dirname [info script]] port_slack.tcl]
 write_port_slack $checks/flat_$corner.txt
 
-# clock arrival at each reference pin, which the top adds to its port delays
-write_sdc $checks/func_$corner.sdc
-set stream [open $checks/func_$corner.sdc]
-set written [read $stream]
+# mean clock arrival, to move the specification's port budgets to the clock port
+set ::clock_tree_built 1
+set stream [open $checks/arrival_$corner.txt w]
+foreach clock [all_clocks] {
+  set pin [lindex [at_mean_arrival $clock] 3]
+  if {$pin eq ""} {
+    error "no register near the mean arrival of [get_name $clock]"
+  }
+  puts $stream [format "%s %.1f %.1f %s" [get_name $clock] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
 close $stream
-set latency [open $checks/latency_$corner.txt w]
-foreach {-> clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\] \S+ -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
-  if {[info exists seen($clock)]} {
-    continue
-  }
-  set seen($clock) $pin
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -from [get_pins $pin] -path_delay $delay] 0]
-    set start [lindex [get_property $path points] 0]
-    puts $latency "$clock $delay [format %.1f [get_property $start arrival]] $pin"
-  }
-}
-close $latency
-if {[array size seen] != [llength [all_clocks]]} {
-  error "reference pins found for [array names seen] only"
-}

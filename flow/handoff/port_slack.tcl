@@ -1,40 +1,51 @@
-# worst setup and hold slack at the ports, by clock and direction
-# A path counts as input when it starts at a port and ends inside, as output
-# when it starts inside and ends at a port. Inside is a register of the flat
-# block, or a pin of the block's model at the top.
+# worst setup and hold slack of each port, by capturing clock
+# An input counts once for each clock that captures a path from it, an output
+# once for its worst path. Clock ports are left out, because their slack is
+# that of the paths inside. Each figure also names the launching clock, so a
+# crossing or a reset input can be told from a port budget.
+proc clock_label {clock} {
+  expr {$clock eq "" ? "none" : [get_name $clock]}
+}
+
 proc port_slack {} {
-  set worst {}
-  foreach check {setup hold} delay {max min} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-                 -unique_paths_to_endpoint]
-    foreach path $paths {
-      set clock [get_property $path endpoint_clock]
-      if {$clock eq ""} {
-        continue
-      }
-      set from_port [[get_property $path startpoint] is_top_level_port]
-      set to_port [[get_property $path endpoint] is_top_level_port]
-      if {$from_port && !$to_port} {
-        set direction input
-      } elseif {!$from_port && $to_port} {
-        set direction output
-      } else {
-        continue
-      }
-      set key "$check [get_name $clock] $direction"
-      set slack [get_property $path slack]
-      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-        dict set worst $key $slack
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set figures {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach clock [all_clocks] {
+      foreach check {setup hold} delay {max min} {
+        set path [lindex [find_timing_paths -from $port -to $clock -path_delay $delay] 0]
+        if {$path ne ""} {
+          dict set figures [list [get_full_name $port] $check [get_name $clock]] \
+            [list [clock_label [get_property $path startpoint_clock]] [get_property $path slack]]
+        }
       }
     }
   }
-  return $worst
+  foreach port [all_outputs] {
+    foreach check {setup hold} delay {max min} {
+      set path [lindex [find_timing_paths -to $port -path_delay $delay] 0]
+      if {$path ne ""} {
+        dict set figures [list [get_full_name $port] $check [clock_label [get_property $path endpoint_clock]]] \
+          [list [clock_label [get_property $path startpoint_clock]] [get_property $path slack]]
+      }
+    }
+  }
+  return $figures
 }
 
 proc write_port_slack {file} {
   set stream [open $file w]
-  dict for {key slack} [port_slack] {
-    puts $stream "$key [format %.1f $slack]"
+  dict for {key value} [port_slack] {
+    lassign $value launch slack
+    puts $stream "$key $launch [format %.1f $slack]"
   }
   close $stream
 }
