@@ -230,12 +230,11 @@ be run alone with its own ``+test=``.
        ``e+1``. A comparison registered from the count before the last fire
        lets a second group of need 8 into the reserve.
      - medium
-     - Rule 8 reads a register loaded at each edge with the free count plus
-       the commit and walk returns of that edge minus its fire, so returns
-       count from the next edge. Returns of a restore or a flush-all count one
-       edge later (specification, Revision B0).
-     - No test yet. The model checks rule 8 only against its own count, which
-       is never below the unit's, so a group held one cycle too long passes.
+     - Superseded by B8. Rule 8 reads the ``STATUS`` free count, which leaves
+       out the returns of the last edge, so every return counts from the
+       second edge after it (specification, Revision B0).
+     - Bench run ``reserve_returns``: 11 free, eight returned at ``e``, the
+       group waits at ``e`` and ``e+1`` and fires at ``e+2``.
    * - B4
      - The edge at which a row leaves the count of rows in flight was not set
        against the edge at which its tags return.
@@ -286,6 +285,37 @@ be run alone with its own ``+test=``.
      - Model case ``b0_zero_recover`` and bench run ``zero_recover``, a walk
        and a restore over zero-idiom records.
 
+   * - B8
+     - The exact count of rule 8 sat behind the fire decision.
+     - The count register was loaded with the free count plus the returns
+       minus the tags of the fire, so an 8-bit adder followed ``fire``, the
+       block's least slack. The reserve ECO on the A0 layout missed setup by
+       477 ps (run eco-b0-reserve). Comparing the lagging count with ``need``
+       before the fire still missed by 151 ps (run eco1-a).
+     - high
+     - Rule 8 reads the ``STATUS`` free count, takes a fire at the last edge
+       as eight tags and the group's need as eight, and compares with 12.
+       Nothing but the fire decision follows it, and it is two gate levels
+       deep. It is conservative, and the bound of four and the clause for the
+       oldest group are argued again (specification, Revision B0).
+     - Bench run ``reserve_returns`` and the bound of four, asserted at every
+       edge of every B0 run.
+   * - B9
+     - The intra-group override of the zero tag was too large for an ECO.
+     - Giving 191 to a later source or old tag of the same group forces the
+       tag into 24 source and 6 old-tag overrides, and every lane after a
+       zero idiom moves down one pick position. As gates spliced into the
+       frozen netlist that is about 250 cells beside the rest of the zero
+       idiom, above the 300 cells of one ECO. The positions also feed the
+       overrides through intermediate sums that have no register name.
+     - high
+     - Only the last valid op of a group is renamed as a zero idiom, and a
+       marked op anywhere else is renamed as an ordinary op (specification,
+       interface specification and integration notes, Revision B0). The
+       override and the pick positions then stay as in revision A0.
+     - Bench run ``zero_override``, with a marked op read by a later op of
+       the same group and by the first op of the next group.
+
 The following cases were checked against the text and hold as written.
 
 .. list-table::
@@ -305,8 +335,9 @@ The following cases were checked against the text and hold as written.
      - Model case ``b0_zero_retire``, bench run ``zero_commit``. No test yet
        puts both in one commit cycle.
    * - c
-     - The intra-group override from a zero-idiom lane, for a source, an old
-       tag and a cross read of a wide zero idiom.
+     - A marked op read by a later op of its group, which renames it as an
+       ordinary op, and a zero idiom read by the first op of the next group,
+       for a source, an old tag and a cross read of a wide zero idiom.
      - Model case ``b0_zero_override``, bench run ``zero_override``.
    * - d
      - With nothing in flight every group can fire, so the reserve never

@@ -221,10 +221,15 @@ revision A0, decode keeps the bit clear. The block ignores it there apart
 from passing it to payload bit 15, so a set bit has no effect on renaming,
 but the receiver would then see payload bit 15 set on ordinary micro-ops.
 
+The block renames an op as a zero idiom only when it is the last valid op of
+its group, and renames a marked op anywhere else as an ordinary op, so decode
+gets the most from zero idioms by ending a group after one.
+
 Tag 191 is the zero tag in revision B0. The register file must read physical
 half 191 as zero and must never write it. A micro-op with payload bit 15 set
 and ``dst_tag`` = 191 writes no result, and its credit and retire are as for
-any micro-op.
+any micro-op. A micro-op with payload bit 15 set and any other ``dst_tag``
+must execute and write its result as any micro-op.
 
 The ROB bound follows from fire rule 1 (Argali-REN specification, section
 Revision B0). A tag returns to the free vector six edges plus the ROB's retire
@@ -233,7 +238,8 @@ many tags are out. The pick register needs eight tags and the free vector
 eight more for the next refill. With 127 free tags a tag must therefore be
 back within (127 - 16) / 8 = 13.9, so 13 edges of its fire, against
 (128 - 16) / 8 = 14 in revision A0, and the ROB must retire each micro-op
-within seven ``clk`` cycles of sampling it at the dispatch port. The reserve
-of four tags would allow 14 edges, so it does not bind at the full rate.
+within seven ``clk`` cycles of sampling it at the dispatch port. Fire rule 8,
+which counts returns two edges late and each fire as eight tags, also allows
+13 edges, so it does not bind at the full rate.
 Zero-idiom lanes take no tag and only relax the bound. The latency from the
 decode transfer to the dispatch port stays four cycles.

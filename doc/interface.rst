@@ -170,16 +170,20 @@ fire rules          1 to 7                       1 to 8
 
 A zero-idiom op is dispatched like any op. Each of its micro-ops is presented
 with ``dst_tag`` = 191, its source tags and record index as usual and payload
-bit 15 set, and takes one credit. A later micro-op of the same or a later
-group that reads the destination half gets source tag 191 until the half is
-written again or the zero-idiom op is flushed. The ROB retires and flushes it
-as any micro-op. ``DBG_LOG`` shows its record with new tag 191 and the old tag
+bit 15 set, and takes one credit. A micro-op of a later group that reads the
+destination half gets source tag 191 until the half is written again or the
+zero-idiom op is flushed. Only the last valid op of a group is a zero-idiom
+op. An op with ``dst_en`` and the reserved bit set that a valid op follows in
+its group is renamed as an ordinary op, and its micro-ops show a tag other
+than 191 with payload bit 15 set. The ROB retires and flushes it as any
+micro-op. ``DBG_LOG`` shows its record with new tag 191 and the old tag
 of the half, and ``DBG_MAP`` shows 191 for the half once it is renamed or
 retired, until the half is written again or the zero-idiom op is flushed.
 
 The free count in ``STATUS`` never includes tag 191. It reads 127 after reset
 and can reach 191 once zero idioms have replaced mapped tags and retired. A
-group may wait in C while rows are in flight and fewer than ``need + 4`` tags
-are free in the cycle that ends at the edge, and each such cycle counts in
-``STALLS``. Tags that return at an edge count for the reserve from the next
-edge on.
+group may wait in C while rows are in flight and the count of fire rule 8 is
+below 12, whatever the group's ``need``, and each such cycle counts in
+``STALLS``. That count is the ``STATUS`` free count of the cycle before, less
+eight after a fire, so tags that return at an edge count for the reserve from
+the second edge after it.

@@ -450,7 +450,7 @@ entry of both maps holds 191 and nothing is in flight. Every counter of the
 free count is therefore 8 bits wide.
 
 Zero-idiom op. An op with ``dst_en`` set and the reserved bit (op bit 47) set
-is a zero-idiom op. Each of its lanes, one for a narrow op and both for a wide
+is a zero-idiom op when it is the last valid op of its group. Each of its lanes, one for a narrow op and both for a wide
 op, is renamed as follows:
 
 - The new tag is 191, and no tag is taken from the pick register for the lane.
@@ -458,8 +458,6 @@ op, is renamed as follows:
   writes the same half, else from the map entry.
 - The speculative map entry of the half takes 191 when the lane is the
   youngest writer of the half in the group.
-- A later source or old tag in the same group that reads the half gets 191 by
-  the intra-group override.
 - The record holds the old tag and new tag 191, and ``dsp_uop`` shows
   ``dst_tag`` = 191 with the payload passed through, so bit 15 of the payload
   is 1.
@@ -469,34 +467,51 @@ zero-idiom op. The pick register gives its tags to these lanes in lane order.
 An op with the reserved bit set and ``dst_en`` clear is an ordinary op without
 a destination. Its lanes take credits and records as in revision A0.
 
+Last op only. An op with ``dst_en`` and the reserved bit set that is followed
+by a valid op in its group is renamed as an ordinary op: it takes a tag from
+the pick register, and its micro-ops show that tag with payload bit 15 set.
+No later op of the group can then read or overwrite the zero tag, so the
+intra-group override of revision A0 never meets it, and the lanes of a zero
+idiom come after every other lane, so the pick positions of the other lanes
+are those of revision A0. Giving 191 to later ops of the same group would
+force the tag into 24 source and 6 old-tag overrides and shift the pick
+positions of every later lane, about 250 cells beyond the rest of the zero
+idiom and more than one ECO may add. Decode gets the full benefit by ending a
+group after a zero idiom.
+
 Fire rule 8. At each edge the group in C fires only if, in addition to fire
 rules 1 to 7, one of the following holds:
 
-- The free count of rule 8 is at least ``need + 4``.
+- The count of rule 8 is at least 12, the largest ``need`` plus 4.
 - No log row is in flight.
 
 With no row in flight the group in C is the oldest group in the block, and it
 may use the four reserved tags. Like rules 1 to 7, the rule is decided from
-registers alone.
+registers alone, so that only the fire decision itself follows it. The
+group's own ``need`` is left out and taken as eight: a comparison with it
+would add five gate levels to the fire decision, which has the least slack in
+the block, and on the routed layout of revision A0 such a comparison missed
+setup by 151 ps (run eco1-a).
 
-Free count of rule 8. Rule 8 reads a register of its own, not the copy in
-``STATUS``. At every edge this register is loaded with the number of tags in
-the free vector and the pick register during the cycle that ends at the edge,
-plus the tags that commit and the walk return at the edge, minus the tags that
-the group firing at the edge takes. At edge ``e`` rule 8 therefore sees the
-tags that are in the free vector and the pick register in the cycle before
-``e``. The returns of edge ``e - 1`` count, and those of edge ``e`` do not.
-For example, with rows in flight, 11 free tags and commit returning eight at
-edge ``e``, a group with ``need`` = 8 waits at ``e`` and can fire at ``e + 1``.
+Count of rule 8. Rule 8 reads the free count of ``STATUS`` and the rename
+register's valid bit. At edge ``e`` the free count holds the number of tags in
+the free vector and the pick register in the cycle between edges ``e - 2`` and
+``e - 1``. The count of rule 8 is that number minus eight when a group fired
+at edge ``e - 1``, whatever its ``need``, and the number itself otherwise.
 
-The register must hold the count after the edge, including that edge's fire.
-A comparison registered from the count before the fire lags by one fire and
-lets a group that is not the oldest take the reserve.
-
-Tags that a restore or a flush-all returns are left out of the register until
-the next edge. After a restore the recovery goes on, so fire rule 3 holds the
-group in that cycle. After a flush-all no row is in flight, so clause 2 lets
-the group fire.
+The count is never above the number of tags in the free vector and the pick
+register in the cycle before ``e``, because the fire at ``e - 1`` took at most
+eight and the returns of ``e - 1`` only add to it. Rule 8 is therefore
+conservative: it can hold a group that an exact count would let fire, and
+never lets a group into the reserve. Returns of every kind count from the
+second edge after they land, and a group waits for 12 tags whatever its
+``need``. For example, with rows in flight, no fire, 11 tags in the free
+vector and the pick register and commit returning eight at edge ``e``, a
+group with ``need`` = 8 waits at ``e`` and at ``e + 1`` and can fire at
+``e + 2``. A group with ``need`` = 1 waits there as well. While a group waits,
+no group fires, so the count is not lowered by eight, and the group fires as
+soon as 12 tags have been in the free vector and the pick register for two
+edges.
 
 Rows in flight and returns. Commit releases a row at the edge at which it
 reads the last valid record of the row, or passes the empty lanes after it. A
@@ -512,28 +527,34 @@ in the free vector.
 The reserve never holds the oldest group. From reset on, the free count is at
 least 4 at every edge. Wherever fire rule 3 allows a fire, clause 1 of rule 8
 holds whenever clause 2 does, except at the first edge after a flush-all. The
-argument has two parts:
+argument has three parts:
 
+- A fire at edge ``e`` with rows in flight needs the count of rule 8 to be at
+  least 12, so at least ``need + 4``. The tags in the free vector and the pick register before
+  ``e`` are at least that count, so at least 4 are left after the fire, and the
+  returns of ``e`` only add to them. A fire with no row in flight leaves at
+  least 103 (next part). Nothing else lowers the count.
 - With no row in flight and no recovery in progress, every record has been
   read by commit, and at most 16 of them, from its last two reads, are not yet
   applied. A retirement map entry is either the speculative entry of its half
   or the old tag of such a record, and so is the new tag of such a record. The
   live tags other than 191 are therefore at most the 64 speculative entries
   and 16 old tags, so at least 191 - 80 = 111 tags are free or in the pick
-  register, and 127 once commit has applied its reads. Clause 1 needs at most
-  12.
-- A fire with rows in flight never falls in the cycle after a restore or a
-  flush-all, so the register holds the exact count there, and the fire leaves
-  at least 4. A fire with no row in flight leaves at least 103. Nothing else
-  lowers the count.
+  register, and 127 once commit has applied its reads.
+- At such an edge ``e`` the count of rule 8 lacks the returns of ``e - 1`` and
+  takes eight for a fire at ``e - 1``. Commit and the last read of a walk return
+  at most 16 tags at one edge, so the count is at least 111 - 16 - 8 = 87,
+  while clause 1 needs 12. A restore at ``e - 1`` leaves the recovery
+  in progress at ``e``, so fire rule 3 holds the group there. A flush-all at
+  ``e - 1`` returns every tag in flight, and the count can then read below
+  12, while the free count itself is at least 127, because the log is
+  empty and both maps hold the same entries.
 
-Clause 2 decides a fire in one case only. At the first edge after a flush-all
-the register lacks the returned tags and can read below ``need + 4``, while
-the free count itself is at least 127, because the log is empty and both maps
-hold the same entries. The group fires there by clause 2, and a design without
-clause 2 would hold it for one more cycle. A testbench of revision B0 must
-assert the bound of 4 at every edge. Once the pick register is refilled, rule
-1 holds for any group with no row in flight as well.
+Clause 2 therefore decides a fire in one case only, at the first edge after a
+flush-all. A design without clause 2 would hold the group there for one more
+cycle. A testbench of revision B0 must assert the bound of 4 at every edge.
+Once the pick register is refilled, rule 1 holds for any group with no row in
+flight as well.
 
 Returns of tag 191. A freed tag equal to 191 is dropped in commit, the walk, a
 restore and a flush-all, whatever the other tag of the record. Bit 191 of the
@@ -585,7 +606,8 @@ records). With a fire of eight tags at every edge, 8R tags are out. Fire rule
 the next refill, so 8R must not exceed 127 - 16. That gives R at most
 (127 - 16) / 8 = 13.9, so 13 edges, against (128 - 16) / 8 = 14 in revision
 A0. The ROB must therefore retire each micro-op within seven cycles of
-sampling it at the dispatch port, one cycle less than in revision A0. Fire
-rule 8 needs 127 - 8R to be at least 12, which allows 14 edges, so the reserve
-does not bind at the full rate and the cycle is lost to tag 191. The rename
+sampling it at the dispatch port, one cycle less than in revision A0. At the
+full rate the count of rule 8 is 127 - 8R - 8, which must be at least 12, so
+rule 8 also allows 13 edges. The reserve does not bind at the full rate, and
+the cycle is lost to tag 191. The rename
 latency stays four cycles, under the specification's limit of five.

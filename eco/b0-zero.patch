@@ -1,69 +1,41 @@
 --- a/rtl/ren_decode.sv
 +++ b/rtl/ren_decode.sv
-@@ -140,13 +140,22 @@
+@@ -140,6 +140,20 @@
      end
    end
  
 +  // a zero idiom writes the zero tag and takes no pick tag
++  // Only the last op of a group is renamed as a zero idiom. No later op of the group can then read or
++  // overwrite the zero tag, and the pick positions of the other lanes stay as they are.
 +  logic [NUM_OPS-1:0] zero;
 +
 +  always_comb begin
 +    for (int k = 0; k < NUM_OPS; k++) begin
 +      zero[k] = head_op[k].dst_en & head_op[k].payload[15];
++      for (int j = k + 1; j < NUM_OPS; j++) begin
++        zero[k] = zero[k] & ~head_valid[j];
++      end
 +    end
 +  end
 +
    // tag need and pick positions
    always_comb begin
      need = 4'd0;
-     count = 4'd0;
-     for (int l = 0; l < NUM_LANES; l++) begin
-       pidx[l] = need[2:0];
--      need = need + {3'd0, write[l]};
-+      need = need + {3'd0, write[l] & ~zero[l/2]};
+@@ -149,6 +163,11 @@
+       need = need + {3'd0, write[l]};
        count = count + {3'd0, lane[l]};
      end
-   end
-@@ -161,8 +170,8 @@
-           for (int j = 0; j < k; j++) begin
-             if (write[2*j + (h ^ int'(head_op[k].cross_src[i]))] &
-                 (head_op[j].dst == head_op[k].src[i])) begin
--              ovr[2*k+h][i] = 1'b1;
--              ovr_pidx[2*k+h][i] = pidx[2*j + (h ^ int'(head_op[k].cross_src[i]))];
-+              ovr[2*k+h][i] = ~zero[j];
-+              ovr_pidx[2*k+h][i] = zero[j] ? 3'd1 : pidx[2*j + (h ^ int'(head_op[k].cross_src[i]))];
-             end
-           end
-         end
-@@ -170,8 +179,8 @@
-         ovr_old_pidx[2*k+h] = 3'd0;
-         for (int j = 0; j < k; j++) begin
-           if (write[2*j+h] & (head_op[j].dst == head_op[k].dst)) begin
--            ovr_old[2*k+h] = 1'b1;
--            ovr_old_pidx[2*k+h] = pidx[2*j+h];
-+            ovr_old[2*k+h] = ~zero[j];
-+            ovr_old_pidx[2*k+h] = zero[j] ? 3'd1 : pidx[2*j+h];
-           end
-         end
-       end
-@@ -220,6 +229,9 @@
-     c_block <= |(head_valid & {head_op[3].block, head_op[2].block, head_op[1].block, head_op[0].block});
++
++    // the lanes of a zero idiom come last, so leaving them out of the need moves no pick position
++    for (int l = 0; l < NUM_LANES; l++) begin
++      need = need - {3'd0, write[l] & zero[l/2]};
++    end
    end
  
-+  // An override from a zero idiom is held as a cleared override with position 1, a pair that the A0
-+  // decode never writes, so the zero tag needs no extra bit in the crack register.
-+
-   // Only the bits that can change are kept: lane l picks at most position l, op k overrides from lanes
-   // below 2k, op 0 has nothing to override and op 3 is always the last writer.
-   for (genvar l = 0; l < NUM_LANES; l++) begin : g_crack
+   // intra-group compares
 --- a/rtl/ren_free.sv
 +++ b/rtl/ren_free.sv
-@@ -213,11 +213,12 @@
-       back = back | in_flight;
-       gone = '1;
-     end
-+    back[ZERO_TAG] = 1'b0;
-   end
+@@ -216,18 +216,20 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -72,32 +44,20 @@
        in_flight <= '0;
      end else begin
        free_vec <= (free_vec & ~taken) | back;
-@@ -239,7 +240,7 @@
+       in_flight <= (in_flight | fire_mask) & ~gone;
+     end
++    // the zero tag never enters the free vector, from power-up on
++    free_vec[ZERO_TAG] <= 1'b0;
+   end
  
+   // free count, one cycle behind the free list
    always_ff @(posedge clk) begin
      if (rst) begin
 -      free_count <= 8'd128;
 +      free_count <= 8'd127;
      end else begin
-       free_count <= free_sum;
-     end
-@@ -253,13 +254,14 @@
-   always_comb begin
-     returned = 5'd0;
-     for (int l = 0; l < NUM_LANES; l++) begin
--      returned = returned + {4'd0, commit_old_valid[l]} + {4'd0, undo_valid[l]};
-+      returned = returned + {4'd0, commit_old_valid[l] & (commit_old[l] != ZERO_TAG)}
-+                          + {4'd0, undo_valid[l] & (undo_new[l] != ZERO_TAG)};
-     end
-   end
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
--      free_now <= 8'd128;
-+      free_now <= 8'd127;
-     end else begin
-       free_now <= free_sum + {3'd0, returned} - {4'd0, used};
-     end
+       logic [7:0] sum;
+       sum = {4'd0, pick_count};
 --- a/rtl/ren_pkg.sv
 +++ b/rtl/ren_pkg.sv
 @@ -16,6 +16,7 @@
@@ -110,30 +70,48 @@
    typedef logic [4:0] areg_t;
 --- a/rtl/ren_rename.sv
 +++ b/rtl/ren_rename.sv
-@@ -107,7 +107,7 @@
+@@ -96,6 +96,17 @@
+     end
+   end
+ 
++  // pick register as renaming sees it
++  // A zero idiom is the last op of its group, so its lanes hold the pick positions from need on, which
++  // no other lane reads. These positions read as the zero tag.
++  tag_t [NUM_LANES-1:0] pick_view;
++
++  always_comb begin
++    for (int p = 0; p < NUM_LANES; p++) begin
++      pick_view[p] = (4'(p) >= c_need) ? ZERO_TAG : pick[p];
++    end
++  end
++
+   // tags per lane
+   tag_t [NUM_LANES-1:0]      new_tag;
+   tag_t [NUM_LANES-1:0]      dst_tag;
+@@ -110,7 +121,7 @@
        int h;
        k = l / 2;
        h = l % 2;
 -      new_tag[l] = pick[c_pidx[l]];
-+      new_tag[l] = (c_op[k].dst_en & c_op[k].payload[15]) ? ZERO_TAG : pick[c_pidx[l]];
++      new_tag[l] = pick_view[c_pidx[l]];
        dst_tag[l] = c_write[l] ? new_tag[l] : NO_TAG;
        areg[l] = c_write[l] ? c_op[k].dst : 5'd0;
  
-@@ -116,6 +116,8 @@
+@@ -118,7 +129,7 @@
+         if (~c_op[k].src_en[i]) begin
            src_tag[l][i] = NO_TAG;
          end else if (c_ovr[l][i]) begin
-           src_tag[l][i] = pick[c_ovr_pidx[l][i]];
-+        end else if (c_ovr_pidx[l][i] != 3'd0) begin
-+          src_tag[l][i] = ZERO_TAG;
+-          src_tag[l][i] = pick[c_ovr_pidx[l][i]];
++          src_tag[l][i] = pick_view[c_ovr_pidx[l][i]];
          end else if (c_op[k].cross_src[i] ^ 1'(h)) begin
            src_tag[l][i] = map_tag[1][4*k+i];
          end else begin
-@@ -130,6 +132,8 @@
+@@ -132,7 +143,7 @@
+       end else if (~c_write[l]) begin
          old_tag[l] = NO_TAG;
        end else if (c_ovr_old[l]) begin
-         old_tag[l] = pick[c_ovr_old_pidx[l]];
-+      end else if (c_ovr_old_pidx[l] != 3'd0) begin
-+        old_tag[l] = ZERO_TAG;
+-        old_tag[l] = pick[c_ovr_old_pidx[l]];
++        old_tag[l] = pick_view[c_ovr_old_pidx[l]];
        end else begin
          old_tag[l] = map_tag[h][4*k+3];
        end
