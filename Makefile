@@ -26,7 +26,10 @@ SYNTH_PARAMETERS := $(if $(NUM_CKPT),NUM_CKPT=$(NUM_CKPT))
 
 include tools/tools.mk
 
-FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' 2>/dev/null | sort) tools/tools.mk
+# the ECO, hand-off and picture scripts and the target check read a layout and never make one
+FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' -not -path 'flow/eco/*' \
+	-not -path 'flow/handoff*' -not -name 'picture*' -not -name check_targets.py -not -name eco_room.tcl \
+	2>/dev/null | sort) tools/tools.mk
 
 # content stamps
 # a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date
@@ -103,6 +106,8 @@ $(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
 
 $(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sum | $(FLOW_RESULTS)/5_route.odb
 	$(call flow_stage,finish)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.def ;
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(@D)
@@ -233,3 +238,4 @@ include eco/source.mk
 include eco/layout.mk
 include eco/signoff.mk
 include flow/handoff.mk
+include flow/picture.mk

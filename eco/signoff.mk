@@ -15,8 +15,26 @@ signoff-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_GDS)
 	status=0; signoff run signoff/ren_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/b0 || status=$$?; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; exit $$status
 
-checks-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_FINAL_DEF)
+checks-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_DIR)/mutant/rejected
 	python3 scripts/xprop.py --out build/checks/xprop-b0 $(foreach file,$(B0_RTL_CHANGED),--replace $(file)=$(B0_SRC)/$(file))
 	python3 scripts/scan_shift.py $(B0_DIR)/eco2/$(TOP).v --out build/checks/scan-b0
 	python3 flow/check_targets.py $(B0_FINAL_DEF)
+	python3 flow/eco/compare.py --start-def $(FLOW_RESULTS)/6_final.def --end-def $(B0_DIR)/eco1/$(TOP).def --limit $(ECO_LIMIT) | head -n 6
+	python3 flow/eco/compare.py --start-def $(B0_DIR)/eco1/$(TOP).def --end-def $(B0_DIR)/eco2/$(TOP).def --limit $(ECO_LIMIT) | head -n 6
 	python3 scripts/xprop.py --netlist $(B0_NETLIST) --out build/checks/xprop-netlist-b0
+
+# the proof before layout must reject a gate module with one threshold off by one
+$(B0_DIR)/mutant/gates.v: tests/cases/eco1_off_by_one.sv tools/eco_gates.tcl
+	mkdir -p $(@D)
+	$(call eco_gates,$@,reserve_gate,$<,$(ECO_GATE_PS))
+
+$(B0_DIR)/mutant/eco.v: $(B0_DIR)/mutant/gates.v $(FLOW_RESULTS)/6_final.v eco/eco1.spec flow/eco/splice.py
+	python3 flow/eco/splice.py --layout $(FLOW_RESULTS)/6_final.v --gates $< --spec eco/eco1.spec --prefix eco1 \
+		--liberty $$(cat $(SYNTH_DIR)/libraries.txt) --netlist $@ --tcl $(@D)/patch.tcl --summary $(@D)/splice.json
+
+$(B0_DIR)/mutant/rejected: $(B0_DIR)/mutant/eco.v $(B0_WORK)/reserve/reference/$(TOP).v
+	rm -rf $(@D)/prove $@
+	{ $(call equivalence_job,$(@D)/prove,$(B0_WORK)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) || true; }
+	tail -n 1 $(@D)/prove/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/prove/run.log
+	touch $@

@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser(description="cells added, removed, resized and moved between two layouts")
     parser.add_argument("--start-def", required=True)
     parser.add_argument("--end-def", required=True)
+    parser.add_argument("--limit", type=int, help="most cells that may be added or moved")
     args = parser.parse_args()
     start = components(args.start_def)
     end = components(args.end_def)
@@ -48,9 +49,15 @@ def main():
     print(f"start {len(start)} cells, end {len(end)} cells (fill, decap and taps left out)")
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         print(f"{label} {len(names)}")
+    verdict = 0
+    if args.limit is not None:
+        count = len(added) + len(moved)
+        verdict = int(count > args.limit)
+        print(f"{'FAIL' if verdict else 'PASS'}: {count} cells added or moved, limit {args.limit}")
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         for name in names:
             print(f"{label} {name} {end.get(name, start.get(name))[0]}")
+    return verdict
 
 
 if __name__ == "__main__":
