@@ -43,6 +43,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--mutate", action="store_true", help="turn the first AND2 into an OR2")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="NAME=VALUE: compare both designs from this reset on (mode reset) instead of from any power-up")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     args = parser.parse_args()
 
     # eqcheck refuses links and inputs in its working folder, so every input is copied one folder below
@@ -105,7 +108,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {listing(libraries)}",
-        "mode: replace",
+        "mode: reset" if args.reset else "mode: replace",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {listing(args.clock)}",
@@ -114,6 +117,10 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if args.reset:
+        values = dict(item.split("=") for item in args.reset)
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in values.items()) + "}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if hints:
         lines.append(f"hints: {listing(hints)}")
     lines += [
