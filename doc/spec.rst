@@ -443,8 +443,13 @@ named here is as in revision A0.
 
 Zero tag. Tag 191 is the zero tag. It names a physical half that always reads
 as zero, and it is never allocated from the pick register. Its free-vector bit
-resets to 0 and is never set, so after reset tags 64 to 190 are free and the
-free count is 127. The count rises above 127 once a zero idiom has replaced a
+is 0 from the first edge after power-up and is never set, so after reset tags
+64 to 190 are free and the free count is 127. The free-count register loads
+128 while the reset is held, as in revision A0, and the 127 of the free vector
+at the first edge after it. While the core is in reset ``STATUS`` cannot be
+read and no group fires, so every read and every decision of fire rule 8 sees
+127. Keeping the reset value saves a gate at the end of the free count's sum,
+which has little slack. The count rises above 127 once a zero idiom has replaced a
 mapped tag and its record has been committed, and it reaches 191 when every
 entry of both maps holds 191 and nothing is in flight. Every counter of the
 free count is therefore 8 bits wide.

@@ -35,7 +35,7 @@
    // intra-group compares
 --- a/rtl/ren_free.sv
 +++ b/rtl/ren_free.sv
-@@ -216,18 +216,20 @@
+@@ -216,12 +216,14 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -51,13 +51,6 @@
    end
  
    // free count, one cycle behind the free list
-   always_ff @(posedge clk) begin
-     if (rst) begin
--      free_count <= 8'd128;
-+      free_count <= 8'd127;
-     end else begin
-       logic [7:0] sum;
-       sum = {4'd0, pick_count};
 --- a/rtl/ren_pkg.sv
 +++ b/rtl/ren_pkg.sv
 @@ -16,6 +16,7 @@

@@ -11,7 +11,4 @@ input c_need_n register u_decode.c_need[3:0]
 input pick qtree u_free.pick[63:0]
 output pick_view toward-all pick u_rename.r_dst[*] u_rename.r_src[*] u_rename.r_old[*] g_map[*].u_map.g_entry[*].value[*] u_ckpt.g_ckpt[*].g_half[*].g_entry[*].held[*]
 # free list
-input rst register u_rst_sync.q
-input free_count_next dnet u_free.free_count[7:0]
-output free_count_zero dpin u_free.free_count[7:0]
 output free_top_next dpin u_free.free_vec[191]

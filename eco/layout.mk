@@ -24,16 +24,25 @@ $(B0_WORK)/reserve/reference/$(TOP).v: $(B0_WORK)/reserve/src/.applied $(NETLIST
 	mkdir -p $(@D)
 	$(call reference,$@,$(TOP),,$(addprefix $(B0_WORK)/reserve/src/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
 
-$(B0_WORK)/reference/$(TOP).v: $(B0_SRC)/.applied $(NETLIST)
+# the reference reads the RTL patches alone, so that a change of the testbench redoes no ECO
+$(B0_WORK)/rtl/src/.applied: $(RTL) eco/b0-reserve.patch eco/b0-zero.patch
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call reference,$@,$(TOP),,$(addprefix $(B0_SRC)/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+	cp -r rtl $(@D)/
+	patch -p1 -s -d $(@D) < eco/b0-reserve.patch
+	patch -p1 -s -d $(@D) < eco/b0-zero.patch
+	touch $@
+
+$(B0_WORK)/reference/$(TOP).v: $(B0_WORK)/rtl/src/.applied $(NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),,$(addprefix $(B0_WORK)/rtl/src/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
 
 .PHONY: eco1 eco2
 eco1: $(B0_WORK)/eco1/$(TOP).gds $(B0_WORK)/eco1/equiv/run.log
 eco2: $(B0_WORK)/eco2/$(TOP).gds $(B0_WORK)/eco2/equiv/run.log
 
 # $(1) ECO folder, $(2) start database, with its netlist and constraints beside it, $(3) splice specification,
-# $(4) gate module source, $(5) gate module, $(6) reference of the patched sources
+# $(4) gate module source, $(5) gate module, $(6) reference of the patched sources, $(7) equivalence check
 # each step is redone when the content of its inputs changes
 define eco_stage
 $(1)/stamps/gates.sum: FORCE
@@ -57,7 +66,7 @@ $(1)/eco.v $(1)/patch.tcl &: $(1)/stamps/splice.sum
 
 $(1)/prove/run.log: $(1)/eco.v $(6)
 	rm -rf $(1)/prove
-	$$(call equivalence,$(1)/prove,$(6),$(1)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$$(call $(7),$(1)/prove,$(6),$(1)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 $(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb \
 $(1)/$(TOP).gds: private FLOW_WORK = $(1)/flow
@@ -88,14 +97,16 @@ $(1)/$(TOP).gds: $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb
 
 $(1)/equiv/run.log: $(1)/$(TOP).gds $(6)
 	rm -rf $(1)/equiv
-	$$(call equivalence,$(1)/equiv,$(6),$(1)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$$(call $(7),$(1)/equiv,$(6),$(1)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 endef
 
 # the views of each start database come with it
 $(A0_ODB:.odb=.v) $(A0_ODB:.odb=.sdc): $(A0_ODB) ;
 $(B0_WORK)/eco1/$(TOP).v $(B0_WORK)/eco1/$(TOP).sdc $(B0_WORK)/eco1/$(TOP).def $(B0_WORK)/eco1/$(TOP).odb: $(B0_WORK)/eco1/$(TOP).gds ;
 
-$(eval $(call eco_stage,$(B0_WORK)/eco1,$(A0_ODB),eco/eco1.spec,eco/gates/reserve.sv,reserve_gate,$(B0_WORK)/reserve/reference/$(TOP).v))
-$(eval $(call eco_stage,$(B0_WORK)/eco2,$(B0_WORK)/eco1/$(TOP).odb,eco/eco2.spec,eco/gates/zero.sv,zero_gate,$(B0_WORK)/reference/$(TOP).v))
+$(eval $(call eco_stage,$(B0_WORK)/eco1,$(A0_ODB),eco/eco1.spec,eco/gates/reserve.sv,reserve_gate,$(B0_WORK)/reserve/reference/$(TOP).v,equivalence))
+# the zero idiom is proved from the reset on: its view of the pick register agrees with the patched sources
+# only where the crack register, which has no reset, holds a group
+$(eval $(call eco_stage,$(B0_WORK)/eco2,$(B0_WORK)/eco1/$(TOP).odb,eco/eco2.spec,eco/gates/zero.sv,zero_gate,$(B0_WORK)/reference/$(TOP).v,equivalence_from_reset))
 
 endif

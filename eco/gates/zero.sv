@@ -1,17 +1,13 @@
 // the zero idiom at the crack register inputs, the pick register as renaming reads it, and the free list
-// Ports named _n are complement register outputs, rst is the complement of the synchronized reset
-// register, and pick is the pick register in its own polarity.
+// Ports named _n are complement register outputs, and pick is the pick register in its own polarity.
 module zero_gate (
   input  logic [7:0]       write,
   input  logic [7:0]       lane,
   input  logic [3:0]       zero_payload,
   input  logic [3:0]       c_need_n,
   input  logic [7:0][7:0]  pick,
-  input  logic             rst,
-  input  logic [7:0]       free_count_next,
   output logic [3:0]       need,
   output logic [7:0][7:0]  pick_view,
-  output logic [7:0]       free_count_zero,
   output logic             free_top_next
 );
 
@@ -40,14 +36,7 @@ module zero_gate (
     end
   end
 
-  // tag 191 leaves the pool at reset and never returns
-  always_comb begin
-    free_count_zero = free_count_next;
-    if (rst) begin
-      free_count_zero = 8'd127;
-    end
-  end
-
+  // tag 191 never enters the free vector
   assign free_top_next = 1'b0;
 
 endmodule

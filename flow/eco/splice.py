@@ -51,8 +51,8 @@ def bits_of(text):
 INPUT_KINDS = {"register": 4, "dnet": 4, "tree": 5, "qtree": 4, "net": 4}
 OUTPUT_KINDS = {"pin": 5, "dpin": 4, "replaces": 4, "replaces-dnet": 4}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeregfile)")
-REPEATER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def read_spec(path):
@@ -206,6 +206,17 @@ def main():
         return sorted(gates.widths.get(port, [port]),
                       key=lambda bit: int(re.sub(r".*\[(\d+)\]$", r"\1", bit)) if bit.endswith("]") else 0)
 
+    # a gate reads a tree in the tree's own polarity: from its first net of that polarity, or through an
+    # inverter of its own
+    input_inverters = []
+
+    def true_net(root, inverted):
+        for net, polarity in tree_nets(layout, root):
+            if polarity ^ inverted == 0:
+                return net
+        input_inverters.append(root)
+        return f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]', '_', root).strip('_')}_true"
+
     bound = {}
     trees = {}
     for port, (kind, *words) in inputs.items():
@@ -215,10 +226,10 @@ def main():
             nets = flop_pin_nets(layout, words[0], "D")
         elif kind == "qtree":
             trees[port] = [(net, 1) for net in flop_pin_nets(layout, words[0], "QN")]
-            nets = [root for root, _ in trees[port]]
+            nets = [true_net(root, inverted) for root, inverted in trees[port]]
         elif kind == "tree":
             trees[port] = tree_roots(layout, words[0], words[1])
-            nets = [root for root, _ in trees[port]]
+            nets = [true_net(root, inverted) for root, inverted in trees[port]]
         else:
             if words[0] not in layout.driver:
                 fail(f"net {words[0]} has no driver in the layout")
@@ -318,6 +329,9 @@ def main():
     inverter_master = next(name for name in sorted(library) if name.startswith("INVx2_ASAP7_75t_R"))
     for net, inverted in sorted(inverters.items()):
         cells.append((f"{inverted}_inv", inverter_master, {"A": net, "Y": inverted}))
+    for root in input_inverters:
+        name = f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]', '_', root).strip('_')}_true"
+        cells.append((f"{name}_inv", inverter_master, {"A": root, "Y": name}))
     new_nets = sorted({net for _, _, connections in cells for net in connections.values()} - set(layout.driver)
                       - set(layout.loads))
 
