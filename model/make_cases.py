@@ -601,30 +601,38 @@ def reserved_bit(t, bad):
 
 def b0_zero_override(t, bad):
     t.reset(0)
+
+    # a marked op followed by a valid op takes pick tags, the last op is the zero idiom
     g1 = t.accept(10,
                   op(dst=1, wide=True, zero=True, payload=0x0101),
                   op(dst=2, srcs=(1,), wide=True, payload=0x0102),
-                  op(dst=1, srcs=(1,), payload=0x0103),
-                  op(srcs=(1, 2), payload=0x0104))
-    g2 = t.accept(11, op(dst=3, srcs=(1,), wide=True, payload=0x0201))
-    first = [(191,), (191,), (64, 191), (65, 191), (66, 191), (None, 66, 64)]
+                  op(dst=1, srcs=(1, 2), wide=True, zero=True, payload=0x0103))
+    first = [(64,), (65,), (66, 64), (67, 65), (191, 64, 66), (191, 65, 67)]
     if bad == "override":
-        t.fail_next("lane 2 src0 tag 1 differs from the model's 191", skip=2)
-        first[2] = (64, 1)
+        t.fail_next("lane 0 new tag 191 is not free: the zero tag")
+        first[:4] = [(191,), (191,), (64, 191), (65, 191)]
     if bad == "newtag":
-        t.fail_next("lane 0 of a zero-idiom op has new tag 72, not the zero tag 191")
-        first[0] = (72,)
+        t.fail_next("lane 4 of a zero-idiom op has new tag 68, not the zero tag 191", skip=4)
+        first[4] = (68, 64, 66)
     t.dispatch(14, g1, 0, first)
-    t.dispatch(15, g2, 1, [(67, 66), (68, 191)])
 
-    # lane 4 took old tag 191 by the override, so the walk puts 191 back into v1.lo
+    # the next group reads the zero tag, crossed, and ends with a narrow zero idiom after an empty slot
+    g2 = t.accept(11, op(dst=3, srcs=(1, 2), wide=True, cross=(1, 0, 0), payload=0x0201), None,
+                  op(dst=5, srcs=(3,), hi=1, zero=True, payload=0x0202))
+    second = [(68, 191, 66), (69, 191, 67), (191, 69)]
+    if bad == "source":
+        t.fail_next("lane 0 src0 tag 65 differs from the model's 191")
+        second[0] = (68, 65, 66)
+    t.dispatch(15, g2, 1, second)
+
+    # the walk sets v1 back to the tags of the marked op, never to the zero tag
     t.flush(18, 0x03)
     g3 = t.accept(20, op(dst=4, srcs=(1, 3), wide=True, payload=0x0301))
     if bad == "walk":
-        t.fail_next("lane 0 src0 tag 1 differs from the model's 191")
-        t.dispatch(24, g3, 1, [(66, 1, 3), (67, 191, 35)])
+        t.fail_next("lane 0 src0 tag 191 differs from the model's 64")
+        t.dispatch(24, g3, 1, [(68, 191, 3), (69, 191, 35)])
     else:
-        t.dispatch(24, g3, 1, [(66, 191, 3), (67, 191, 35)])
+        t.dispatch(24, g3, 1, [(68, 64, 3), (69, 65, 35)])
     t.retire(28, 0x03)
     t.retire(30, 0x09)
 
@@ -680,9 +688,9 @@ def b0_zero_recover(t, bad):
 
     # restore from the checkpoint of row 1, the zero-idiom op of row 2 is undone
     g4 = t.accept(25, op(dst=5, wide=True, ckpt=True, payload=0x0401))
-    g5 = t.accept(26, op(dst=4, wide=True, zero=True, payload=0x0501), op(dst=6, payload=0x0502))
+    g5 = t.accept(26, op(dst=6, payload=0x0502), op(dst=4, wide=True, zero=True, payload=0x0501))
     t.dispatch(29, g4, 1, [(66,), (67,)])
-    t.dispatch(30, g5, 2, [(191,), (191,), (68,)])
+    t.dispatch(30, g5, 2, [(68,), (191,), (191,)])
     t.flush(33, 0x09)
     g6 = t.accept(35, op(dst=7, srcs=(4, 6), wide=True, payload=0x0601))
     if bad == "restore":
@@ -720,31 +728,42 @@ def drain(t, groups):
 
 def b0_reserve_flush(t, bad):
     t.reset(0)
-    drain(t, 15)
+    drain(t, 13)
 
-    # 7 tags free: the zero idiom lowers need to 3, which leaves exactly the reserve
-    g15 = t.accept(25, op(dst=0, wide=True, zero=True, payload=0x1001), op(dst=1, wide=True, payload=0x1002),
-                   op(dst=2, payload=0x1003))
-    t.dispatch(29, g15, 15, [(191,), (191,), (184,), (185,), (186,)])
+    # 23 tags free: groups of three, eight and eight back to back leave exactly the reserve
+    g13 = t.accept(23, op(dst=20, wide=True, payload=0x0E01), op(dst=21, payload=0x0E02))
+    g14 = t.accept(24, *[op(dst=24 + k, wide=True, payload=0x0F01 + k) for k in range(4)])
+    g15 = t.accept(25, *[op(dst=28 + k, wide=True, payload=0x1001 + k) for k in range(4)])
+    t.dispatch(27, g13, 13, [(168,), (169,), (170,)])
+    t.dispatch(28, g14, 14, [(171 + i,) for i in range(8)])
+    t.dispatch(29, g15, 15, [(179 + i,) for i in range(8)])
 
-    # 4 tags free and need 1: held until row 0 retires
-    g16 = t.accept(26, op(dst=2, hi=1, payload=0x1101))
-    if bad == "reserve":
-        t.fail_next("fire rule 8: 4 tags free with rows in flight, the group needs 1 and the reserve 4")
-        t.dispatch(30, g16, 16, [(187,)])
+    # 4 tags free: a group of zero idioms alone waits until row 0 retires
+    g16 = t.accept(26, op(dst=9, zero=True, payload=0x1101))
+    if bad == "zero":
+        t.fail_next("fire rule 8: 4 tags free with rows in flight, the count of rule 8 needs 20 less the 8 tags")
+        t.dispatch(30, g16, 16, [(191,)])
     t.retire(30, 0x07)
-    if bad != "reserve":
-        t.dispatch(33, g16, 16, [(187,)])
+    if bad != "zero":
+        t.dispatch(33, g16, 16, [(191,)])
 
-    # 11 tags free and need 8: the reserve holds g17 when the flush comes, and it is cancelled
-    g17 = t.accept(34, *[op(dst=4 + k, wide=True, payload=0x1201 + k) for k in range(4)])
-    t.flush(38, 0x3F)
+    # 12 tags free: a group of one waits in the cycle after a fire, which counts as eight tags
+    g17 = t.accept(27, op(dst=10, hi=1, payload=0x1201))
+    if bad == "behind":
+        t.fail_next("fire rule 8: 12 tags free with rows in flight, the count of rule 8 needs 20 less the 0 tags")
+        t.dispatch(34, g17, 17, [(187,)])
+    else:
+        t.dispatch(35, g17, 17, [(187,)])
+
+    # 11 tags free: the reserve holds a full group when the flush comes, and it is cancelled
+    g18 = t.accept(36, *[op(dst=4 + k, wide=True, payload=0x1301 + k) for k in range(4)])
+    t.flush(40, 0x3F)
     if bad == "cancelled":
-        t.fail_next("the flush at cycle 38 cancelled it")
-        t.dispatch(40, g17, 8, [(128 + i,) for i in range(8)])
-    g18 = t.accept(40, *[op(dst=16 + k, wide=True, payload=0x1301 + k) for k in range(4)])
-    t.dispatch(44, g18, 8, [(128 + i,) for i in range(8)])
-    t.retire(48, 0x47)
+        t.fail_next("the flush at cycle 40 cancelled it")
+        t.dispatch(42, g18, 8, [(128 + i,) for i in range(8)])
+    g19 = t.accept(42, *[op(dst=16 + k, wide=True, payload=0x1401 + k) for k in range(4)])
+    t.dispatch(46, g19, 8, [(128 + i,) for i in range(8)])
+    t.retire(50, 0x47)
 
 
 def b0_empty_log_flushall(t, bad):
@@ -803,14 +822,14 @@ CASES = [
 ]
 
 B0_CASES = [
-    ("b0_zero_override", "zero idiom read by the intra-group override, walk back to old tag 191",
-     b0_zero_override, ["override", "newtag", "walk"]),
+    ("b0_zero_override", "marked op renamed as usual before a later op, zero idiom as the last op read by "
+     "the next group", b0_zero_override, ["override", "newtag", "source", "walk"]),
     ("b0_zero_retire", "commit of a zero-idiom record and of a record with old tag 191", b0_zero_retire,
      ["nodst", "early", "zero"]),
     ("b0_zero_recover", "walk, restore and flush-all over zero-idiom records", b0_zero_recover,
      ["walk", "restore", "flushall", "rebuild"]),
     ("b0_reserve_flush", "groups held by the reserve, a flush while one is held", b0_reserve_flush,
-     ["reserve", "cancelled"]),
+     ["zero", "behind", "cancelled"]),
     ("b0_empty_log_flushall", "flush-all while the reserve holds a group, then an empty log",
      b0_empty_log_flushall, ["cancelled", "never"]),
 ]

@@ -17,6 +17,8 @@ CREDITS = 32
 OP_BITS = 48
 ZERO_TAG = 191
 RESERVE = 4
+RULE8_COUNT = LANES + RESERVE
+BACK_TO_BACK = LANES
 REVISIONS = ("a0", "b0")
 
 EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
@@ -40,7 +42,7 @@ def half_name(entry):
 
 class Op:
     __slots__ = ("slot", "dst", "src", "dst_en", "src_en", "wide", "hi", "cross",
-                 "ckpt", "serialize", "block", "payload", "reserved")
+                 "ckpt", "serialize", "block", "payload", "reserved", "last")
 
     def __init__(self, slot, bits):
         self.slot = slot
@@ -56,6 +58,7 @@ class Op:
         self.block = (bits >> 31) & 1
         self.payload = (bits >> 32) & 0xFFFF
         self.reserved = (bits >> 47) & 1
+        self.last = True
 
     def lanes(self):
         if self.wide:
@@ -69,6 +72,8 @@ class Group:
         self.cycle = cycle
         self.ops = [Op(k, (bits >> (OP_BITS * k)) & ((1 << OP_BITS) - 1))
                     for k in range(4) if (valid >> k) & 1]
+        for op in self.ops[:-1]:
+            op.last = False
         self.lane_op = {}
         for op in self.ops:
             for lane in op.lanes():
@@ -171,8 +176,9 @@ class Unit:
     def is_zero(self, tag):
         return self.b0 and tag == ZERO_TAG
 
+    # only the last valid op of a group is a zero idiom, an earlier marked op is renamed as usual
     def zero_idiom(self, op):
-        return self.b0 and op.dst_en and op.reserved
+        return self.b0 and op.dst_en and op.reserved and op.last
 
     def need(self, group):
         return sum(len(op.lanes()) for op in group.ops if op.dst_en and not self.zero_idiom(op))
@@ -215,7 +221,7 @@ class Unit:
 
     # fire
 
-    def fire_rules(self, group):
+    def fire_rules(self, group, before=None):
         if self.rows_after_fire() > ROW_LIMIT:
             raise Mismatch("fire into row %d with %d rows after it, and the row of the last retired "
                            "record 0x%02x must stay in the log"
@@ -232,14 +238,22 @@ class Unit:
                 raise Mismatch("group fired while the block group of row %d (accepted at cycle %d) "
                                "is still in flight" % (earlier.row % ROWS, earlier.cycle))
 
-        # the model frees tags and releases rows no later than the unit, so a fire that fails
-        # here also broke fire rule 8 in the unit, while a late fire in the unit can pass
+        # The model frees tags and releases rows no later than the unit, so its count is never below
+        # the unit's and a fire that fails here also broke fire rule 8 in the unit. A late fire in the
+        # unit can pass. before is the need of a group dispatched in the cycle before. The unit's count
+        # still held that group's tags and took them as eight, which the model has already taken as
+        # its need.
         if self.b0 and self.in_flight():
-            need = self.need(group)
-            margin = self.free_count() - need
-            if margin < RESERVE:
-                raise Mismatch("fire rule 8: %d tags free with rows in flight, the group needs %d "
-                               "and the reserve %d" % (self.free_count(), need, RESERVE))
+            wanted = RULE8_COUNT if before is None else RULE8_COUNT + BACK_TO_BACK - before
+            margin = self.free_count() - wanted
+            if margin < 0:
+                text = ("fire rule 8: %d tags free with rows in flight, the count of rule 8 needs %d"
+                        % (self.free_count(), RULE8_COUNT))
+                if before is not None:
+                    text = ("fire rule 8: %d tags free with rows in flight, the count of rule 8 needs %d "
+                            "less the %d tags of the group dispatched in the cycle before"
+                            % (self.free_count(), RULE8_COUNT + BACK_TO_BACK, before))
+                raise Mismatch(text)
             low = self.stats["reserve_margin"]
             self.stats["reserve_margin"] = margin if low is None else min(low, margin)
 
@@ -539,6 +553,7 @@ class Checker:
         self.returned_early = 0
         self.first_accept = None
         self.last_uop = None
+        self.last_need = None
         self.stats["epochs"] += 1
 
     def end_epoch(self, cycle):
@@ -719,10 +734,12 @@ class Checker:
             if uop.record != want:
                 raise TraceFail(uop.line, "record index 0x%02x, expected 0x%02x (row %d lane %d)"
                                 % (uop.record, want, unit.head % ROWS, uop.lane))
+        before = self.last_need if self.last_uop == cycle - 1 else None
         try:
-            unit.fire_rules(group)
+            unit.fire_rules(group, before)
         except Mismatch as err:
             raise TraceFail(uops[0].line, err.args[0])
+        self.last_need = unit.need(group)
 
         # credits
         self.dispatched += len(uops)
@@ -879,9 +896,11 @@ class Checker:
             out.append("credits not checked: the trace has no CREDIT lines")
         if self.revision == "b0":
             margin = s["reserve_margin"]
-            out.append("revision B0: %d zero-idiom lanes, lowest free count less need at a fire with rows "
-                       "in flight %s (fire rule 8 needs %d, the model's count is an upper bound)"
-                       % (s["zero_lanes"], "none" if margin is None else margin, RESERVE))
+            out.append("revision B0: %d zero-idiom lanes, lowest free count beyond what fire rule 8 needs at "
+                       "a fire with rows in flight %s" % (s["zero_lanes"], "none" if margin is None else margin))
+            out.append("fire rule 8 checked as a bound, not cycle by cycle: the model's free count is never "
+                       "below the unit's, and a fire needs %d of it, or %d less the need of a group "
+                       "dispatched in the cycle before" % (RULE8_COUNT, RULE8_COUNT + BACK_TO_BACK))
         return out
 
 
@@ -1016,17 +1035,128 @@ def b0_unit_cases():
     case("invariant: zero tag in flight", broken(lambda u: u.inflight.add(ZERO_TAG), "in-flight vector"))
     case("invariant: tag 190 lost", broken(lambda u: u.free.discard(190), "tag 190 is neither live nor free"))
 
+    # a marked op is a zero idiom only as the last valid op of its group
+    def ops(*words):
+        valid = bits = 0
+        for k, word in words:
+            valid |= 1 << k
+            bits |= word << (OP_BITS * k)
+        return Group(0, 0, valid, bits)
+
+    wide_zero = (1 << 47) | (1 << 24) | (1 << 20) | 4
+    narrow = (1 << 20) | (1 << 21) | (4 << 5) | 5
+    first = ops((0, wide_zero), (1, narrow))
+    last = ops((0, narrow), (2, wide_zero))
+    case("marked op followed by a valid op is renamed as usual (need 3)",
+         not unit.zero_idiom(first.ops[0]) and unit.need(first) == 3)
+    case("marked op after an empty slot and before none is a zero idiom (need 1)",
+         unit.zero_idiom(last.ops[1]) and unit.need(last) == 1)
+
+    # the example of the specification: 11 tags free with rows in flight, eight back at edge e
+    def returns_at(rule, need):
+        rule.edge(need)
+        rule.edge(need)
+        return [rule.edge(need, returned=8), rule.edge(need), rule.edge(need)]
+
+    case("fire rule 8: a group of eight with 11 free tags and eight back at edge e waits at e and e + 1 "
+         "and fires at e + 2", returns_at(Reserve(11), 8) == [False, False, True])
+    case("fire rule 8: a group of one waits at e and e + 1 as well",
+         returns_at(Reserve(11), 1) == [False, False, True])
+    case("fire rule 8: a group of zero idioms alone waits with 11 free tags",
+         not Reserve(11).edge(0) and Reserve(12).edge(0))
+    case("fire rule 8: with the exact count of the cycle before the edge the group of eight fires at e + 1",
+         returns_at(Reserve(11, exact=True), 8) == [False, True, False])
+    case("fire rule 8: with the exact count the group of one fires at once",
+         returns_at(Reserve(11, exact=True), 1)[0] is True)
+    case("fire rule 8: a threshold of 4 instead of 12 lets the group of one fire at once",
+         returns_at(Reserve(11, count=RESERVE), 1)[0] is True)
+
+    # thirteen groups of eight, one of four and two of eight, back to back from 127 free tags
+    def stream(rule):
+        needs = [8] * 13 + [4, 8, 8]
+        fired = []
+        low = rule.free
+        for edge in range(40):
+            if len(fired) < len(needs) and rule.edge(needs[len(fired)], rows=len(fired)):
+                fired.append(edge)
+            elif len(fired) == len(needs):
+                rule.edge()
+            low = min(low, rule.free)
+        return fired, low, rule.free
+
+    fired, low, left = stream(Reserve())
+    case("fire rule 8: a group of eight right behind a fire waits with 19 free tags (%d fires, lowest "
+         "count %d)" % (len(fired), low), fired == list(range(15)) and low == 11 and left == 11)
+    fired, low, left = stream(Reserve(back_to_back=0))
+    case("fire rule 8: without the eight tags of the fire of the edge before, the same stream ends with "
+         "%d free tags, below the reserve" % low, len(fired) == 16 and low == 3)
+
+    # the lowest count that the rule allows, 20 tags before two groups of eight back to back
+    def lowest(rule):
+        needs = [8] * 13 + [3, 8, 8, 0, 1]
+        fired = []
+        for edge in range(30):
+            if len(fired) < len(needs) and rule.edge(needs[len(fired)], rows=len(fired)):
+                fired.append(edge)
+            else:
+                rule.edge()
+        return len(fired), rule.free
+
+    count, left = lowest(Reserve())
+    case("fire rule 8: a stream can leave exactly 4 tags, and then groups of none and of one wait "
+         "(%d fires, %d tags left)" % (count, left), count == 16 and left == 4)
+    count, left = lowest(Reserve(count=RESERVE))
+    case("fire rule 8: with a threshold of 4 the groups of none and of one take the reserve "
+         "(%d fires, %d tags left)" % (count, left), count == 18 and left == 3)
+
     for seed in range(1, 9):
         error, seen = explore(Unit(revision="b0"), seed, 3000)
-        case("random sequence %d: nothing in flight never holds a group (%d holds by the reserve, "
-             "%d empty logs, %d flush-alls)" % (seed, seen["reserve"], seen["empty"], seen["flush_all"]),
-             error is None and seen["reserve"] and seen["empty"])
+        case("random sequence %d: nothing in flight never holds a group and the free count stays at 4 or "
+             "more at every edge (%d holds by the reserve, %d of them where the exact count would fire, "
+             "%d empty logs, %d flush-alls)"
+             % (seed, seen["reserve"], seen["late"], seen["empty"], seen["flush_all"]),
+             error is None and seen["reserve"] and seen["late"] and seen["empty"])
         if error:
             print("     " + error)
     leaky, seen = explore(LeakyFlushAll(revision="b0"), 1, 3000, invariants=False)
     case("random sequence with a flush-all that loses its in-flight tags is caught",
          leaky is not None and "cannot fire" in leaky)
+    short, seen = explore(Unit(revision="b0"), 1, 3000, back_to_back=0)
+    case("random sequence that takes the fire of the edge before at its need is caught",
+         short is not None and ("fire rule 8" in short or "below the reserve" in short))
+    low, seen = explore(Unit(revision="b0"), 1, 3000, count=RESERVE)
+    case("random sequence with a threshold of 4 instead of 12 is caught",
+         low is not None and ("fire rule 8" in low or "below the reserve" in low))
     return results
+
+
+class Reserve:
+    """Fire rule 8 of revision B0 edge by edge, from the unit's registers: the free count of the cycle
+    before the last edge, less eight when a group fired at the last edge, against 12 whatever the need.
+    With exact set, the rule that the registers cannot give: the tags of the cycle before the edge
+    against the need plus the reserve."""
+
+    def __init__(self, free=TAGS - 65, exact=False, back_to_back=BACK_TO_BACK, count=RULE8_COUNT):
+        self.free = free
+        self.count = free
+        self.fired = False
+        self.exact = exact
+        self.back_to_back = back_to_back
+        self.wanted = count
+
+    def allows(self, need, rows):
+        if rows == 0:
+            return True
+        if self.exact:
+            return self.free >= need + RESERVE
+        return self.count - (self.back_to_back if self.fired else 0) >= self.wanted
+
+    def edge(self, need=None, rows=1, returned=0):
+        fire = need is not None and self.allows(need, rows)
+        self.count = self.free
+        self.free += returned - (need if fire else 0)
+        self.fired = fire
+        return fire
 
 
 class LeakyFlushAll(Unit):
@@ -1048,11 +1178,18 @@ class LeakyFlushAll(Unit):
     leaking = False
 
 
-def explore(unit, seed, steps, invariants=True):
-    """Random groups, retires, flushes and flush-alls under fire rules 1, 4 and 8."""
+def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count=RULE8_COUNT):
+    """Random groups, retires, flushes and flush-alls under fire rules 1, 4 and 8, one step an edge.
+    Returns land at the edge of their step, and rule 8 reads the count of the cycle before the last
+    edge, so within these steps it is decided as in the unit."""
     rng = random.Random(seed)
-    seen = {"reserve": 0, "empty": 0, "flush_all": 0}
+    seen = {"reserve": 0, "late": 0, "empty": 0, "flush_all": 0}
+    counts = [unit.free_count()] * 2
+    before = None
     for step in range(steps):
+        if unit.free_count() < RESERVE:
+            return ("seed %d step %d: %d tags in the free vector and the pick register, below the reserve"
+                    % (seed, step, unit.free_count())), seen
         live = list(unit.live_records())
         if not live:
             seen["empty"] += 1
@@ -1064,9 +1201,17 @@ def explore(unit, seed, steps, invariants=True):
         # alternate phases that drain the free list into the reserve and phases that return tags
         draining = (step // 64) % 2 == 0
         choice = rng.random()
+        rule = Reserve(unit.free_count(), back_to_back=back_to_back, count=count)
+        rule.count = counts[-2]
+        rule.fired = before is not None
+        fired = before
+        before = None
         try:
             if choice < (0.9 if draining else 0.5):
-                seen["reserve"] += fire_random(unit, rng, step, draining) == "reserve"
+                result = fire_random(unit, rng, step, draining, rule, fired)
+                seen["reserve"] += result[0] == "reserve"
+                seen["late"] += result[0] == "reserve" and unit.free_count() >= result[1] + RESERVE
+                before = result[1] if result[0] == "fired" else None
             elif choice < (0.96 if draining else 0.85) and live:
                 younger = [r for r in live if r.seq > unit.retire]
                 if younger:
@@ -1083,10 +1228,11 @@ def explore(unit, seed, steps, invariants=True):
         except Mismatch as err:
             text = err.args[0][0] if isinstance(err.args[0], tuple) else err.args[0]
             return "seed %d step %d: %s" % (seed, step, text), seen
+        counts.append(unit.free_count())
     return None, seen
 
 
-def fire_random(unit, rng, step, full=False):
+def fire_random(unit, rng, step, full, rule, before):
     bits = 0
     valid = 0
     for k in range(4 if full else rng.randint(1, 4)):
@@ -1102,9 +1248,9 @@ def fire_random(unit, rng, step, full=False):
     # held by fire rule 1, 4 or 8
     need = unit.need(group)
     if len(unit.pick) < need or unit.rows_after_fire() > ROW_LIMIT:
-        return "held"
-    if unit.in_flight() and unit.free_count() < need + RESERVE:
-        return "reserve"
+        return "held", need
+    if not rule.allows(need, 1 if unit.in_flight() else 0):
+        return "reserve", need
 
     uops = {}
     tags = iter(list(unit.pick))
@@ -1119,9 +1265,9 @@ def fire_random(unit, rng, step, full=False):
         else:
             uop.dst = next(tags)
         uops[lane] = uop
-    unit.fire_rules(group)
+    unit.fire_rules(group, before)
     unit.fire(group, uops, step)
-    return "fired"
+    return "fired", need
 
 
 def cmd_selftest(args):
