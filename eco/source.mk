@@ -14,10 +14,13 @@ $(B0_SRC)/.applied: $(RTL) $(BENCH_FILES) design.json $(B0_PATCHES)
 	$(foreach patch,$(B0_PATCHES),patch -p1 -s -d $(B0_SRC) < $(patch) &&) true
 	touch $@
 
-b0-synth: $(B0_SRC)/.applied
+# the resynthesized B0 netlist, which the sign-off compares with the ECO layout, from the RTL patches alone
+b0-synth: $(B0_NETLIST)
+
+$(B0_NETLIST): $(B0_DIR)/rtl/src/.applied $(SDC) tools/synth.tcl
 	rm -rf $(B0_DIR)/synth
 	mkdir -p $(B0_DIR)/synth/reports
-	$(call synthesize,$(B0_DIR)/synth,$(SDC),$(TOP),,$(addprefix $(B0_SRC)/,$(RTL))) || { tail -n 40 $(B0_DIR)/synth/synth.log; exit 1; }
+	$(call synthesize,$(B0_DIR)/synth,$(SDC),$(TOP),,$(addprefix $(B0_DIR)/rtl/src/,$(RTL))) || { tail -n 40 $(B0_DIR)/synth/synth.log; exit 1; }
 	$(call synthesis_summary,$(B0_DIR)/synth)
 
 b0-bench: $(B0_SRC)/.applied

@@ -102,8 +102,6 @@ mode = "func"
 [frozen]
 start = "build/flow/results/asap7/ren/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1_*", "eco2_*"]
-reason = "the cells of the two ECOs carry these prefixes: the gates of the reserve and of the zero idiom, which add no flop, and the buffers of their timing repair; the frozen gates that an ECO leaves without a load stay in place"
 
 # budget of the two ECOs, at most 300 cells added or moved each
 [[goal]]

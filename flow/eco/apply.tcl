@@ -38,6 +38,9 @@ proc centre {inst} {
 
 set added {}
 set touched {}
+foreach inst [$block getInsts] {
+  set origin([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+}
 
 proc eco_cell {name master pins} {
   set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -105,17 +108,33 @@ place_new $added
 # gates that lose their last load stay in place unconnected at the output, so that no start cell moves or goes
 
 # only the patch moves, every other cell is locked for the legalizer
+# only the patch moves: every start cell is locked for the legalizer, and one that moves all the same, as
+# one inverter did in run eco2-a, goes back to its place before the patch is legalized again
 proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+      set status [$inst getPlacementStatus]
+      if {$status in {PLACED FIRM SUGGESTED} && [info exists ::origin([$inst getName])]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst $status
+      }
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    set moved 0
+    foreach {inst status} $locked {
+      $inst setPlacementStatus $status
+      lassign $::origin([$inst getName]) x y orient
+      if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        incr moved
+      }
+    }
+    puts "eco: $moved start cells put back after legalization"
+    if {$moved == 0} {
+      break
+    }
   }
 }
 
