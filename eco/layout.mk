@@ -70,8 +70,8 @@ $(1)/prove/run.log: $(1)/eco.v $(6)
 
 $(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb \
 $(1)/$(TOP).gds: private FLOW_WORK = $(1)/flow
-$(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb \
-$(1)/$(TOP).gds: private NETLIST = $(1)/eco.v
+# the flow's configuration lays out the floorplan figures of the netlist that it is given, so the ECO runs
+# are given the A0 netlist, whose figures the target check reads
 
 # the database edits, placement of the new cells and global route of the touched nets
 $(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb: $(1)/stamps/layout.sum $(1)/prove/run.log
