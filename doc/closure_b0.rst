@@ -4,9 +4,48 @@ Closure of revision B0
 Revision B0 is revision A0 with the allocation reserve and the zero idiom
 (Argali-REN specification, section Revision B0). Its RTL and testbench are
 the A0 sources with the patches of ``eco/`` applied in a copy under
-``build/b0``, and its layout is to be made by two ECOs on the frozen A0
-database (commit 12c9aa1, run signoff-a0-final). Revision B0 is not signed
-off.
+``build/b0``. Its layout is made by two ECOs on the A0 database that make
+rebuilds at the netlist freeze (commit 12c9aa1), which equals the layout of
+run signoff-a0-final. Revision B0 is signed off: run signoff-b0c (``make
+signoff-b0 SIGNOFF_FLAGS=--record`` on commit 918fcbf) ended ``SIGNOFF PASS
+ren_b0: 29 passed``, and the project's own checks passed on the same
+layouts.
+
+Method
+------
+
+Each ECO is a small combinational gate module in ``eco/gates``, mapped to
+cells of the slow-corner libraries on its own and spliced into the start
+netlist by the registers, nets and pins that ``eco/eco1.spec`` and
+``eco/eco2.spec`` name (``flow/eco/splice.py``). The spliced netlist is
+proved equal to the patched sources with the equivalence tool before any
+layout work, and the layout stage places the new cells, repairs the nets
+that they touch and routes them, with every start cell locked in place.
+Gates of the frozen netlist that lose their last load stay in place, so no
+start cell is removed. Neither ECO adds a flop, so no clock leaf or scan
+chain changes.
+
+ECO cell counts
+---------------
+
+=================  =======  =====  =======  =======  =======================
+ECO                added    moved  removed  resized  run
+=================  =======  =====  =======  =======  =======================
+reserve (eco1)     25       0      0        0        eco1-b
+zero idiom (eco2)  286      0      0        0        eco2-b
+=================  =======  =====  =======  =======  =======================
+
+The reserve adds 12 gates against the requirements' estimate of about 40
+gates and two flops, because rule 8 now reads the ``STATUS`` free count and
+the rename register's valid bit, both existing registers. The other 13 cells
+are buffers of its timing repair. The zero idiom adds 134 gates against the
+estimate of about 80 gates and four flops, and 190 cells with its
+inverters. The function that needs the gates is the view of the pick register
+that renaming reads: eight positions of eight bits compared with the need,
+64 gates, and 64 inverters, because every pick bit reaches renaming in both
+polarities. The rest is the tag need without the zero idiom's lanes. The
+other 96 cells are buffers of its timing repair, which leaves 13 of the 300
+cells that one ECO may add or move.
 
 What passes
 -----------
@@ -14,36 +53,41 @@ What passes
 =============================  ============================================
 item                           result
 =============================  ============================================
-review                         seven findings and cases a to e, each with
-                               its fix (Argali-REN design review, section
-                               Revision B0)
-reference model                103 cases passed (33 of them B0), each B0
-                               case with partners that must fail
-testbench on the patched RTL   12 runs pass (``--only design,bench``):
-                               8.0 half micro-ops per cycle, latency 4
-coverage, mutants              99.7% lines, 99.4% branches; 29 of 30 and
-                               19 of 20, the survivors those of A0
-resynthesis                    +262 logic cells and 8 flops (reserve),
-                               +264 logic cells (zero idiom)
+review                         findings B1 to B9 and cases a to e, each
+                               with its fix (Argali-REN design review,
+                               section Revision B0)
+sign-off                       SIGNOFF PASS, 29 passed (run signoff-b0c):
+                               setup +27.2 ps at SS, hold +9.7 ps at FF,
+                               power 62.5 mW, 311 ECO cells (goal 600),
+                               frozen, equiv and rtl passed
+own checks                     four-state reset on RTL and netlist, scan
+                               shift through 9 chains, target check 23 of
+                               23, each ECO within 300 cells (make
+                               checks-b0)
+testbench                      16 runs pass: 8.0 half micro-ops per cycle,
+                               latency 4; coverage 99.75% and 99.37%;
+                               mutants 96.7% and 95.0%
+reserve ECO, before routing    equivalent to the reserve RTL (run eco1-b)
+reserve ECO, routed            equivalent; 0 route violations; scan shift
+                               through 9 chains; setup +8.9 ps and hold
+                               +16.3 ps by the router's own timing
+zero-idiom ECO, before         equivalent to the B0 RTL from the reset of
+routing                        both domains (run eco2-a)
+zero-idiom ECO, routed         equivalent from the reset; 0 route
+                               violations; scan shift through 9 chains;
+                               setup +5.6 ps and hold +16.8 ps by the
+                               router's own timing (run eco2-b)
 =============================  ============================================
-
-ECO cell counts
----------------
-
-=================  =======  =====  =======  =======  ============================
-ECO                added    moved  removed  resized  run
-=================  =======  =====  =======  =======  ============================
-reserve (eco1)     205      0      0        0        eco-b0-reserve, on flow-run17
-zero idiom (eco2)  --       --     --       --       no layout stage yet
-=================  =======  =====  =======  =======  ============================
 
 Open
 ----
 
-* The reserve ECO routes cleanly and passes the scan shift, but its free-count
-  logic differs from the resynthesized netlist near an empty free list, and
-  it misses setup by 477 ps on the new count adder (run eco-b0-reserve). Two
-  methods were tried. The next step is a cheaper registered form of the
-  reserve in the RTL patch.
-* The zero-idiom ECO, the B0 sign-off, the B0 hand-off views and the release
-  run of B0 have not been made. Both rows stand in ``signoff/pending``.
+* The readback of the Liberty views fails on five port figures, as in
+  revision A0 (``signoff/pending``, runs/handoff.rst).
+* The sign-off's rtl check rests 7 of 19,456 compare points, bits of the
+  free count, on random cycles. The ECO's own proof from the reset decides
+  them.
+* Why the legalizer moved one locked start cell in run eco2-a was not found.
+  The stage puts such a cell back.
+* The zero idiom is honoured only on the last op of a group, a limit that the
+  ECO size set (design review, finding B9).

@@ -19,8 +19,13 @@ checks-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_DIR)/mutant/rej
 	python3 scripts/xprop.py --out build/checks/xprop-b0 $(foreach file,$(B0_RTL_CHANGED),--replace $(file)=$(B0_SRC)/$(file))
 	python3 scripts/scan_shift.py $(B0_DIR)/eco2/$(TOP).v --out build/checks/scan-b0
 	python3 flow/check_targets.py $(B0_FINAL_DEF)
-	python3 flow/eco/compare.py --start-def $(FLOW_RESULTS)/6_final.def --end-def $(B0_DIR)/eco1/$(TOP).def --limit $(ECO_LIMIT) | head -n 6
-	python3 flow/eco/compare.py --start-def $(B0_DIR)/eco1/$(TOP).def --end-def $(B0_DIR)/eco2/$(TOP).def --limit $(ECO_LIMIT) | head -n 6
+	mkdir -p build/checks
+	python3 flow/eco/compare.py --start-def $(FLOW_RESULTS)/6_final.def --end-def $(B0_DIR)/eco1/$(TOP).def --limit $(ECO_LIMIT) \
+		> build/checks/cells-eco1.txt || { head -n 6 build/checks/cells-eco1.txt; exit 1; }
+	head -n 6 build/checks/cells-eco1.txt
+	python3 flow/eco/compare.py --start-def $(B0_DIR)/eco1/$(TOP).def --end-def $(B0_DIR)/eco2/$(TOP).def --limit $(ECO_LIMIT) \
+		> build/checks/cells-eco2.txt || { head -n 6 build/checks/cells-eco2.txt; exit 1; }
+	head -n 6 build/checks/cells-eco2.txt
 	python3 scripts/xprop.py --netlist $(B0_NETLIST) --out build/checks/xprop-netlist-b0
 
 # the proof before layout must reject a gate module with one threshold off by one

@@ -23,6 +23,13 @@ flow-run18          12c9aa1          GDS             +28.8     0           +16  
 signoff-a0-final    12c9aa1          sign-off        +43.0     0           +11   --        0          8,935
 release-a0          12c9aa1          sign-off        +43.0     0           +11   --        0          8,935
 eco-b0-reserve      fa6db10 + tree   GDS             -477.4    -10,840     +11   0         0          --
+eco1-a              28a3dda + tree   GDS             -150.9    -33,510     +20   0         0          --
+eco1-b              28a3dda + tree   GDS             +8.9      0           +16   0         0          --
+eco2-a              c6496bc + tree   GDS             +5.7      0           +17   0         0          --
+eco2-b              f70fba3          GDS             +5.6      0           +17   0         0          --
+signoff-b0a         61e81ca + tree   sign-off        --        --          --    --        0          --
+signoff-b0b         f70fba3 + tree   sign-off        +27.2     0           +10   --        0          --
+signoff-b0c         918fcbf          sign-off        +27.2     0           +10   --        0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 A commit followed by "+ tree" is a run on the working tree over that commit,

@@ -100,8 +100,33 @@ held (specification, section Revision B0), and the run gave::
   routed netlist against the B0 RTL, from the reset: EQUIVALENT
 
 The moved cell is ``_050888_``, an inverter on one of the pick register's
-trees, which the legalizer moved although every start cell was locked. Why
-it was not locked was not found.
+trees, which the legalizer moved by 0.27 um although every start cell was
+locked, and the sign-off's frozen check failed on it (run signoff-b0a). Why
+it moved was not found. The stage now puts any moved start cell back and
+legalizes the patch again. Run eco2-b, the same ECO with that step::
+
+  cells added 286, moved 0 (one put back), removed 0, resized 0
+  worst setup slack +5.6 ps, hold +16.8 ps (router's finish report)
+  route: 0 violations; scan shift: PASS, 9 chains, 6,037 flops
+
+Sign-off
+--------
+
+Run signoff-b0a, on the first layouts, failed frozen on the moved inverter
+and on the exception names, which match no change because added cells are
+not changes, and gate simulation and equiv on the B0 netlist: that netlist
+had no rule of its own and came from older patches. Run signoff-b0b passed
+every check but the pending row of equiv, whose items all passed. The row
+was removed, and run signoff-b0c (commit 918fcbf) gave::
+
+  SIGNOFF PASS ren_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  setup_slack_ns=0.027197 hold_slack_ns=0.009745 power_mw=62.472 eco_cells=311
+
+The target check of the own checks read 56.06% utilization in run signoff-b0b,
+because the ECO runs had rewritten the floorplan figures from their own
+netlist. The ECO runs now get the A0 netlist, and ``make checks-b0`` passed
+on the same layouts: four-state reset, scan shift, target check 23 of 23 and
+both ECO counts.
 
 Not run
 -------

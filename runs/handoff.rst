@@ -172,10 +172,20 @@ The abstract readback passed as in run handoff-a0: 785 signal pins against
 785 port bits, VDD and VSS on M9 alone, the keep-out open on M1 to M4 and
 covered on M5 to M7.
 
+Revision B0 (run handoff-b0)
+----------------------------
+
+``make -k handoff-b0 HANDOFF_THREADS=2`` wrote the same views from the routed
+database of run eco2-b, the layout of run signoff-b0c. The abstract readback
+passed (785 signal pins against 785 port bits, the keep-out open on M1 to
+M4). The Liberty readback failed on the same figures as in revision A0: at
+SS on ``dsp_credit[0..3]`` setup (+6.2 to +20.9 ps) and ``ahb_hreadyout``
+hold (-16.5 ps), at FF on three of them (largest +10.9 ps and -7.3 ps). All
+other figures of 1,476 per corner differ by less than 1 ps.
+
 Not run
 -------
 
-- Revision B0, whose database is not yet equal to its RTL.
 - The shift mode has no timing model and no readback of its SDC.
 - The readback of port budgets counted from the mean register arrival is not
   part of the check. It was made by hand at SS only.

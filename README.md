@@ -11,7 +11,18 @@ undone and a retirement can free the old tag. It is built flat in ASAP7 for
 revision B0 adds an allocation reserve and a zero idiom as functional ECOs on
 the routed A0 layout.
 
-<img src="doc/images/flow-run18-layout.png" width="360" alt="layout of run flow-run18 up to M3: the cells, the eight banks on the west and east edges and the keep-out">
+<img src="doc/images/signoff-a0-final-layout.png" width="360" alt="final A0 layout of run signoff-a0-final: cells shaded by unit, the eight banks on the west and east edges, the keep-out and the pins">
+
+The picture shows the final A0 layout of run signoff-a0-final (`make picture`)
+with the cells shaded by unit and no wires, supply grid or fill. Registers
+take their unit from their instance name, and every other cell the unit of
+most of its loads, or else of most of its drivers. The eight banks are the
+hatched dark red boxes on the west and east edges, with their soft placement
+blockages beside them, the hatched square left of centre is the keep-out, and
+the white combs on the die edges are the pins. Colours: orange `u_map`, gold
+`u_rename`, lime green `u_free`, dark violet `u_ckpt`, spring green
+`u_decode`, crimson `u_csr`, cyan `u_commit`, sky blue `u_ahb`, blue
+`u_dispatch`, yellow-green `u_recover`, orchid `u_log`, magenta `u_cdc`.
 
 ## Targets and results
 
@@ -43,7 +54,7 @@ RTL of commit 5442127. Run records are in `runs/`.
 
 Release 1.0 ships revision A0: `signoff run signoff/ren.toml --release` on the
 layout of run signoff-a0-final ended SIGNOFF PASS with 29 checks passed (run
-release-a0). Revision B0 is not signed off and is not part of the release.
+release-a0). Release 1.1 is to ship A0 and B0 (RELEASE11).
 
 Revision A0 is signed off: run signoff-a0-final ended SIGNOFF PASS with 28
 checks passed, and the project's own checks passed in the same run (scan
@@ -51,20 +62,40 @@ shift through all nine chains, the target check on the placed and the final
 DEF, and the four-state reset simulation on the RTL and the netlist). The
 netlist is frozen at commit 12c9aa1 (doc/spec.rst, section Netlist freeze).
 
-Revision B0 is specified (doc/spec.rst, section Revision B0), reviewed
-(doc/design_review.rst, section Revision B0) and checked by the reference
-model, and its testbench passes on the patched sources (8.0 half micro-ops per
-cycle, latency 4). The layout ECO of the reserve adds 205 cells and routes
-cleanly, but is not yet equal to the patched RTL and misses setup by 477 ps
-(run eco-b0-reserve); the zero-idiom ECO, the B0 sign-off and its hand-off
-views are not made (doc/closure_b0.rst, `signoff/pending`).
+Revision B0 is signed off: run signoff-b0c (`make signoff-b0
+SIGNOFF_FLAGS=--record` on commit 918fcbf) ended `SIGNOFF PASS ren_b0: 29
+passed`, with frozen, equiv and rtl passing, setup +27.2 ps at SS and hold
++9.7 ps at FF, 311 ECO cells against the goal of 600, 8.0 half micro-ops per
+cycle and a latency of 4. The project's own checks on B0 (four-state reset on
+the RTL and the netlist, scan shift through every chain at B0's lengths, the
+target check on the final DEF and each ECO's count) passed on the same
+layouts (make checks-b0), and the proof rejects a reserve gate with one
+threshold off by one. Its two changes are functional ECOs on the
+A0 database that make rebuilds at the netlist freeze, each a small gate list
+spliced into the frozen netlist by register and net names and proved equal
+to its patched sources before layout (runs/eco-b0.rst, doc/closure_b0.rst).
+Fire rule 8 now reads registers alone, and only the last op of a group is
+renamed as a zero idiom (doc/spec.rst, section Revision B0).
+
+| ECO | added | moved | removed | resized | setup, hold (router) | proof | run |
+|---|---|---|---|---|---|---|---|
+| reserve (eco1) | 25 | 0 | 0 | 0 | +8.9 ps, +16.3 ps | equivalent before and after routing | eco1-b |
+| zero idiom (eco2) | 286 | 0 | 0 | 0 | +5.6 ps, +16.8 ps | equivalent from the reset, before and after routing | eco2-a, eco2-b |
+
+The counts come from each ECO's own run and are held to 300 cells added or
+moved by the target check. The router's slack in the table is its own
+estimate; the sign-off figures are those above. The rtl check of the
+sign-off rests 7 of 19,456 compare points (bits of the free count) on random
+cycles; the ECO's own proof from the reset covers them in full.
 
 Open:
 
 - Global route leaves one gcell edge one track over at the keep-out before
   detailed routing, which ends with no violation (runs/flow-run18.rst).
-- The Liberty views of the hand-off do not line up with the flat timing at the
-  ports, so they are not fit for hold at the chip yet (runs/handoff.rst).
+- The Liberty views of the hand-off match the flat block within 1 ps at every
+  port but five figures, in both revisions, which the integration notes list
+  with their use (runs handoff-a0-2 and handoff-b0, runs/handoff.rst). Their
+  readback check still fails on those five (`signoff/pending`).
 - Markers of rules that stock blocks also break: 18,336, 742 of them
   V7.M8.AUX.2, which every cut under a wider M8 strap breaks.
 
