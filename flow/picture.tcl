@@ -37,11 +37,16 @@ if {$congestion} {
 # units of the layout picture
 # the viewer gives module number n the colour n of its palette, so the
 # order of this list sets the colours of the legend
-set units {u_map u_rename u_free u_ckpt u_decode u_csr u_commit u_ahb u_dispatch u_recover u_log u_cdc}
+# cells that an ECO of revision B0 added (named eco1_* and eco2_*) form a
+# unit of their own, last, so that the other colours stay as in A0
+set units {u_map u_rename u_free u_ckpt u_decode u_csr u_commit u_ahb u_dispatch u_recover u_log u_cdc eco}
 set block [ord::get_db_block]
 
 # a cell takes the unit of the first level of its name, below generate blocks
 proc unit_of_name {name} {
+  if {[regexp {^eco[0-9]+_} $name]} {
+    return eco
+  }
   foreach level [split [string map {\\ ""} $name] .] {
     if {![string match g_* $level]} {
       if {$level in $::units} {
