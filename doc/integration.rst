@@ -74,6 +74,11 @@ out of ``ahb_hreadyout``          hold   -16.5       -7.3        pessimistic, ma
 A positive figure is slack that the views show and the block does not have.
 The views leave out the arc from CON to SN inside the full adders behind
 ``dsp_credit``, so a chip path into those inputs must keep the listed margin.
+At ``ahb_hreadyout`` the views time the gates behind the pin as if inputs
+that carry one signal switched together, which the flat block does not do
+on that path, where those inputs turn at different times. Its minimum
+clock-to-output time is therefore up to 16.5 ps short, on the safe side for
+hold at the chip.
 The three bounds ignore clock latency, which the views have folded into their
 arcs. They are checked with the routed netlist, its SPEF and ``ren_func.sdc``,
 whose port budgets are resolved at the block's reference registers for SS.

@@ -12,14 +12,16 @@ HANDOFF_VIEWS := build/handoff
 HANDOFF_CHECKS := build/h
 
 # one script of flow/handoff in a session of its own
-# $(1) revision, $(2) script, $(3) corner, $(4) log name
+# $(1) revision, $(2) script, $(3) corner, $(4) log name, $(5) optional folder that stands for both the
+# views and the check folder (the joint-input probe)
 # the netlist named here does not exist, so the flow's configuration leaves the floorplan outputs alone
-handoff_session = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DIR=$(abspath $(HANDOFF_VIEWS)/$(1)) \
-	HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECKS)/$(1)) HANDOFF_CORNER=$(3) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+handoff_command = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DIR=$(abspath $(or $(5),$(HANDOFF_VIEWS)/$(1))) \
+	HANDOFF_CHECK_DIR=$(abspath $(or $(5),$(HANDOFF_CHECKS)/$(1))) HANDOFF_CORNER=$(3) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
 	HANDOFF_MODES='$(HANDOFF_MODES)' \
 	$(flow) run RUN_SCRIPT=$(abspath flow/handoff/$(2).tcl) WORK_HOME=$(abspath $(HANDOFF_CHECKS)/$(1)/work) \
 	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
-	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
+	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1
+handoff_session = $(call handoff_command,$(1),$(2),$(3),$(4)) || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
 upper = $(subst a,A,$(subst b,B,$(1)))
 
 define handoff_revision
@@ -65,6 +67,18 @@ handoff-$(1): $$(addprefix $$($(1)_views)/,ren.odb ren.gds ren.lef ren.v \
 		$$(foreach mode,$(HANDOFF_MODES),ren_$$(mode).sdc)) \
 	$(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/liberty_ss.pass $(HANDOFF_CHECKS)/$(1)/liberty_ff.pass
 	ls -l $$($(1)_views)
+
+# probe, no check of the views: the readback of a model written with the inputs of a gate timed one by
+# one (flow/handoff/joint_probe.tcl); its readback may fail, and its comparison is kept either way
+$(HANDOFF_CHECKS)/$(1)/joint/compare_%.txt: $$($(1)_views)/ren_%.lib flow/handoff/joint_probe.tcl flow/handoff/check_liberty.tcl
+	$$(call handoff_session,$(1),joint_probe,$$*,joint_probe_$$*)
+	$$(call handoff_command,$(1),check_liberty,$$*,joint_check_$$*,$(HANDOFF_CHECKS)/$(1)/joint) || true
+	test -s $$@ || { tail -n 20 $(HANDOFF_CHECKS)/$(1)/joint_check_$$*.log; exit 1; }
+
+.PHONY: handoff-joint-$(1)
+handoff-joint-$(1): $(HANDOFF_CHECKS)/$(1)/joint/compare_ss.txt $(HANDOFF_CHECKS)/$(1)/joint/compare_ff.txt
+	grep -h -E '^(largest|[0-9]+ port figures)' $(HANDOFF_CHECKS)/$(1)/joint_check_ss.log $(HANDOFF_CHECKS)/$(1)/joint_check_ff.log
+	grep -h ahb_hreadyout $(HANDOFF_CHECKS)/$(1)/joint/compare_ss.txt $(HANDOFF_CHECKS)/$(1)/joint/compare_ff.txt
 endef
 
 $(eval $(call handoff_revision,a0))

@@ -128,7 +128,7 @@ port                 check  SS (ps)  FF (ps)  cause
 ``dsp_credit[0]``    setup  +6.3     +6.5     the same
 ``dsp_credit[2]``    setup  +6.7     +3.7     the same
 ``dsp_credit[3]``    setup  +6.2     +3.6     the same
-``ahb_hreadyout``    hold   -16.5    -7.3     not found
+``ahb_hreadyout``    hold   -16.5    -7.3     joint inputs in the model (below)
 ===================  =====  =======  =======  ==================================
 
 The worst ``dsp_credit`` paths pass from the CON output to the SN output
@@ -142,7 +142,8 @@ At ``ahb_hreadyout`` the model reads hold 16.5 ps short of the flat block,
 which is on the safe side. The model marks the pin ``behind_joint_inputs``,
 and ``ahb_hresp``, marked the same, agrees within 0.8 ps. Timing the flat
 block with inputs of a gate switching one by one did not change its
-figure, and the cause was not found.
+figure. The cause was found later, in the model (run handoff-joint,
+below).
 
 Bounds
 ------
@@ -158,6 +159,42 @@ path                   check   SS (ps)  FF (ps)
 Each is a ``set_max_delay -ignore_clock_latency`` bound, and the model is
 optimistic by about the clock latency at the capturing register. The flat
 slack of each is at least 530.9 ps.
+
+Cause at ``ahb_hreadyout`` (run handoff-joint)
+----------------------------------------------
+
+``make handoff-joint-a0 HANDOFF_THREADS=4`` on commit 83a80b9 with the
+working tree's probe (``flow/handoff/joint_probe.tcl``) wrote the SS and FF
+models of the A0 database again in sessions of their own, with
+``set_joint_inputs 0`` (the inputs of a gate that carry one signal timed one
+by one) in place of the default 1 (as switching together), and ran the same
+readback on them. The flat figures are those of the views' own sessions.
+
+The flat hold path at SS runs from ``u_ahb.state[0]`` through an OA21, an
+OAI21 and a NOR2 to the output buffer, and reaches the pin at 251.4 ps
+falling (252.6 rising). The register's output reaches two inputs of that
+cone by paths of different length, so the flat block does not time them as
+switching together, and its figure is the same with either setting (243.4
+ps). The model writer does: the pin is marked ``behind_joint_inputs``, and
+the first output arc's fall delay at the smallest slew and load is 232.1 ps
+with the default and 249.3 ps with the probe.
+
+================================  ==========  ==========  ==========  ==========
+figure                            SS default  SS probe    FF default  FF probe
+================================  ==========  ==========  ==========  ==========
+``ahb_hreadyout`` hold (ps)       -16.5       -0.2        -7.3        -0.0
+figures beyond 5 ps               5           38          3           30
+largest at the inputs (ps)        +21.0       +21.0       +10.9       +10.9
+================================  ==========  ==========  ==========  ==========
+
+With the probe, the hold figure of ``ahb_hreadyout`` agrees, and 34 input
+figures at SS (28 at FF) become optimistic by up to 18.0 ps on hold
+(``rob_ret_idx``, ``ahb_haddr``) and 20.7 ps on setup (``ahb_haddr[5]``),
+because the flat block does time those inputs as switching together. The
+views therefore keep the default, which is pessimistic at one output and
+within 1 ps at the inputs but ``dsp_credit``. ``ahb_hresp``, marked the
+same, has no reconvergent cone and agrees in both. The readback of the probe's models is no check of
+the views, and the probe was run on A0 only.
 
 Readback of a wrong model
 -------------------------
@@ -189,6 +226,6 @@ Not run
 - The shift mode has no timing model and no readback of its SDC.
 - The readback of port budgets counted from the mean register arrival is not
   part of the check. It was made by hand at SS only.
-- The cause at ``ahb_hreadyout`` was not found, and the adder arc was
-  confirmed at SS only.
+- The adder arc was confirmed at SS only, and the joint-input probe was run
+  on A0 alone.
 - The GDS was copied and not read back.
