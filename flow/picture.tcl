@@ -37,15 +37,15 @@ if {$congestion} {
 # units of the layout picture
 # the viewer gives module number n the colour n of its palette, so the
 # order of this list sets the colours of the legend
-# cells that an ECO of revision B0 added (named eco1_* and eco2_*) form a
-# unit of their own, last, so that the other colours stay as in A0
-set units {u_map u_rename u_free u_ckpt u_decode u_csr u_commit u_ahb u_dispatch u_recover u_log u_cdc eco}
+# the cells that each ECO of revision B0 added (named eco1_* and eco2_*)
+# form a unit of their own, last, so that the other colours stay as in A0
+set units {u_map u_rename u_free u_ckpt u_decode u_csr u_commit u_ahb u_dispatch u_recover u_log u_cdc eco1 eco2}
 set block [ord::get_db_block]
 
 # a cell takes the unit of the first level of its name, below generate blocks
 proc unit_of_name {name} {
-  if {[regexp {^eco[0-9]+_} $name]} {
-    return eco
+  if {[regexp {^(eco[12])_} $name -> eco]} {
+    return $eco
   }
   foreach level [split [string map {\\ ""} $name] .] {
     if {![string match g_* $level]} {
@@ -77,7 +77,9 @@ proc spread {cells direction} {
           set others [list [$net getFirstOutput]]
         }
         foreach other $others {
-          if {$other ne "NULL" && [dict exists $::unit_of [$other getInst]]} {
+          # an ECO's cells give no vote, so that only the cells it added are shaded as the ECO's
+          if {$other ne "NULL" && [dict exists $::unit_of [$other getInst]]
+              && ![string match eco* [dict get $::unit_of [$other getInst]]]} {
             dict incr votes [dict get $::unit_of [$other getInst]]
           }
         }
@@ -96,6 +98,19 @@ proc spread {cells direction} {
     }
     set cells $left
   }
+}
+
+# PICTURE_ONLY, a pattern of cell names such as eco*, keeps those cells and
+# the banks alone in the picture, so that a few small cells can be seen
+if {[info exists ::env(PICTURE_ONLY)] && $::env(PICTURE_ONLY) ne ""} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  puts "picture: $dropped cells left out, all but $::env(PICTURE_ONLY) and the banks"
 }
 
 if {"layout" in $pictures} {

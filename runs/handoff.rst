@@ -163,9 +163,10 @@ slack of each is at least 530.9 ps.
 Cause at ``ahb_hreadyout`` (run handoff-joint)
 ----------------------------------------------
 
-``make handoff-joint-a0 HANDOFF_THREADS=4`` on commit 83a80b9 with the
-working tree's probe (``flow/handoff/joint_probe.tcl``) wrote the SS and FF
-models of the A0 database again in sessions of their own, with
+``make handoff-joint-a0 HANDOFF_THREADS=4`` on commit 1f22215 (the probe is
+``flow/handoff/joint_probe.tcl``), and ``make handoff-joint-b0`` on the
+views of run handoff-b0-2 (below), wrote the SS and FF
+models of each database again in sessions of their own, with
 ``set_joint_inputs 0`` (the inputs of a gate that carry one signal timed one
 by one) in place of the default 1 (as switching together), and ran the same
 readback on them. The flat figures are those of the views' own sessions.
@@ -193,8 +194,9 @@ figures at SS (28 at FF) become optimistic by up to 18.0 ps on hold
 because the flat block does time those inputs as switching together. The
 views therefore keep the default, which is pessimistic at one output and
 within 1 ps at the inputs but ``dsp_credit``. ``ahb_hresp``, marked the
-same, has no reconvergent cone and agrees in both. The readback of the probe's models is no check of
-the views, and the probe was run on A0 only.
+same, has no reconvergent cone and agrees in both. B0 gave the same figures (38 and 30 beyond 5 ps,
+``ahb_hreadyout`` -0.2 and -0.0 ps). The readback of the probe's models is
+no check of the views.
 
 Readback of a wrong model
 -------------------------
@@ -220,12 +222,24 @@ SS on ``dsp_credit[0..3]`` setup (+6.2 to +20.9 ps) and ``ahb_hreadyout``
 hold (-16.5 ps), at FF on three of them (largest +10.9 ps and -7.3 ps). All
 other figures of 1,476 per corner differ by less than 1 ps.
 
+Both revisions from a clean build (runs handoff-a0-3 and handoff-b0-2)
+----------------------------------------------------------------------
+
+After run clean-11 (``make signoff`` on commit 83a80b9 into an empty build
+folder), ``make -k handoff-a0 HANDOFF_THREADS=4`` and ``make -k handoff-b0
+HANDOFF_THREADS=4`` wrote the views of both revisions from its databases. The
+abstract readback passed in both (785 signal pins against 785 port bits, the
+keep-out open on M1 to M4). The Liberty readback failed in both on the same
+figures as runs handoff-a0-2 and handoff-b0, to 0.1 ps: at SS
+``dsp_credit[0..3]`` setup +6.2 to +21.0 ps and ``ahb_hreadyout`` hold -16.5
+ps, at FF ``dsp_credit[0..1]`` +6.5 and +10.9 ps and ``ahb_hreadyout`` -7.3
+ps, of 1,476 figures a corner.
+
 Not run
 -------
 
 - The shift mode has no timing model and no readback of its SDC.
 - The readback of port budgets counted from the mean register arrival is not
   part of the check. It was made by hand at SS only.
-- The adder arc was confirmed at SS only, and the joint-input probe was run
-  on A0 alone.
+- The adder arc was confirmed at SS only.
 - The GDS was copied and not read back.
