@@ -9,7 +9,11 @@ rebuilds at the netlist freeze (commit 12c9aa1), which equals the layout of
 run signoff-a0-final. Revision B0 is signed off: run signoff-b0c (``make
 signoff-b0 SIGNOFF_FLAGS=--record`` on commit 918fcbf) ended ``SIGNOFF PASS
 ren_b0: 29 passed``, and the project's own checks passed on the same
-layouts.
+layouts. Run clean-11 (``make signoff`` on commit 83a80b9 into an empty build
+folder) rebuilt A0 and both ECOs and ended ``SIGNOFF PASS ren_b0: 30
+passed`` (the record check, which compares the figures with those of run
+signoff-b0c, now passes too) with the same figures and ECO counts, and the
+own checks passed again.
 
 Method
 ------
@@ -31,8 +35,8 @@ ECO cell counts
 =================  =======  =====  =======  =======  =======================
 ECO                added    moved  removed  resized  run
 =================  =======  =====  =======  =======  =======================
-reserve (eco1)     25       0      0        0        eco1-b
-zero idiom (eco2)  286      0      0        0        eco2-b
+reserve (eco1)     25       0      0        0        eco1-b, clean-11
+zero idiom (eco2)  286      0      0        0        eco2-b, clean-11
 =================  =======  =====  =======  =======  =======================
 
 The reserve adds 12 gates against the requirements' estimate of about 40
@@ -56,10 +60,14 @@ item                           result
 review                         findings B1 to B9 and cases a to e, each
                                with its fix (Argali-REN design review,
                                section Revision B0)
-sign-off                       SIGNOFF PASS, 29 passed (run signoff-b0c):
-                               setup +27.2 ps at SS, hold +9.7 ps at FF,
-                               power 62.5 mW, 311 ECO cells (goal 600),
-                               frozen, equiv and rtl passed
+sign-off                       SIGNOFF PASS, 29 passed (run signoff-b0c),
+                               30 passed (run clean-11): setup +27.2 ps at
+                               SS, hold +9.7 ps at FF, power 62.5 mW, 311
+                               ECO cells (goal 600), frozen, equiv and rtl
+                               passed
+release 1.1                    SIGNOFF PASS, 30 passed, with --release
+                               (run release-b0-11, on the layouts of run
+                               clean-11)
 own checks                     four-state reset on RTL and netlist, scan
                                shift through 9 chains, target check 23 of
                                23, each ECO within 300 cells (make
@@ -83,7 +91,11 @@ Open
 ----
 
 * The readback of the Liberty views fails on five port figures, as in
-  revision A0 (``signoff/pending``, runs/handoff.rst).
+  revision A0 (``signoff/pending``, runs handoff-b0-2 and handoff-joint):
+  ``dsp_credit[0..3]`` setup up to 21.0 ps optimistic, where the model
+  writer drops the CON to SN arc of the full adders, and ``ahb_hreadyout``
+  hold 16.5 ps pessimistic, where it times inputs that carry one signal as
+  switching together.
 * The sign-off's rtl check rests 7 of 19,456 compare points, bits of the
   free count, on random cycles. The ECO's own proof from the reset decides
   them.

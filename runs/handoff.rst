@@ -225,9 +225,11 @@ other figures of 1,476 per corner differ by less than 1 ps.
 Both revisions from a clean build (runs handoff-a0-3 and handoff-b0-2)
 ----------------------------------------------------------------------
 
-After run clean-11 (``make signoff`` on commit 83a80b9 into an empty build
-folder), ``make -k handoff-a0 HANDOFF_THREADS=4`` and ``make -k handoff-b0
-HANDOFF_THREADS=4`` wrote the views of both revisions from its databases. The
+From the databases of run clean-11 (``make signoff`` on commit 83a80b9 into
+an empty build folder), ``make -k handoff-a0 HANDOFF_THREADS=4`` on commit
+83a80b9 and ``make -k handoff-b0 HANDOFF_THREADS=4`` on commit 1f22215 (whose
+changes to the hand-off rules add the probe and leave the views' recipes as
+they were) wrote the views of both revisions. The
 abstract readback passed in both (785 signal pins against 785 port bits, the
 keep-out open on M1 to M4). The Liberty readback failed in both on the same
 figures as runs handoff-a0-2 and handoff-b0, to 0.1 ps: at SS
