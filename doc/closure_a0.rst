@@ -19,7 +19,7 @@ nine chains (6,037 flops), the target check on the placed and the final DEF
 (23 of 23 each), and the four-state reset simulation on the RTL and on the
 synthesized netlist (nine runs each).
 
-Run clean-11 (``make signoff`` on commit 83a80b9 into an empty build folder)
+Run clean-11 (``make gds`` and ``make signoff`` into an empty build folder)
 rebuilt the same layout and ended ``SIGNOFF PASS ren: 29 passed``, with the
 record check, which holds the figures to those of run signoff-a0-final, now
 passing, and the own checks passed again. Release 1.0 shipped A0 on run

@@ -9,7 +9,7 @@ rebuilds at the netlist freeze (commit 12c9aa1), which equals the layout of
 run signoff-a0-final. Revision B0 is signed off: run signoff-b0c (``make
 signoff-b0 SIGNOFF_FLAGS=--record`` on commit 918fcbf) ended ``SIGNOFF PASS
 ren_b0: 29 passed``, and the project's own checks passed on the same
-layouts. Run clean-11 (``make signoff`` on commit 83a80b9 into an empty build
+layouts. Run clean-11 (``make gds`` and ``make signoff`` into an empty build
 folder) rebuilt A0 and both ECOs and ended ``SIGNOFF PASS ren_b0: 30
 passed`` (the record check, which compares the figures with those of run
 signoff-b0c, now passes too) with the same figures and ECO counts, and the

@@ -30,17 +30,17 @@ eco2-b              f70fba3          GDS             +5.6      0           +17  
 signoff-b0a         61e81ca + tree   sign-off        --        --          --    --        0          --
 signoff-b0b         f70fba3 + tree   sign-off        +27.2     0           +10   --        0          --
 signoff-b0c         918fcbf          sign-off        +27.2     0           +10   --        0          --
-clean-11 A0 flow    83a80b9          GDS             +28.8     0           +16   1         0          8,935
+clean-11 A0 flow    a196261          GDS             +28.8     0           +16   1         0          8,935
 clean-11 A0         83a80b9          sign-off        +43.0     0           +11   --        0          8,935
 clean-11 eco1       83a80b9          GDS             +8.9      0           +16   --        0          --
 clean-11 eco2       83a80b9          GDS             +5.6      0           +17   --        0          --
 clean-11 B0         83a80b9          sign-off        +27.2     0           +10   --        0          --
-release-a0-11       83a80b9          sign-off        +43.0     0           +11   --        0          8,935
-release-b0-11       83a80b9          sign-off        +27.2     0           +10   --        0          --
+release-a0-11       7f5d0ee          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-11       7f5d0ee          sign-off        +27.2     0           +10   --        0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
-Run clean-11 is one ``make signoff`` on a clean checkout of its commit into
-an empty build folder. Its rows are its parts: the A0 layout, A0's sign-off,
+Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
+(commit 83a80b9) on a clean checkout with an empty build folder. Its rows are its parts: the A0 layout, A0's sign-off,
 the two ECO stages and B0's sign-off. For its ECO stages, the router's
 report gives no overflow figure after the incremental global route, so that
 column is empty; detailed routing ended with no violation. The hand-off runs

@@ -225,8 +225,8 @@ other figures of 1,476 per corner differ by less than 1 ps.
 Both revisions from a clean build (runs handoff-a0-3 and handoff-b0-2)
 ----------------------------------------------------------------------
 
-From the databases of run clean-11 (``make signoff`` on commit 83a80b9 into
-an empty build folder), ``make -k handoff-a0 HANDOFF_THREADS=4`` on commit
+From the databases of run clean-11 (``make gds`` and ``make signoff`` into
+an empty build folder, ``release-11.rst``), ``make -k handoff-a0 HANDOFF_THREADS=4`` on commit
 83a80b9 and ``make -k handoff-b0 HANDOFF_THREADS=4`` on commit 1f22215 (whose
 changes to the hand-off rules add the probe and leave the views' recipes as
 they were) wrote the views of both revisions. The

@@ -12,8 +12,10 @@ checks: A0 exit 0, B0 exit 0``.
 
 Runs release-a0-11 and release-b0-11 then ran ``signoff run
 signoff/ren.toml --release -j 6`` and ``signoff run signoff/ren_b0.toml
---release -j 6`` side by side on the layouts of run clean-11, each into a
-folder of its own. Release 1.1 ships both revisions on these two verdicts.
+--release -j 6`` side by side on commit 7f5d0ee (which changed only the
+hand-off and picture scripts, documents and the reason of the pending row
+since commit 83a80b9) and the layouts of run clean-11, each into a folder of
+its own. Release 1.1 ships both revisions on these two verdicts.
 
 Verdicts
 --------

@@ -35,12 +35,13 @@ cell stands where it stands in A0.
 
 ## Targets and results
 
-Both revisions' figures come from run clean-11: `make signoff` on commit
-83a80b9 into an empty build folder, which rebuilt A0 from its RTL (the
-netlist frozen at commit 12c9aa1), ran both ECOs on its database and signed
-off both revisions with the project's own checks. A0's figures equal those of
-run signoff-a0-final, and B0's those of run signoff-b0c. Run records are in
-`runs/`.
+Both revisions' figures come from run clean-11: `make gds` and then `make
+signoff` from a clean checkout into an empty build folder, on commits
+a196261 and 83a80b9, which differ only in the picture script. It rebuilt A0
+from its RTL (the netlist frozen at commit 12c9aa1), ran both ECOs on its
+database and signed off both revisions with the project's own checks. A0's
+figures equal those of run signoff-a0-final, and B0's those of run
+signoff-b0c. Run records are in `runs/`.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
@@ -70,7 +71,7 @@ run signoff-a0-final, and B0's those of run signoff-b0c. Run records are in
 Release 1.1 ships revisions A0 and B0. On the layouts of run clean-11,
 `signoff run signoff/ren.toml --release` ended `SIGNOFF PASS ren: 29 passed`
 (run release-a0-11) and `signoff run signoff/ren_b0.toml --release` ended
-`SIGNOFF PASS ren_b0: 30 passed` (run release-b0-11), both on commit 83a80b9
+`SIGNOFF PASS ren_b0: 30 passed` (run release-b0-11), both on commit 7f5d0ee
 (runs/release-11.rst). Release 1.0 shipped A0 alone (run release-a0, commit
 12c9aa1). The hand-off views of both revisions build and are read back; the
 readback of their Liberty views fails on five port figures, listed under
