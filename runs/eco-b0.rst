@@ -102,12 +102,107 @@ held (specification, section Revision B0), and the run gave::
 The moved cell is ``_050888_``, an inverter on one of the pick register's
 trees, which the legalizer moved by 0.27 um although every start cell was
 locked, and the sign-off's frozen check failed on it (run signoff-b0a). Why
-it moved was not found. The stage now puts any moved start cell back and
-legalizes the patch again. Run eco2-b, the same ECO with that step::
+it moved was not found then (the cause is given under run eco2-c below). The
+stage put any moved start cell back and legalized the patch again. Run eco2-b,
+the same ECO with that step::
 
   cells added 286, moved 0 (one put back), removed 0, resized 0
   worst setup slack +5.6 ps, hold +16.8 ps (router's finish report)
   route: 0 violations; scan shift: PASS, 9 chains, 6,037 flops
+
+Moved start cell (eco2-c)
+-------------------------
+
+The inverter ``_050888_`` was not moved by the legalizer. The ECO script set
+the start cells LOCKED only around ``detailed_placement`` and kept them from
+the timing repair with ``set_dont_touch`` alone, which keeps a cell's
+connections but not its place. ``repair_design`` put a slew buffer on
+the new net ``eco2_pick_view_8_n`` into the 0.16 um gap beside the inverter,
+which was still PLACED, and pushed the inverter 0.27 um to the left to make
+room. The first comparison with the start positions came after the next
+legalization, so the move was reported there. That legalization itself moved
+no cell (its total displacement was 0.0 u).
+
+The stage was run again on the layout of run eco1-b with the position,
+status and orientation of ``_050888_`` and the number of start cells away
+from their start position printed after every step. The inverter kept its
+instance, status and orientation (MX) throughout, was LOCKED and in place
+before and after both legalizations, and moved only in ``repair_design``
+(``dnt`` is the dont-touch flag, and the database id of 117 shows that the
+instance was never made anew)::
+
+  probe: after global_route -start_incremental 2: _050888_ INVx2_ASAP7_75t_L PLACED 82512 83430 MX dnt=1 id=117
+  row: before repair_design: 82512 82728 _050888_ INVx2_ASAP7_75t_L PLACED
+  row: before repair_design: 82890 83484 _068915_ AO332x1_ASAP7_75t_R PLACED
+  probe: after repair_design: _050888_ INVx2_ASAP7_75t_L PLACED 82242 83430 MX dnt=1 id=117
+  probe: after repair_design: 1 start cells off origin: {_050888_ PLACED (82512 83430 MX)->(82242 83430 MX)}
+  row: after repair_design: 82242 82458 _050888_ INVx2_ASAP7_75t_L PLACED
+  row: after repair_design: 82458 82890 load_slew29695 BUFx5_ASAP7_75t_R PLACED
+  row: after repair_design: 82890 83484 _068915_ AO332x1_ASAP7_75t_R PLACED
+
+The same run with every start cell LOCKED during ``repair_design`` and
+``repair_timing`` left all of them in place, with the same worst slacks
+before routing (+3.5 ps setup, +19.9 ps hold).
+
+The ECO script now sets every start cell LOCKED once, after the fillers are
+removed and before the patch is spliced, and gives each its own status back
+just before the database is written. The put-back step is gone. In its place
+the stage compares every start cell's position and orientation with the start
+after each legalization and after the repair, and stops with an error on any
+difference, because the cause lies in the script and a move now means a new
+fault. A copy of the script that unlocks the start cells around the repair,
+as before, stopped at that check on the same inputs::
+
+  eco: 1 start cells moved by repair
+  start cells moved by repair: _050888_ (82512 83430 MX to 82242 83430 MX)
+
+Run eco2-c is the ECO 2 stage with the changed script on the layout of run
+eco1-b, from the same splice, taken through the route, the final report and
+the cell comparison as ``eco/layout.mk`` does, with the steps run by hand::
+
+  eco: 0 start cells moved by legalization
+  eco: 0 start cells moved by repair
+  eco: 0 start cells moved by legalization
+  cells added 285, moved 0, removed 0, resized 0 (PASS: 285 cells added or moved, limit 300)
+  routed netlist against the B0 RTL, from the reset: EQUIVALENT
+
+==============================  ==================  ==================
+figure                          run eco2-b          run eco2-c
+==============================  ==================  ==================
+start cells moved               1, put back         0
+cells added                     286                 285
+of the timing repair            96                  95
+worst setup slack               +5.6 ps             +4.35 ps
+worst hold slack                +16.8 ps            +16.86 ps
+route violations                0                   0
+scan shift                      PASS                PASS
+==============================  ==================  ==================
+
+The slacks are the router's finish report. With the start cells locked, the
+slew buffers find other sites, the setup repair starts from 20 failing
+ends instead of 31 and ends with one buffer fewer, and the setup margin is
+1.25 ps smaller.
+
+Because the ECO script is an input of both stages, ``make`` redoes ECO 1 as
+well. Both were run again in a separate build folder with the changed script,
+ECO 1 from the A0 layout (run eco1-c) and ECO 2 on that layout (run eco2-d).
+The splice of ECO 2 came out the same as for eco2-c, and no start cell moved
+in either stage:
+
+=====================================  ==================  ==================
+figure                                 run eco1-c          run eco2-d
+=====================================  ==================  ==================
+cells added (gates, timing repair)     25 (12, 13)         291 (190, 101)
+cells moved, removed, resized          0, 0, 0             0, 0, 0
+worst setup slack                      +10.28 ps           +8.17 ps
+worst hold slack                       +16.26 ps           +16.96 ps
+route violations                       0                   0
+scan shift                             not run             PASS
+routed netlist against its RTL         not run             EQUIVALENT
+=====================================  ==================  ==================
+
+Run eco2-d leaves 9 of the 300 cells allowed, against 15 in run eco2-c, and
+the two ECOs together add 316 cells.
 
 Sign-off
 --------
@@ -132,4 +227,6 @@ Not run
 -------
 
 - The timing of either ECO by the sign-off, until run signoff-b0.
+- The sign-off on the layouts of runs eco2-c, eco1-c and eco2-d.
+- Scan shift and the routed proof of run eco1-c.
 - A proof of the zero idiom from any power-up state, which cannot hold.

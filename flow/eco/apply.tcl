@@ -66,6 +66,34 @@ proc eco_pin {name pin net} {
 remove_fillers
 global_route -start_incremental
 
+# start cells locked for the whole stage
+# set_dont_touch keeps a cell's connections but not its place. In the zero-idiom ECO repair_design pushed the
+# placed inverter _050888_ aside by 0.27 um to make room for a slew buffer, so every start cell stays LOCKED from
+# here until the database is written, and not only around detailed_placement.
+set start_status {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM SUGGESTED} && [info exists origin([$inst getName])]} {
+    lappend start_status $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# a start cell that moves all the same stops the stage
+proc check_start_cells {step} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::origin($name)] && [list {*}[$inst getLocation] [$inst getOrient]] ne $::origin($name)} {
+      lappend moved "$name ([join $::origin($name)] to [join [$inst getLocation]] [$inst getOrient])"
+    }
+  }
+  puts "eco: [llength $moved] start cells moved by $step"
+  if {[llength $moved] > 0} {
+    error "start cells moved by $step: [join [lrange $moved 0 9] {, }]"
+  }
+}
+
 source $::env(PATCH_TCL)
 
 # logic cells start at the mean of the placed cells they connect to
@@ -107,38 +135,9 @@ place_new $added
 
 # gates that lose their last load stay in place unconnected at the output, so that no start cell moves or goes
 
-# only the patch moves, every other cell is locked for the legalizer
-# only the patch moves: every start cell is locked for the legalizer, and one that moves all the same, as
-# one inverter did in run eco2-a, goes back to its place before the patch is legalized again
-proc legalize {} {
-  for {set pass 0} {$pass < 2} {incr pass} {
-    set locked {}
-    foreach inst [$::block getInsts] {
-      set status [$inst getPlacementStatus]
-      if {$status in {PLACED FIRM SUGGESTED} && [info exists ::origin([$inst getName])]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst $status
-      }
-    }
-    detailed_placement
-    set moved 0
-    foreach {inst status} $locked {
-      $inst setPlacementStatus $status
-      lassign $::origin([$inst getName]) x y orient
-      if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
-        $inst setLocation $x $y
-        $inst setOrient $orient
-        incr moved
-      }
-    }
-    puts "eco: $moved start cells put back after legalization"
-    if {$moved == 0} {
-      break
-    }
-  }
-}
-
-legalize
+# legalize the patch
+detailed_placement
+check_start_cells legalization
 global_connect
 
 foreach name [lsort -unique $touched] {
@@ -184,6 +183,7 @@ report_worst_slack -max -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning
+check_start_cells repair
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
@@ -202,7 +202,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-legalize
+detailed_placement
+check_start_cells legalization
 foreach name [lsort -unique $touched] {
   set net [find_net $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -219,6 +220,11 @@ set report [open $::env(REPORTS)/patch_cells.txt w]
 puts $report "added [llength $added]"
 puts $report "nets rerouted [llength [lsort -unique $touched]]"
 close $report
+
+# start cells unlocked
+foreach {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
 
 write_db $::env(END_ODB)
 write_verilog [file rootname $::env(END_ODB)].v
