@@ -237,5 +237,6 @@ ci-targets: ci-gplace
 include eco/source.mk
 include eco/layout.mk
 include eco/signoff.mk
+include eco/trials.mk
 include flow/handoff.mk
 include flow/picture.mk

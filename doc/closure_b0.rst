@@ -99,7 +99,7 @@ Open
 * The sign-off's rtl check rests 7 of 19,456 compare points, bits of the
   free count, on random cycles. The ECO's own proof from the reset decides
   them.
-* Why the legalizer moved one locked start cell in run eco2-a was not found.
-  The stage puts such a cell back.
-* The zero idiom is honoured only on the last op of a group, a limit that the
-  ECO size set (design review, finding B9).
+* The zero idiom is honoured only on the last op of a group, which misses
+  the requirements. The cheapest of three methods for every op needs 450
+  cells against 300 per ECO (run eco2-trials, design review finding B9, row
+  ``zero_idiom`` of ``signoff/pending``).

@@ -301,20 +301,28 @@ be run alone with its own ``+test=``.
      - Bench run ``reserve_returns`` and the bound of four, asserted at every
        edge of every B0 run.
    * - B9
-     - The intra-group override of the zero tag was too large for an ECO.
-     - Giving 191 to a later source or old tag of the same group forces the
-       tag into 24 source and 6 old-tag overrides, and every lane after a
-       zero idiom moves down one pick position. As gates spliced into the
-       frozen netlist that is about 250 cells beside the rest of the zero
-       idiom, above the 300 cells of one ECO. The positions also feed the
-       overrides through intermediate sums that have no register name.
+     - Revision B0 renames a marked op as a zero idiom only when it is the
+       last valid op of its group, which misses the requirement that every
+       marked op maps its destination halves to the zero tag.
+     - An op marked in position 0 to 2 and followed by a valid op is renamed
+       as an ordinary op and takes a tag from the pick register. The zero
+       idiom on every op needs the tag forced into the overrides of later
+       ops and the pick positions of later lanes moved. The cheapest of three
+       methods counted, the pick register expanded in front of renaming,
+       needs 450 cells before timing repair, and registered zero marks need
+       799 gates and 24 flops (run eco2-trials), against 300 per ECO. The
+       frozen netlist fixes the pick positions of the first two ops, and its
+       free list takes the tags of a fire and marks them in flight from the
+       same gates, so no cheaper form was found.
      - high
-     - Only the last valid op of a group is renamed as a zero idiom, and a
-       marked op anywhere else is renamed as an ordinary op (specification,
-       interface specification and integration notes, Revision B0). The
-       override and the pick positions then stay as in revision A0.
+     - Not met. The limit stands in ``signoff/pending`` (row ``zero_idiom``)
+       and in the specification, interface specification and integration
+       notes, section Revision B0. Decode gets the zero idiom's tag saving
+       only by ending a group after a zero idiom, at the cost of decode
+       width.
      - Bench run ``zero_override``, with a marked op read by a later op of
-       the same group and by the first op of the next group.
+       the same group and by the first op of the next group. The trials in
+       ``eco/trials``.
 
 The following cases were checked against the text and hold as written.
 

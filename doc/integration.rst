@@ -227,8 +227,14 @@ from passing it to payload bit 15, so a set bit has no effect on renaming,
 but the receiver would then see payload bit 15 set on ordinary micro-ops.
 
 The block renames an op as a zero idiom only when it is the last valid op of
-its group, and renames a marked op anywhere else as an ordinary op, so decode
-gets the most from zero idioms by ending a group after one.
+its group, and renames a marked op anywhere else as an ordinary op. This
+misses the requirement that every marked op is a zero idiom, because the
+change did not fit one ECO on the frozen A0 netlist (Argali-REN design review,
+finding B9). A marked op renamed as an ordinary op is still correct, since
+its result is written to its own tag, but it takes a tag. Decode gets the
+tag saving of every zero idiom by ending a group after one, which costs decode
+width. Where decode keeps groups full, only zero idioms that happen to end a
+group save a tag.
 
 Tag 191 is the zero tag in revision B0. The register file must read physical
 half 191 as zero and must never write it. A micro-op with payload bit 15 set

@@ -478,11 +478,12 @@ the pick register, and its micro-ops show that tag with payload bit 15 set.
 No later op of the group can then read or overwrite the zero tag, so the
 intra-group override of revision A0 never meets it, and the lanes of a zero
 idiom come after every other lane, so the pick positions of the other lanes
-are those of revision A0. Giving 191 to later ops of the same group would
-force the tag into 24 source and 6 old-tag overrides and shift the pick
-positions of every later lane, about 250 cells beyond the rest of the zero
-idiom and more than one ECO may add. Decode gets the full benefit by ending a
-group after a zero idiom.
+are those of revision A0. This misses the requirement that every marked op is
+a zero idiom. Giving 191 to later ops of the same group forces the tag into
+the overrides of later ops and moves the pick positions of later lanes, and
+the cheapest way of doing it in the frozen netlist needs 450 cells, more than
+one ECO may add (Argali-REN design review, finding B9). Decode gets the full
+benefit by ending a group after a zero idiom.
 
 Fire rule 8. At each edge the group in C fires only if, in addition to fire
 rules 1 to 7, one of the following holds:

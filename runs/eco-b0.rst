@@ -204,6 +204,65 @@ routed netlist against its RTL         not run             EQUIVALENT
 Run eco2-d leaves 9 of the 300 cells allowed, against 15 in run eco2-c, and
 the two ECOs together add 316 cells.
 
+Zero idiom on every op (eco2-trials)
+------------------------------------
+
+The requirements rename every marked op as a zero idiom, wherever it stands in
+its group. ECO 2 does so only for the last valid op, and three ways of doing
+it for every op were counted against the 300 cells of one ECO (run
+eco2-trials, ``make eco-trials``). Their sources are in ``eco/trials``. The
+first two are gate modules for the layout of ECO 1, and every count is of
+cells before any timing repair, which added half as many again to ECO 2.
+
+=================================  ==========================  ===============
+method                             cells                       result
+=================================  ==========================  ===============
+pick register expanded in front    450 spliced (386 gates,     equal to its
+of renaming                        64 inverters)               RTL from reset
+zero marks of the overrides        799 gates and 24 flops      counted only
+registered in the crack stage
+fan-in cones of the changed        16,015                      counted only
+registers, from a resynthesis
+=================================  ==========================  ===============
+
+Expanded pick register. The crack stage is left as in revision A0, so every
+lane keeps its pick position, and only ``need`` leaves out the lanes of zero
+idioms. Renaming reads the pick register through a view in which the
+positions of zero-idiom lanes read 191 and every other position reads the
+next tag of the pick register in order. The view is the one change of the
+trial sources (``eco/trials/zero-every-op.patch``), and the spliced netlist
+was proved equal to them from the reset. It is a full shifter of eight 8-bit
+positions behind the pick register, and it misses its own 150 ps budget by
+302 ps before any wire, so it would also cost the most repair of the three.
+
+Registered zero marks. The crack stage counts pick positions over the lanes
+that take a tag and, for each of the 24 overrides, finds the youngest older
+writer and registers whether it is a zero idiom. Renaming forces 191 into the
+new tag of each zero-idiom lane and into each marked override. The crack
+register's inputs of the overrides come from compares that synthesis merged
+with the skid-buffer selection, with no net of their own, so the gate module
+compares the register numbers again. That and the 32 forced 8-bit values give
+the count.
+
+Resynthesized cones. Synthesis of the trial sources gave 50,711 cells. The
+registers whose inputs the change alters (the need, the rename register, the
+map and the checkpoints, and bit 191 of the free vector) have 16,015 cells in
+their fan-in cones, which a patch made from the resynthesis would copy.
+
+A cheaper form was followed on paper and given up before a gate module. It
+kept the A0 positions of zero idioms among the first two ops as holes in the
+pick register and gave later zero idioms a position past ``need``. The frozen
+netlist fixes the positions of the first two ops: the position of lane 0 is a
+constant, that of lane 1 is the write bit of lane 0 on the same net as the
+override compares, and the override positions of the last op read only two
+bits from lanes 2 and 3. Holes in turn need the free list to take the tags of
+the fire from one count and mark them in flight from another, and the
+synthesized free list derives both from one set of gates.
+
+The zero idiom stays limited to the last op of a group, with ECO 2 as before,
+and the limit stands in ``signoff/pending`` with the count of the expanded
+pick register.
+
 Sign-off
 --------
 
@@ -230,3 +289,5 @@ Not run
 - The sign-off on the layouts of runs eco2-c, eco1-c and eco2-d.
 - Scan shift and the routed proof of run eco1-c.
 - A proof of the zero idiom from any power-up state, which cannot hold.
+- Proofs of the registered zero marks and of the resynthesized cones, and the
+  timing repair and layout of any trial.
