@@ -39,6 +39,14 @@ arcs hold the block's 5% derates, while the output arcs are written
 without them and take the chip's own. The views were written without an input
 driver, so the chip times its drivers into the block itself.
 
+Each view is written in a session of its own that holds the libraries of its
+corner alone. With several corners loaded, the fast view can get the slow
+clock-to-output time, which would hide hold misses at the chip.
+The views are also written from the func constraints without their
+``set_driving_cell`` line, because the model writer would otherwise count the
+driving cell of the clock pins into every arc and show the chip more hold
+than the block has.
+
 The specification's port budgets count from the mean clock arrival at the
 block's registers. To place them on the views, each input delay is raised
 and each output delay lowered by that arrival, taken late for setup inputs
@@ -57,31 +65,68 @@ Placed this way, the output figures read up to 17.8 ps (``clk``) and 6.9 ps
 because the flat block removes the pessimism of the clock path that it shares
 with its reference register.
 
-With every port delay counted from the clock at the pin, the views give the
-flat block's setup and hold slack within 1 ps at every port, except for the
-following, as read in run handoff-a0-2.
+The model writer leaves out some arcs of the block, among them the arc from
+CON to SN inside the full adders behind ``dsp_credit``, so the model as
+written reads more setup slack at those inputs than the block has. A margin
+step of the view build therefore times each model, before it becomes a view,
+in a top that only wires its ports through, with the constraints and in the
+manner of the readback below. Every port figure at which the model reads more
+slack than the flat block in the session that wrote the model is moved by the
+difference, rounded up to 0.01 ps, in the model's own arc:
 
-================================  =====  ==========  ==========  ==========================
-paths                             check  SS (ps)     FF (ps)     use
-================================  =====  ==========  ==========  ==========================
-into ``dsp_credit``               setup  +21.0       +10.9       keep the margin
-out of ``ahb_hreadyout``          hold   -16.5       -7.3        pessimistic, may stand
-``rst_n`` to ``clk``              setup  +236.7      +132.5      time on the flat netlist
-``hresetn`` to ``hclk``           setup  +28.0       +24.4       time on the flat netlist
-``scan_en`` to ``hclk``           setup  +71.4       +43.8       time on the flat netlist
-================================  =====  ==========  ==========  ==========================
+==========  =====  ===============================================
+port        check  arc that is moved
+==========  =====  ===============================================
+input       setup  setup check to the capturing clock, raised
+input       hold   hold check to the capturing clock, raised
+output      setup  late clock-to-output arc, lengthened
+output      hold   early clock-to-output arc, shortened
+==========  =====  ===============================================
 
-A positive figure is slack that the views show and the block does not have.
-The views leave out the arc from CON to SN inside the full adders behind
-``dsp_credit``, so a chip path into those inputs must keep the listed margin.
-At ``ahb_hreadyout`` the views time the gates behind the pin as if inputs
-that carry one signal switched together, which the flat block does not do
-on that path, where those inputs turn at different times. Its minimum
-clock-to-output time is therefore up to 16.5 ps short, on the safe side for
-hold at the chip.
-The three bounds ignore clock latency, which the views have folded into their
-arcs. They are checked with the routed netlist, its SPEF and ``ren_func.sdc``,
-whose port budgets are resolved at the block's reference registers for SS.
+The step is repeated until a round finds no such figure, at most three times,
+and the view is written only then. The chip derates the output arcs, so a
+shortened early arc can leave a remainder for a second round. Each moved
+timing group carries a comment with the amount and the figure, and the
+library comment gives the number of groups moved. The amounts are kept in
+``build/h/<revision>/margin_<corner>.txt``. Because the step moves only
+figures that read optimistic, a port at which the model is pessimistic keeps
+its figure.
+
+In runs handoff-a0-4 and handoff-b0-3 the step moved 342 to 404 timing groups
+a corner, all in the first round. All but seven moved by 0.41 ps or less. The
+seven are listed below for revision A0, and B0 differs by 0.05 ps at most.
+
+=======================  =====  ========  ========  ========
+port                     check  SS (ps)   TT (ps)   FF (ps)
+=======================  =====  ========  ========  ========
+``dsp_credit[0]``        setup  +6.25     +6.26     +6.47
+``dsp_credit[1]``        setup  +20.96    +14.35    +10.89
+``dsp_credit[2]``        setup  +6.64     +4.55     +3.62
+``dsp_credit[3]``        setup  +6.25     +4.54     +3.62
+``rst_n`` to ``clk``     setup  +236.74   +169.99   +132.48
+``hresetn`` to ``hclk``  setup  +27.99    +28.61    +24.46
+``scan_en`` to ``hclk``  setup  +71.40    +53.62    +43.78
+=======================  =====  ========  ========  ========
+
+The last three are bounds set with ``-ignore_clock_latency``, and the model
+had folded the clock latency at the capturing register into their arcs. With
+the margin, the views give the flat figure under the same bound, and they
+read pessimistic by that latency when the chip times these inputs as
+ordinary ``clk`` or ``hclk`` paths.
+
+With every port delay counted from the clock at the pin, the SS and FF views
+then give the flat block's setup and hold slack, or less, at every port of
+both revisions, and within 1 ps except at ``ahb_hreadyout``. There the views
+read hold 16.5 ps short at SS and 7.3 ps short at FF (runs handoff-a0-4 and
+handoff-b0-3). The TT views are not read back. At TT the margin step found no
+figure above the flat block in its second round, and the pessimistic side
+was not compared. The views time the gates behind that pin as if inputs that
+carry one signal switched together, which the flat block does not do on that
+path, where those inputs turn at different times. The minimum
+clock-to-output time is therefore short, on the safe side for hold at the
+chip, and may stand. The readback still reports it as a miss, since it fails
+on any figure more than 5 ps off in either direction.
+
 The shift mode has no Liberty view.
 
 Clocks

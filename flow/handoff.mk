@@ -50,14 +50,20 @@ $$($(1)_views)/ren_func.sdc $$($(1)_views)/ren_shift.sdc: $$($(1)_views)/ren.v
 $$($(1)_views)/ren.lef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/handoff/abstract.tcl
 	$$(call handoff_session,$(1),abstract,ss,abstract)
 
-$$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef flow/handoff/liberty.tcl flow/handoff/port_slack.tcl constraints/func.sdc
+# the model as written, then rounds of margin until no port figure reads above the flat block
+$$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef $$($(1)_views)/ren.v flow/handoff/liberty.tcl flow/handoff/port_slack.tcl \
+		flow/handoff/margin.tcl flow/handoff/model_top.tcl flow/handoff/arcs.tcl constraints/func.sdc
+	rm -f $$@ $(HANDOFF_CHECKS)/$(1)/margin_$$*.txt
 	$$(call handoff_session,$(1),liberty,$$*,liberty_$$*)
+	$$(foreach round,1 2 3,test -f $$@ || $$(call handoff_session,$(1),margin,$$*,margin_$$*_$$(round));)
+	test -f $$@ || { echo "the $$* model still reads above the flat block after three rounds of margin"; exit 1; }
 
 $(HANDOFF_CHECKS)/$(1)/lef.pass: $$($(1)_views)/ren.lef flow/handoff/check_lef.tcl
 	$$(call handoff_session,$(1),check_lef,ss,check_lef)
 	touch $$@
 
-$(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/ren.v flow/handoff/check_liberty.tcl flow/handoff/port_slack.tcl
+$(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/ren.v flow/handoff/check_liberty.tcl \
+		flow/handoff/model_top.tcl flow/handoff/port_slack.tcl
 	$$(call handoff_session,$(1),check_liberty,$$*,check_liberty_$$*)
 	touch $$@
 
@@ -70,10 +76,25 @@ handoff-$(1): $$(addprefix $$($(1)_views)/,ren.odb ren.gds ren.lef ren.v \
 
 # probe, no check of the views: the readback of a model written with the inputs of a gate timed one by
 # one (flow/handoff/joint_probe.tcl); its readback may fail, and its comparison is kept either way
-$(HANDOFF_CHECKS)/$(1)/joint/compare_%.txt: $$($(1)_views)/ren_%.lib flow/handoff/joint_probe.tcl flow/handoff/check_liberty.tcl
+$(HANDOFF_CHECKS)/$(1)/joint/compare_%.txt: $$($(1)_views)/ren_%.lib flow/handoff/joint_probe.tcl flow/handoff/check_liberty.tcl \
+		flow/handoff/model_top.tcl
 	$$(call handoff_session,$(1),joint_probe,$$*,joint_probe_$$*)
 	$$(call handoff_command,$(1),check_liberty,$$*,joint_check_$$*,$(HANDOFF_CHECKS)/$(1)/joint) || true
 	test -s $$@ || { tail -n 20 $(HANDOFF_CHECKS)/$(1)/joint_check_$$*.log; exit 1; }
+
+# readback of a view with one arc made optimistic, which must fail on that figure
+$(HANDOFF_CHECKS)/$(1)/bad/compare_ss.txt: $$($(1)_views)/ren_ss.lib tests/cases/bad_liberty_arc.tcl flow/handoff/arcs.tcl \
+		flow/handoff/edit_arcs.tcl flow/handoff/check_liberty.tcl flow/handoff/model_top.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(HANDOFF_CHECKS)/$(1)/flat_ss.txt $(HANDOFF_CHECKS)/$(1)/func_no_driver.sdc $$($(1)_views)/ren.v $$(@D)
+	tclsh flow/handoff/edit_arcs.tcl tests/cases/bad_liberty_arc.tcl $$($(1)_views)/ren_ss.lib $$(@D)/ren_ss.lib
+	if $$(call handoff_command,$(1),check_liberty,ss,bad_check_ss,$(HANDOFF_CHECKS)/$(1)/bad); then \
+		echo "the readback passed the view of tests/cases/bad_liberty_arc.tcl"; rm -f $$@; exit 1; fi
+	grep -E '^FAIL  dec_valid\[0\] +setup clk' $$@ || { rm -f $$@; exit 1; }
+
+.PHONY: handoff-bad-$(1)
+handoff-bad-$(1): $(HANDOFF_CHECKS)/$(1)/bad/compare_ss.txt
 
 .PHONY: handoff-joint-$(1)
 handoff-joint-$(1): $(HANDOFF_CHECKS)/$(1)/joint/compare_ss.txt $(HANDOFF_CHECKS)/$(1)/joint/compare_ff.txt

@@ -245,3 +245,122 @@ Not run
   part of the check. It was made by hand at SS only.
 - The adder arc was confirmed at SS only.
 - The GDS was copied and not read back.
+
+Margin on the Liberty views (runs handoff-a0-4 and handoff-b0-3)
+----------------------------------------------------------------
+
+The readback of runs handoff-a0-3 and handoff-b0-2 found the views
+optimistic at ``dsp_credit[0..3]`` setup by up to 21.0 ps, because the model
+writer drops the CON to SN arc of the full adders behind those inputs. The
+writer has no option that keeps that arc, so the view build gained a margin
+step. ``flow/handoff/liberty.tcl`` now writes the model into the check folder
+as ``written_<corner>.lib``, and ``flow/handoff/margin.tcl`` times it in the
+readback top (``flow/handoff/model_top.tcl``, which the readback now shares).
+Every port figure that reads more slack than the flat figure of the writing
+session is moved by the difference, rounded up to 0.01 ps, in the model's own
+arc (``flow/handoff/arcs.tcl``). The step repeats until a round finds nothing
+and only then writes ``ren_<corner>.lib``. The flat and model figures are now
+written to 0.001 ps, so that differences below the old 0.1 ps print are seen.
+The integration notes, section Views, describe the step for the chip.
+
+``make -k handoff-a0 handoff-b0 HANDOFF_THREADS=4``, with ``-o`` on the A0
+and B0 databases and GDS so that no layout step could start, wrote the views
+of both revisions into empty ``build/handoff`` and ``build/h`` folders, from
+the same databases as runs handoff-a0-3 and handoff-b0-2, with the margin
+step on top of commit f4f599c. The written A0 models equal, byte for byte,
+the views of the old scripts on the same database. Each corner needed one
+round of moves and a second round that found nothing:
+
+.. code-block:: text
+
+     dsp_credit[1]        setup clk  from clk  flat   389.716 model   410.670 shift  +20.96 setup
+     rst_n                setup clk  from none flat  1139.587 model  1376.320 shift +236.74 setup
+   round 1: 363 arcs shifted at ss, largest 236.74 ps
+   round 2: 0 arcs shifted at ss, largest 0.00 ps
+
+======  ======  ==============  ============  ===========  ===========
+view    moved   by 0.01 ps      0.02 to 1 ps  above 1 ps   round 2
+======  ======  ==============  ============  ===========  ===========
+A0 SS   363     346             10            7            0
+A0 TT   358     312             39            7            0
+A0 FF   390     303             80            7            0
+B0 SS   342     325             10            7            0
+B0 TT   357     311             39            7            0
+B0 FF   404     317             80            7            0
+======  ======  ==============  ============  ===========  ===========
+
+The seven moves above 1 ps are the four ``dsp_credit`` inputs and the bounds
+of ``rst_n``, ``hresetn`` and ``scan_en``, listed in the integration notes.
+The bounds were listed and not judged before, and now agree as well, which
+leaves the views pessimistic by the clock latency for a chip that times those
+inputs as ordinary clocked paths. The other moves above 0.01 ps are all
+late output arcs, at most 0.41 ps (``dsp_uop[220]`` setup at SS).
+
+The readback then failed at SS and at FF in both revisions on
+``ahb_hreadyout`` hold alone, which is pessimistic and stays listed:
+
+.. code-block:: text
+
+   FAIL  ahb_hreadyout        hold  hclk from hclk flat    243.4 model    226.9 difference  -16.5
+   bound rst_n                setup clk  from none flat   1139.6 model   1139.6 difference   -0.0
+   largest difference setup clk input        -0.0 ps at dec_valid[1]
+   1476 port figures compared at ss, 1 beyond 5.0 ps
+
+The most optimistic and most pessimistic difference (model minus flat) of
+the judged figures, from the figure files to 0.001 ps. Before is the readback
+of runs handoff-a0-3 and handoff-b0-2.
+
+=======  ========  ===========  ===========  ===========  ===========  ===========
+view     figures   beyond 5 ps  beyond 5 ps  optimistic   optimistic   pessimistic
+                   before       after        before (ps)  after (ps)   after (ps)
+=======  ========  ===========  ===========  ===========  ===========  ===========
+A0 SS    1,476     5            1            +21.0        0.000        -16.480
+A0 FF    1,476     3            1            +10.9        0.000        -7.303
+B0 SS    1,476     5            1            +21.0        0.000        -16.480
+B0 FF    1,476     3            1            +10.9        0.000        -7.303
+=======  ========  ===========  ===========  ===========  ===========  ===========
+
+The three bounds read -0.003 to -0.007 ps after the margin, against +24.4 to
++236.7 ps before. Apart from ``ahb_hreadyout``, every judged figure is within
+0.94 ps at SS (``dsp_uop[271]`` setup) and 0.56 ps at FF, as before.
+
+Two points of the machine's tool notes on block views were checked against
+the scripts and logs. Both were already right, and neither changed the views.
+
+- One session a corner. The rule for ``ren_%.lib`` runs ``liberty.tcl`` once
+  for each corner, and ``load.tcl`` reads the libraries of that corner alone.
+  The log of the FF view in run handoff-a0-4 lists the 15 FF cell libraries
+  and the bank's, and no SS or TT file. The early arc from ``clk`` to
+  ``dsp_uop[220]`` at the smallest slew and load is 235.39 ps in the FF view
+  against 441.65 ps in the SS view, and hold at the ``clk`` outputs agrees
+  with the flat block within 0.4 ps at FF.
+- No driving cell. ``constraints/func.sdc`` has one ``set_driving_cell``
+  line, on all inputs and so on ``clk`` and ``hclk`` too. ``liberty.tcl``
+  drops it before the model is written, and the readback top reads the same
+  file. ``liberty.tcl`` now also stops if the constraints that it writes
+  still name ``set_driving_cell`` anywhere.
+
+The readback must still fail on a bad view. ``make handoff-bad-a0
+handoff-bad-b0`` lowers the setup check of ``dec_valid[0]`` in a copy of each
+SS view by 10 ps (``tests/cases/bad_liberty_arc.tcl``) and runs the
+unchanged readback on it. It failed in both, as it must:
+
+.. code-block:: text
+
+   FAIL  dec_valid[0]         setup clk  from clk  flat    430.8 model    440.8 difference   10.0
+   1476 port figures compared at ss, 2 beyond 5.0 ps
+
+``make handoff-joint-a0``, run again because the readback top moved into a
+file of its own, gave the same figures as run handoff-joint (38 and 30
+figures beyond 5 ps, ``ahb_hreadyout`` -0.2 and -0.0 ps). Its models get no
+margin.
+
+Not checked:
+
+- The TT views are not read back. Their margin step's second round found
+  nothing above the flat block, but their pessimistic side was not compared.
+- Each move is measured at the readback's input slew (no driver) and output
+  load (5 fF) and added to the whole table. Where the missing adder arc grows
+  faster with the chip's slew or load than the table does, the view can
+  still be optimistic there.
+- The margin was not repeated with the chip's own constraints.

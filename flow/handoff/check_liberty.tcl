@@ -8,55 +8,8 @@ set checks $::env(HANDOFF_CHECK_DIR)
 set design $::env(DESIGN_NAME)
 set tolerance 5.0
 
-read_liberty $views/${design}_$corner.lib
-
-# top from the netlist's port list
-set stream [open $views/$design.v]
-set header {}
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range port]} {
-    lappend header "  $direction $range$port;"
-    lappend connections ".$port\($port\)"
-    lappend ports $port
-  } elseif {[llength $header] > 0} {
-    break
-  }
-}
-close $stream
-if {[llength $ports] == 0} {
-  error "no ports found in $views/$design.v"
-}
-set top [open $checks/top.v w]
-puts $top "module ${design}_top ([join $ports {, }]);"
-puts $top [join $header \n]
-puts $top "  $design u_$design ([join $connections {, }]);"
-puts $top "endmodule"
-close $top
-read_verilog $checks/top.v
-link_design ${design}_top
-
-# Constraints as the flat block read them, with the clocks propagated. The
-# 5% derates stay, because the model's output arcs are written without them
-# and the chip applies its own. The lines that name the bank's library are
-# left out, since the top has no bank.
-set stream [open $checks/func_no_driver.sdc]
-set sdc $checks/top_$corner.sdc
-set target [open $sdc w]
-set left_out 0
-foreach line [split [read $stream] \n] {
-  if {[regexp {get_lib_cells} $line]} {
-    incr left_out
-    continue
-  }
-  puts $target $line
-}
-close $stream
-close $target
-if {$left_out == 0} {
-  error "no bank derate found in func_no_driver.sdc"
-}
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+set model_lib $views/${design}_$corner.lib
+source [file join [file dirname [info script]] model_top.tcl]
 
 source [file join [file dirname [info script]] port_slack.tcl]
 set model [port_slack]

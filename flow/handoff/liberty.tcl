@@ -7,7 +7,7 @@ set checks $::env(HANDOFF_CHECK_DIR)
 file mkdir $checks
 set source [open $::env(PROJECT_ROOT)/constraints/func.sdc]
 set sdc $checks/func_no_driver.sdc
-set target [open $sdc w]
+set target [open $sdc.$corner w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\y} $line]} {
     puts $target $line
@@ -15,13 +15,23 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set stream [open $sdc.$corner]
+if {[regexp {set_driving_cell} [read $stream]]} {
+  error "set_driving_cell left in $sdc.$corner"
+}
+close $stream
+
+# The sessions of the other corners read this file too, so it is replaced
+# whole and never seen half written.
+file rename -force $sdc.$corner $sdc
 
 # Read as before the tree, the port budgets count from the clock at the port
 # and not from a register inside, which the top of the readback can name too.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+# The view itself is written by margin.tcl from this model.
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $checks/written_$corner.lib
 
 source [file join [file dirname [info script]] port_slack.tcl]
 write_port_slack $checks/flat_$corner.txt

@@ -45,7 +45,7 @@ proc write_port_slack {file} {
   set stream [open $file w]
   dict for {key value} [port_slack] {
     lassign $value launch slack
-    puts $stream "$key $launch [format %.1f $slack]"
+    puts $stream "$key $launch [format %.3f $slack]"
   }
   close $stream
 }
