@@ -18,7 +18,7 @@ HANDOFF_CHECKS := build/h
 handoff_command = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DIR=$(abspath $(or $(5),$(HANDOFF_VIEWS)/$(1))) \
 	HANDOFF_CHECK_DIR=$(abspath $(or $(5),$(HANDOFF_CHECKS)/$(1))) HANDOFF_CORNER=$(3) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
 	HANDOFF_MODES='$(HANDOFF_MODES)' \
-	$(flow) run RUN_SCRIPT=$(abspath flow/handoff/$(2).tcl) WORK_HOME=$(abspath $(HANDOFF_CHECKS)/$(1)/work) \
+	$(flow) run RUN_SCRIPT=$(abspath $(if $(findstring /,$(2)),$(2),flow/handoff/$(2).tcl)) WORK_HOME=$(abspath $(HANDOFF_CHECKS)/$(1)/work) \
 	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
 	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1
 handoff_session = $(call handoff_command,$(1),$(2),$(3),$(4)) || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
@@ -75,10 +75,10 @@ handoff-$(1): $$(addprefix $$($(1)_views)/,ren.odb ren.gds ren.lef ren.v \
 	ls -l $$($(1)_views)
 
 # probe, no check of the views: the readback of a model written with the inputs of a gate timed one by
-# one (flow/handoff/joint_probe.tcl); its readback may fail, and its comparison is kept either way
-$(HANDOFF_CHECKS)/$(1)/joint/compare_%.txt: $$($(1)_views)/ren_%.lib flow/handoff/joint_probe.tcl flow/handoff/check_liberty.tcl \
+# one (tools/joint_probe.tcl, an option of the router's own); its readback may fail, and its comparison is kept either way
+$(HANDOFF_CHECKS)/$(1)/joint/compare_%.txt: $$($(1)_views)/ren_%.lib tools/joint_probe.tcl flow/handoff/check_liberty.tcl \
 		flow/handoff/model_top.tcl
-	$$(call handoff_session,$(1),joint_probe,$$*,joint_probe_$$*)
+	$$(call handoff_session,$(1),tools/joint_probe.tcl,$$*,joint_probe_$$*)
 	$$(call handoff_command,$(1),check_liberty,$$*,joint_check_$$*,$(HANDOFF_CHECKS)/$(1)/joint) || true
 	test -s $$@ || { tail -n 20 $(HANDOFF_CHECKS)/$(1)/joint_check_$$*.log; exit 1; }
 

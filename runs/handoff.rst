@@ -164,11 +164,11 @@ Cause at ``ahb_hreadyout`` (run handoff-joint)
 ----------------------------------------------
 
 ``make handoff-joint-a0 HANDOFF_THREADS=4`` on commit 1f22215 (the probe is
-``flow/handoff/joint_probe.tcl``), and ``make handoff-joint-b0`` on the
+``tools/joint_probe.tcl``), and ``make handoff-joint-b0`` on the
 views of run handoff-b0-2 (below), wrote the SS and FF
-models of each database again in sessions of their own, with
-``set_joint_inputs 0`` (the inputs of a gate that carry one signal timed one
-by one) in place of the default 1 (as switching together), and ran the same
+models of each database again in sessions of their own, with the
+inputs of a gate that carry one signal timed one by one, in place of the
+model writer's default (as switching together), and ran the same
 readback on them. The flat figures are those of the views' own sessions.
 
 The flat hold path at SS runs from ``u_ahb.state[0]`` through an OA21, an
