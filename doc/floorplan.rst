@@ -141,7 +141,31 @@ M9            the block's supply pins (VDD and VSS straps)
 ============  ==========================================================
 
 The grid must keep the static drop within 3% of the supply on each rail. The
-analysis assumes 1.5 mW for each bank, 12 mW for the eight.
+block's analysis is the sign-off's. It feeds each net at the block's M9 pins,
+takes the activity of the workload simulated on the final netlist at the
+typical corner (0.70 V), and adds 1.5 mW to the Liberty power of each bank,
+12 mW for the eight. A bank then draws about 6.2 mW.
+
+The final report of the flow analyses the same grid at the slow corner
+(0.63 V), also fed at the M9 pins. Its hook sets 0.06 transitions per
+``clk`` cycle on every net, which gives the standard cells the workload's
+12.4 mW, and adds the same 1.5 mW to each bank. With the stock activity of
+0.1 the report put 109 mW into the standard cells and printed a drop of over
+35%, which says nothing about the grid. The report's figure still differs
+from the sign-off's, because its supply is lower and because it takes the
+layer resistances of the flow's RC settings, where the sign-off takes the
+kit's. Only the sign-off's figure is held to the limit.
+
+========================  =======  =======  ===============  ===============  ================
+analysis                  corner   power    drop on VDD      drop on VSS      run
+========================  =======  =======  ===============  ===============  ================
+sign-off                  TT       62.2 mW  2.54% (17.8 mV)  2.36% (16.5 mV)  signoff-a0-final
+final report, stock       SS       147 mW   35.7% (225 mV)   36.6% (231 mV)   flow-run18
+final report              SS       62.0 mW  2.72% (17.1 mV)  2.46% (15.5 mV)  flow-report-1
+========================  =======  =======  ===============  ===============  ================
+
+Both analyses find the worst drop on VDD at the supply pin of
+``u_log.g_bank[3]`` in the east column (159.0, 42.8 um).
 
 Timing budgets
 --------------

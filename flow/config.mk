@@ -101,8 +101,8 @@ export BANK_TAP_CELL = BUFx4f_ASAP7_75t_L
 export BANK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export BANK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 
-# final DEF
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_keepout.tcl
+# final report: keep-out in the final DEF, drop analysis at the workload's power
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

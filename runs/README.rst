@@ -37,6 +37,7 @@ clean-11 eco2       83a80b9          GDS             +5.6      0           +17  
 clean-11 B0         83a80b9          sign-off        +27.2     0           +10   --        0          --
 release-a0-11       7f5d0ee          sign-off        +43.0     0           +11   --        0          8,935
 release-b0-11       7f5d0ee          sign-off        +27.2     0           +10   --        0          --
+flow-report-1       f4f599c + tree   GDS             +28.8     0           +16   1         0          8,935
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
