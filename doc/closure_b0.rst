@@ -68,10 +68,12 @@ sign-off                       SIGNOFF PASS, 29 passed (run signoff-b0c),
 release 1.1                    SIGNOFF PASS, 30 passed, with --release
                                (run release-b0-11, on the layouts of run
                                clean-11)
-own checks                     four-state reset on RTL and netlist, scan
-                               shift through 9 chains, target check 23 of
-                               23, each ECO within 300 cells (make
-                               checks-b0)
+own checks                     four-state reset on the RTL, on the ECO
+                               netlist that goes to GDS and on the
+                               resynthesized netlist, scan shift through 9
+                               chains, target check 23 of 23, each ECO
+                               within 300 cells (make checks-b0, run
+                               checks-b0-eco)
 testbench                      16 runs pass: 8.0 half micro-ops per cycle,
                                latency 4; coverage 99.75% and 99.37%;
                                mutants 96.7% and 95.0%
@@ -86,6 +88,45 @@ zero-idiom ECO, routed         equivalent from the reset; 0 route
                                setup +5.6 ps and hold +16.8 ps by the
                                router's own timing (run eco2-b)
 =============================  ============================================
+
+Own checks
+----------
+
+``make checks-b0`` runs the project's own checks on the B0 layouts. The
+reset check starts ``ren`` from an unknown state and must see every control
+output known after reset, in a four-state run and in eight runs from random
+two-state starts that give the same output signature. It runs on the netlist
+of the routed ECO 2 database, which is the netlist that goes to GDS: the
+frozen A0 netlist with the ECO gates spliced in, its scan flops, clock tree
+buffers and tie cells. The proofs of the ECOs compare two-state values from
+reset, so they cannot show an output left unknown. The check also runs on the
+netlist resynthesized from the patched sources, which the sign-off compares
+with the layout, and on the patched RTL.
+
+The check's own fault ties the reset input of the logic ahead of the
+``dsp_valid[0]`` flop to its inactive level in a copy of the ECO netlist, and
+the testbench must fail on that copy. Run checks-b0-eco (``make checks-b0`` on
+the working tree over commit f4f599c, on the layouts of the build that the
+A0 flow rebuilt unchanged in run flow-report-1) gave:
+
+=============================  ================================================
+check                          result
+=============================  ================================================
+reset, RTL                     pass, 9 runs, ``STATUS`` reads 0x179
+reset, ECO 2 netlist           pass, 9 runs, no output unknown in any sample,
+                               the RTL's signature (08f43b0213bfc4b2) and
+                               ``STATUS`` value
+reset, ECO 2 netlist with the  fails as it must: input A of ``_051954_`` tied
+reset of ``dsp_valid[0]``      to 0, and the four-state run sees ``dec_ready``
+tied off                       unknown in 73 samples, ``dsp_valid`` in 71 and
+                               ``ahb_hrdata`` in 1; the random starts pass
+reset, resynthesized netlist   pass, 9 runs, the same signature
+scan shift                     pass, 9 chains, 6,037 flops
+target check                   23 of 23 on the B0 final DEF
+ECO cell counts                25 and 286, each within 300
+ECO proof of the off-by-one    rejected (not equivalent)
+gate module
+=============================  ================================================
 
 Open
 ----
@@ -103,3 +144,8 @@ Open
   the requirements. The cheapest of three methods for every op needs 450
   cells against 300 per ECO (run eco2-trials, design review finding B9, row
   ``zero_idiom`` of ``signoff/pending``).
+* The reset testbench sends one group, and none of its ops is a zero idiom,
+  so the zero-idiom gates are checked for unknowns only on an ordinary group.
+  One run outside the check, with the group's last op marked as a zero idiom
+  (payload bit 15 set), passed the four-state run on the ECO 2 and the
+  resynthesized netlist with equal signatures and ``STATUS`` 0x17B.

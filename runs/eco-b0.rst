@@ -280,7 +280,35 @@ The target check of the own checks read 56.06% utilization in run signoff-b0b,
 because the ECO runs had rewritten the floorplan figures from their own
 netlist. The ECO runs now get the A0 netlist, and ``make checks-b0`` passed
 on the same layouts: four-state reset, scan shift, target check 23 of 23 and
-both ECO counts.
+both ECO counts. The four-state reset then ran on the patched RTL and the
+resynthesized netlist only, not on the netlist of the ECO layout.
+
+Reset check on the ECO netlist
+------------------------------
+
+The reset check now runs on the netlist of the routed ECO 2 database, the
+one that goes to GDS, besides the RTL and the resynthesized netlist, and its
+own fault ties one reset input of a copy of that netlist. Every cell of the
+netlist (275 kinds, scan flops, clock tree buffers and tie cells among them)
+has a model, and a cell without one stops the simulator with an error, which
+fails the check. Run checks-b0-eco (``make checks-b0`` on the working tree
+over commit f4f599c)::
+
+  xprop: PASS on RTL, 9 runs
+  xprop: PASS on build/b0/eco2/ren.v, 9 runs
+  xprop: input A of _051954_ (OR2x2_ASAP7_75t_R) tied to 0, the reset of u_dispatch.dsp_valid[0]$_SDFF_PP0_, which drives dsp_valid[0]
+  xprop: PASS, the bench failed 1 of 9 runs of the netlist copy with the reset tied off
+  scan shift: PASS on build/b0/eco2/ren.v, 9 chains, 6037 flops
+  targets: 23 passed, 0 failed
+  xprop: PASS on build/b0/synth/ren.v, 9 runs
+
+All three passing subjects read ``STATUS`` as 0x179 and give the signature
+08f43b0213bfc4b2, so the ECO netlist leaves no checked output unknown after
+reset. In the copy with the reset tied off, the gate joins the reset to the
+flush term that clears both the dispatch valid bits and the decode skid
+count, and the four-state run sees ``dec_ready`` unknown in 73 samples,
+``dsp_valid`` in 71 and ``ahb_hrdata`` in 1. The eight random starts
+of the copy pass, so the four-state run alone finds this fault.
 
 Not run
 -------
@@ -291,3 +319,6 @@ Not run
 - A proof of the zero idiom from any power-up state, which cannot hold.
 - Proofs of the registered zero marks and of the resynthesized cones, and the
   timing repair and layout of any trial.
+- A zero-idiom op in the reset testbench. One run outside the check, with
+  the group's last op marked as a zero idiom, passed on the ECO 2 and the
+  resynthesized netlists with equal signatures.

@@ -4,15 +4,23 @@ import json
 import re
 import subprocess
 import sys
+from collections import defaultdict, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import cell_models  # noqa: E402
+from scan_shift import ASSIGN, INSTANCE, PIN, net_name  # noqa: E402
 
 BENCH = "tests/xprop/ren_xprop_tb.sv"
 BENCH_TOP = "ren_xprop_tb"
 MUTANTS = ("ren_dispatch", "ren_recover")
+RESET_PORT = "rst_n"
+RESET_SYNC = "u_rst_sync."
+CUT_PORT = "dsp_valid[0]"
+CONE_DEPTH = 8
+FLOP = re.compile(r"^(DFF|SDF)")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 
 
 def make_mutant(name, folder):
@@ -24,6 +32,119 @@ def make_mutant(name, folder):
     copy.write_text(changed)
     print(f"xprop: {count} resets removed in a copy of rtl/{source.name}")
     return {f"rtl/{source.name}": copy}
+
+
+def output_pins(models):
+    outputs = {}
+    for match in re.finditer(r"^module (\w+)(.*?)^endmodule", models.read_text(), re.M | re.S):
+        pins = set()
+        for declaration in re.findall(r"^\s*output\s+([^;]+);", match.group(2), re.M):
+            pins.update(name.strip() for name in declaration.split(","))
+        outputs[match.group(1)] = pins
+    return outputs
+
+
+def read_netlist(path, outputs):
+    cells, drivers, loads, aliases = {}, {}, defaultdict(list), {}
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    for statement in text[text.index(";") + 1:].split(";"):
+        statement = statement.strip()
+        if not statement or statement.startswith(("input", "output", "wire", "inout", "endmodule")):
+            continue
+        match = ASSIGN.match(statement)
+        if match:
+            aliases[net_name(match.group(1))] = net_name(match.group(2))
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            raise SystemExit(f"xprop: statement not understood in {path}: {statement[:120]}")
+        master, name, pins = match.groups()
+        name = name.lstrip("\\").strip()
+        pins = {pin: net_name(net) for pin, net in PIN.findall(pins) if net.strip()}
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin in outputs.get(master, ()):
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    return cells, drivers, loads, aliases
+
+
+# nets of the clk reset, from the port through buffers, inverters and the
+# synchronizer, each with its level while rst_n is high
+def reset_tree(cells, loads):
+    levels = {RESET_PORT: 1}
+    pending = [RESET_PORT]
+    while pending:
+        net = pending.pop()
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if BUFFER.match(master) and pin == "A":
+                output = pins.get("Y")
+                level = levels[net] ^ master.startswith(("INV", "CKINV"))
+            elif name.startswith(RESET_SYNC) and pin == "D":
+                output = pins.get("QN", pins.get("Q"))
+                level = levels[net] ^ ("QN" in pins)
+            else:
+                continue
+            if output and output not in levels:
+                levels[output] = level
+                pending.append(output)
+    return levels
+
+
+# The flop that drives the port loses the first reset input found in its D
+# cone: that pin is tied to the level it has outside reset.
+def cut_reset(source, port, folder, models):
+    outputs = output_pins(models)
+    cells, drivers, loads, aliases = read_netlist(source, outputs)
+    levels = reset_tree(cells, loads)
+    if len(levels) < 2:
+        raise SystemExit(f"xprop: no reset tree from {RESET_PORT} in {source}")
+    net = aliases.get(port, port)
+    flop = None
+    while net in drivers and flop is None:
+        name, _ = drivers[net]
+        master, pins = cells[name]
+        if FLOP.match(master):
+            flop = name
+        elif BUFFER.match(master) and "A" in pins:
+            net = pins["A"]
+        else:
+            break
+    if flop is None:
+        raise SystemExit(f"xprop: {port} is not driven by a flop through buffers in {source}")
+    victim = None
+    pending = deque([(cells[flop][1].get("D"), 0)])
+    seen = set()
+    while pending and victim is None:
+        net, depth = pending.popleft()
+        if net is None or net in seen or depth > CONE_DEPTH or net not in drivers:
+            continue
+        seen.add(net)
+        name, _ = drivers[net]
+        master, pins = cells[name]
+        if FLOP.match(master) or master not in outputs:
+            continue
+        for pin in sorted(pins):
+            if pin in outputs[master]:
+                continue
+            if pins[pin] in levels:
+                victim = (name, master, pin, levels[pins[pin]])
+                break
+            pending.append((pins[pin], depth + 1))
+    if victim is None:
+        raise SystemExit(f"xprop: no reset input within {CONE_DEPTH} gates of the D input of {flop}")
+    name, master, pin, level = victim
+    pattern = re.compile(r"(\s\\?" + re.escape(name) + r"\s*\((?:[^;]*?))\." + pin + r"\(\s*(?:\\\S+\s|[^()\s]+)\s*\)", re.S)
+    changed, count = pattern.subn(lambda match: f"{match.group(1)}.{pin}(1'b{level})", source.read_text(), count=1)
+    if count != 1:
+        raise SystemExit(f"xprop: could not tie input {pin} of {name}")
+    copy = folder / "cut.v"
+    copy.write_text(changed)
+    print(f"xprop: input {pin} of {name} ({master}) tied to {level}, the reset of {flop}, which drives {port}, "
+          f"in a copy of {source} ({copy})")
+    return copy
 
 
 def file_list(args, folder, swaps):
@@ -93,17 +214,28 @@ def main():
                         help="simulate COPY in place of the RTL file SOURCE")
     parser.add_argument("--mutant", nargs="?", const=MUTANTS[0], choices=MUTANTS,
                         help="run on a copy of the RTL file without its resets, which must fail")
+    parser.add_argument("--cut-reset", nargs="?", const=CUT_PORT, metavar="PORT",
+                        help="run on a copy of the netlist with the reset of the flop that drives PORT tied off, "
+                             "which must fail")
     parser.add_argument("--starts", type=int, default=8, help="random start states after the four-state run")
     parser.add_argument("--out", type=Path, help="working folder")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
     args = parser.parse_args()
 
-    name = f"xprop-{args.mutant}" if args.mutant else "xprop-netlist" if args.netlist else "xprop"
+    name = (f"xprop-{args.mutant}" if args.mutant else "xprop-cut-reset" if args.cut_reset
+            else "xprop-netlist" if args.netlist else "xprop")
     folder = (args.out or ROOT / "build" / "checks" / name).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     if args.netlist and not args.netlist.is_file():
         print(f"xprop: FAIL, no netlist {args.netlist}")
         return 1
+    if args.cut_reset and not args.netlist:
+        print("xprop: FAIL, --cut-reset needs --netlist")
+        return 1
+    if args.cut_reset:
+        models = folder / "cells.v"
+        cell_models.write_models(models)
+        args.netlist = cut_reset(args.netlist.resolve(), args.cut_reset, folder, models)
 
     swaps = {}
     for item in args.replace:
@@ -139,12 +271,13 @@ def main():
     subject = args.netlist or "RTL"
 
     # a mutant counts as found by the bench, never by a failed build
-    if args.mutant:
+    if args.mutant or args.cut_reset:
         found = [run for run in failures if run.signature is not None and run.status is not None]
+        copy = f"the copy of {args.mutant} without resets" if args.mutant else "the netlist copy with the reset tied off"
         if found:
-            print(f"xprop: PASS, the bench failed {len(found)} of {len(runs)} runs of the copy without resets")
+            print(f"xprop: PASS, the bench failed {len(found)} of {len(runs)} runs of {copy}")
             return 0
-        print(f"xprop: FAIL, no run of the copy of {args.mutant} without resets failed in the bench")
+        print(f"xprop: FAIL, no run of {copy} failed in the bench")
         return 1
     if failures:
         print(f"xprop: FAIL on {subject}, {len(failures)} of {len(runs)} runs (logs in {folder})")
