@@ -26,6 +26,9 @@ passing, and the own checks passed again. Release 1.0 shipped A0 on run
 release-a0. Release 1.1 ships it again beside B0: ``signoff run
 signoff/ren.toml --release`` on the layout of run clean-11 ended ``SIGNOFF
 PASS ren: 29 passed`` (run release-a0-11).
+Run clean-12, on commit 04ec284 with the final report's new drop analysis,
+rebuilt the same layout and ended ``SIGNOFF PASS ren: 29 passed`` with the
+same figures, and release 1.2 ships A0 again from it (run release-a0-12).
 
 =============================  ============================================
 figure                         value

@@ -9,11 +9,12 @@ rebuilds at the netlist freeze (commit 12c9aa1), which equals the layout of
 run signoff-a0-final. Revision B0 is signed off: run signoff-b0c (``make
 signoff-b0 SIGNOFF_FLAGS=--record`` on commit 918fcbf) ended ``SIGNOFF PASS
 ren_b0: 29 passed``, and the project's own checks passed on the same
-layouts. Run clean-11 (``make gds`` and ``make signoff`` into an empty build
-folder) rebuilt A0 and both ECOs and ended ``SIGNOFF PASS ren_b0: 30
-passed`` (the record check, which compares the figures with those of run
-signoff-b0c, now passes too) with the same figures and ECO counts, and the
-own checks passed again.
+layouts. Run clean-12 (``make gds`` and ``make signoff`` from a clean checkout of
+commit 04ec284 into an empty build folder) rebuilt A0 and both ECOs with the
+ECO stage that keeps every start cell locked, ended ``SIGNOFF PASS ren_b0: 30
+passed`` (the record check holds the figures to those of run signoff-b0c),
+and the own checks passed, the reset check now on the ECO netlist too.
+Release 1.2 ships B0 from the layouts of run clean-12 (run release-b0-12).
 
 Method
 ------
@@ -35,8 +36,8 @@ ECO cell counts
 =================  =======  =====  =======  =======  =======================
 ECO                added    moved  removed  resized  run
 =================  =======  =====  =======  =======  =======================
-reserve (eco1)     25       0      0        0        eco1-b, clean-11
-zero idiom (eco2)  286      0      0        0        eco2-b, clean-11
+reserve (eco1)     25       0      0        0        eco1-c, clean-12
+zero idiom (eco2)  291      0      0        0        eco2-d, clean-12
 =================  =======  =====  =======  =======  =======================
 
 The reserve adds 12 gates against the requirements' estimate of about 40
@@ -48,8 +49,14 @@ inverters. The function that needs the gates is the view of the pick register
 that renaming reads: eight positions of eight bits compared with the need,
 64 gates, and 64 inverters, because every pick bit reaches renaming in both
 polarities. The rest is the tag need without the zero idiom's lanes. The
-other 96 cells are buffers of its timing repair, which leaves 13 of the 300
-cells that one ECO may add or move.
+other 101 cells are buffers of its timing repair, which leaves 9 of the 300
+cells that one ECO may add or move. Run eco2-b needed 96, but it let the
+repair push a start cell aside, and with every start cell locked the repair
+finds other sites (runs/eco-b0.rst, run eco2-c).
+
+The zero idiom covers only the last op of a group. For every op, the
+cheapest of three methods counted needs 450 cells before timing repair (run
+eco2-trials), so the requirement is missed (design review, finding B9).
 
 What passes
 -----------
@@ -60,14 +67,14 @@ item                           result
 review                         findings B1 to B9 and cases a to e, each
                                with its fix (Argali-REN design review,
                                section Revision B0)
-sign-off                       SIGNOFF PASS, 29 passed (run signoff-b0c),
-                               30 passed (run clean-11): setup +27.2 ps at
-                               SS, hold +9.7 ps at FF, power 62.5 mW, 311
-                               ECO cells (goal 600), frozen, equiv and rtl
-                               passed
-release 1.1                    SIGNOFF PASS, 30 passed, with --release
-                               (run release-b0-11, on the layouts of run
-                               clean-11)
+sign-off                       SIGNOFF PASS, 30 passed (run clean-12,
+                               commit 04ec284): setup +30.3 ps at SS, hold
+                               +9.3 ps at FF, power 62.5 mW, drop 2.54% VDD
+                               and 2.36% VSS, 316 ECO cells (goal 600),
+                               frozen, equiv, rtl and record passed
+release 1.2                    SIGNOFF PASS, 30 passed, with --release
+                               (run release-b0-12, on the layouts of run
+                               clean-12)
 own checks                     four-state reset on the RTL, on the ECO
                                netlist that goes to GDS and on the
                                resynthesized netlist, scan shift through 9
@@ -79,14 +86,16 @@ testbench                      16 runs pass: 8.0 half micro-ops per cycle,
                                mutants 96.7% and 95.0%
 reserve ECO, before routing    equivalent to the reserve RTL (run eco1-b)
 reserve ECO, routed            equivalent; 0 route violations; scan shift
-                               through 9 chains; setup +8.9 ps and hold
-                               +16.3 ps by the router's own timing
+                               through 9 chains; setup +10.3 ps and hold
+                               +16.3 ps by the router's own timing (run
+                               clean-12)
 zero-idiom ECO, before         equivalent to the B0 RTL from the reset of
 routing                        both domains (run eco2-a)
 zero-idiom ECO, routed         equivalent from the reset; 0 route
                                violations; scan shift through 9 chains;
-                               setup +5.6 ps and hold +16.8 ps by the
-                               router's own timing (run eco2-b)
+                               no start cell moved; setup +8.2 ps and hold
+                               +17.0 ps by the router's own timing (run
+                               clean-12)
 =============================  ============================================
 
 Own checks
@@ -123,7 +132,8 @@ tied off                       unknown in 73 samples, ``dsp_valid`` in 71 and
 reset, resynthesized netlist   pass, 9 runs, the same signature
 scan shift                     pass, 9 chains, 6,037 flops
 target check                   23 of 23 on the B0 final DEF
-ECO cell counts                25 and 286, each within 300
+ECO cell counts                25 and 286, each within 300 (291 for
+                               ECO 2 in run clean-12)
 ECO proof of the off-by-one    rejected (not equivalent)
 gate module
 =============================  ================================================
@@ -131,12 +141,12 @@ gate module
 Open
 ----
 
-* The readback of the Liberty views fails on five port figures, as in
-  revision A0 (``signoff/pending``, runs handoff-b0-2 and handoff-joint):
-  ``dsp_credit[0..3]`` setup up to 21.0 ps optimistic, where the model
-  writer drops the CON to SN arc of the full adders, and ``ahb_hreadyout``
-  hold 16.5 ps pessimistic, where it times inputs that carry one signal as
-  switching together.
+* The readback of the Liberty views fails on one figure, as in revision A0
+  (``signoff/pending``, runs handoff-b0-4 and handoff-joint):
+  ``ahb_hreadyout`` hold 16.5 ps pessimistic, where the model writer times
+  inputs that carry one signal as switching together. A margin step of the
+  view build leaves no figure optimistic, so ``dsp_credit[0..3]`` now agree
+  with the flat block.
 * The sign-off's rtl check rests 7 of 19,456 compare points, bits of the
   free count, on random cycles. The ECO's own proof from the reset decides
   them.

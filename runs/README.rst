@@ -38,6 +38,15 @@ clean-11 B0         83a80b9          sign-off        +27.2     0           +10  
 release-a0-11       7f5d0ee          sign-off        +43.0     0           +11   --        0          8,935
 release-b0-11       7f5d0ee          sign-off        +27.2     0           +10   --        0          --
 flow-report-1       f4f599c + tree   GDS             +28.8     0           +16   1         0          8,935
+eco2-c              f4f599c + tree   GDS             +4.4      0           +17   --        0          --
+eco1-c              f4f599c + tree   GDS             +10.3     0           +16   --        0          --
+eco2-d              f4f599c + tree   GDS             +8.2      0           +17   --        0          --
+clean-12 A0         04ec284          sign-off        +43.0     0           +11   --        0          8,935
+clean-12 eco1       04ec284          GDS             +10.3     0           +16   --        0          --
+clean-12 eco2       04ec284          GDS             +8.2      0           +17   --        0          --
+clean-12 B0         04ec284          sign-off        +30.3     0           +9    --        0          --
+release-a0-12       04ec284          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-12       04ec284          sign-off        +30.3     0           +9    --        0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -47,6 +56,14 @@ report gives no overflow figure after the incremental global route, so that
 column is empty; detailed routing ended with no violation. The hand-off runs
 that go with it (handoff-a0-3, handoff-b0-2, handoff-joint) are recorded in
 ``handoff.rst``, and the release runs in ``release-11.rst``.
+
+Run clean-12 is ``make gds`` and ``make signoff`` on a clean checkout of
+commit 04ec284 with an empty build folder, in the same parts; its hand-off
+runs (handoff-a0-5, handoff-b0-4) are in ``handoff.rst`` and its release runs
+in ``release-12.rst``. Runs eco2-c, eco1-c and eco2-d, which found why a
+start cell moved, are in ``eco-b0.rst``, with the runs that place no layout:
+eco2-trials (the zero idiom on every op, counted), checks-b0-eco (the reset
+check on the ECO netlist) and workload-zero (the rate with zero idioms).
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
 with RTL that was not yet committed. For a synthesis run, WNS is the slack of

@@ -263,6 +263,26 @@ The zero idiom stays limited to the last op of a group, with ECO 2 as before,
 and the limit stands in ``signoff/pending`` with the count of the expanded
 pick register.
 
+Throughput with zero idioms (workload-zero)
+------------------------------------------
+
+The B0 testbench's workload (``+test=workload +revision=b0``, seed 1) was run
+in the simulator on the patched sources with 0, 10 (its default) and 50
+percent of the ops marked on the reserved bit (``+zero_pct``). Groups are
+full, as decode sends them, and only a marked last op is renamed as a zero
+idiom:
+
+===============  ======================  ===================  ===============
+marked ops       half micro-ops a cycle  zero-idiom lanes     rename latency
+===============  ======================  ===================  ===============
+0%               8.000                   0                    4
+10%              8.000                   624                  4
+50%              8.000                   2,928                4
+===============  ======================  ===================  ===============
+
+Marked ops in other positions take a tag as ordinary ops, so the rate stays
+at 8.0 whatever the share. The bench does not count those.
+
 Sign-off
 --------
 

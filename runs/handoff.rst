@@ -364,3 +364,29 @@ Not checked:
   faster with the chip's slew or load than the table does, the view can
   still be optimistic there.
 - The margin was not repeated with the chip's own constraints.
+
+Views of run clean-12 (handoff-a0-5, handoff-b0-4)
+--------------------------------------------------
+
+``make -k handoff HANDOFF_THREADS=4`` on the clean checkout of commit 04ec284
+wrote the views of both revisions from the layouts of run clean-12, and
+``make handoff-bad-a0 handoff-bad-b0`` ran the bad-view case on them. The LEF
+readback passed in both. The margin step found nothing more to raise after
+its second round, or its third for the B0 SS view, where the second round
+raised one arc by 0.01 ps.
+
+========  ===========  ==========================  =================  =================
+view      figures      margin, first round         beyond 5 ps        most optimistic
+========  ===========  ==========================  =================  =================
+A0 SS     1,476        363 arcs, largest 236.74    1 (-16.5 ps)       0.0 ps
+A0 FF     1,476        390 arcs, largest 132.48    1 (-7.3 ps)        0.0 ps
+B0 SS     1,476        353 arcs, largest 236.77    1 (-16.5 ps)       0.0 ps
+B0 FF     1,476        393 arcs, largest 132.49    1 (-7.3 ps)        0.0 ps
+========  ===========  ==========================  =================  =================
+
+The one figure beyond 5 ps is ``ahb_hreadyout`` hold in every view, on the
+safe side, and the readback fails on it as before. The largest margins are
+those of the reset and scan bounds. The bad-view case failed in both
+revisions, as it must::
+
+  FAIL  dec_valid[0]         setup clk  from clk  flat    430.3 model    440.2 difference   10.0

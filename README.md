@@ -24,31 +24,32 @@ the white combs on the die edges are the pins. Colours: orange `u_map`, gold
 `u_decode`, crimson `u_csr`, cyan `u_commit`, sky blue `u_ahb`, blue
 `u_dispatch`, yellow-green `u_recover`, orchid `u_log`, magenta `u_cdc`.
 
-<img src="doc/images/clean-11-b0-eco-layout.png" width="360" alt="the cells that the two B0 ECOs added, alone on the outline of the B0 layout of run clean-11">
+<img src="doc/images/clean-12-b0-eco-layout.png" width="360" alt="the cells that the two B0 ECOs added, alone on the outline of the B0 layout of run clean-12">
 
-The second picture shows revision B0's layout of run clean-11 (`make picture
-PICTURE_RUN=clean-11-b0-eco PICTURE_DEF=build/b0/flow/ren_final.def
+The second picture shows revision B0's layout of run clean-12 (`make picture
+PICTURE_RUN=clean-12-b0-eco PICTURE_DEF=build/b0/flow/ren_final.def
 PICTURE_ONLY='eco*'`) with only the cells that the ECOs added: blue the 25 of
-the reserve (eco1), salmon the 285 of the zero idiom (eco2; its 286th, a tie
+the reserve (eco1), salmon the 290 of the zero idiom (eco2; its 291st, a tie
 cell, is not drawn), beside the banks, the keep-out and the pins. Every other
 cell stands where it stands in A0.
 
 ## Targets and results
 
-Both revisions' figures come from run clean-11: `make gds` and then `make
-signoff` from a clean checkout into an empty build folder, on commits
-a196261 and 83a80b9, which differ only in the picture script. It rebuilt A0
-from its RTL (the netlist frozen at commit 12c9aa1), ran both ECOs on its
-database and signed off both revisions with the project's own checks. A0's
-figures equal those of run signoff-a0-final, and B0's those of run
-signoff-b0c. Run records are in `runs/`.
+Both revisions' figures come from run clean-12: `make gds` and then `make
+signoff` from a clean checkout of commit 04ec284 into an empty build folder.
+It rebuilt A0 from its RTL (the netlist frozen at commit 12c9aa1), ran both
+ECOs on its database and signed off both revisions with the project's own
+checks. A0's figures equal those of run signoff-a0-final. B0's layout differs
+from that of run clean-11, because the ECO stage now keeps every start cell
+locked through its timing repair (runs/eco-b0.rst, run eco2-c). Run records
+are in `runs/`.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup slack +43.0 ps at SS | +27.2 ps at SS |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup slack +43.0 ps at SS | +30.3 ps at SS |
 | clock `hclk` | 400 MHz, asynchronous | met in the same run | met in the same run |
-| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.7 ps at FF, +34.8 ps at SS |
-| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.7 ps |
+| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS |
+| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps |
 | cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 logic cells (50,675 in all) |
 | checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 |
 | outline | 1.6:1, 46% start, die at most 17,109 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | the same |
@@ -57,79 +58,88 @@ signoff-b0c. Run records are in `runs/`.
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | static IR drop | within 3% per rail | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS |
 | power | no target; the workload's activity at SS | 62.2 mW | 62.5 mW |
-| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0 |
+| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops marked as zero idioms (run workload-zero) |
 | rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass |
 | coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% |
 | mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% |
-| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.2 ps at the ports, 39.4 ps overall |
-| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 286 (zero idiom), 311 in all (goal 600) |
+| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps at the ports, 39.5 ps overall |
+| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) |
 | frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed |
+| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) |
 
 ## Status
 
-Release 1.1 ships revisions A0 and B0. On the layouts of run clean-11,
+Release 1.2 ships revisions A0 and B0. On the layouts of run clean-12,
 `signoff run signoff/ren.toml --release` ended `SIGNOFF PASS ren: 29 passed`
-(run release-a0-11) and `signoff run signoff/ren_b0.toml --release` ended
-`SIGNOFF PASS ren_b0: 30 passed` (run release-b0-11), both on commit 7f5d0ee
-(runs/release-11.rst). Release 1.0 shipped A0 alone (run release-a0, commit
-12c9aa1). The hand-off views of both revisions build and are read back; the
-readback of their Liberty views fails on five port figures, listed under
-Open.
+(run release-a0-12) and `signoff run signoff/ren_b0.toml --release` ended
+`SIGNOFF PASS ren_b0: 30 passed` (run release-b0-12), both on commit 04ec284
+(runs/release-12.rst). Releases 1.1 (runs release-a0-11 and release-b0-11,
+commit 7f5d0ee) and 1.0 (A0 alone, run release-a0, commit 12c9aa1) came
+before. The hand-off views of both revisions were built from the layouts of
+run clean-12 and read back (runs handoff-a0-5 and handoff-b0-4). A margin
+step makes every Liberty figure at least as pessimistic as the flat block,
+and the readback fails only on one pessimistic figure, listed under Open.
 
-Revision A0 is signed off: run clean-11 ended `SIGNOFF PASS ren: 29 passed`,
+Revision A0 is signed off: run clean-12 ended `SIGNOFF PASS ren: 29 passed`,
 as run signoff-a0-final (commit 12c9aa1) did, and the project's own checks
 passed in the same run (scan shift through all nine chains, the target check
 on the placed and the final DEF, and the four-state reset simulation on the
 RTL and the netlist). The netlist is frozen at commit 12c9aa1 (doc/spec.rst,
 section Netlist freeze).
 
-Revision B0 is signed off: run clean-11 ended `SIGNOFF PASS ren_b0: 30
-passed`, with frozen, equiv and rtl passing and its figures held to those of
-run signoff-b0c (commit 918fcbf) by the record check. The project's own
-checks on B0 (four-state reset on the RTL and the netlist, scan shift through
-every chain at B0's lengths, the target check on the final DEF and each ECO's
-count) passed on the same layouts, and the proof rejects a reserve gate with
-one threshold off by one. Its two changes are functional ECOs on the A0
-database that make rebuilds at the netlist freeze, each a small gate list
-spliced into the frozen netlist by register and net names and proved equal to
-its patched sources before layout (runs/eco-b0.rst, doc/closure_b0.rst).
-Fire rule 8 now reads registers alone, and only the last op of a group is
-renamed as a zero idiom (doc/spec.rst, section Revision B0).
+Revision B0 is signed off: run clean-12 ended `SIGNOFF PASS ren_b0: 30
+passed`, with frozen, equiv, rtl and record passing. The project's own checks
+on B0 passed on the same layouts: the four-state reset simulation on the RTL,
+on the ECO 2 netlist that goes to GDS and on the resynthesized netlist, with
+a copy of the ECO netlist whose reset is tied off failing as it must, scan
+shift through every chain, the target check on the final DEF, each ECO's
+count, and the proof that rejects a reserve gate with one threshold off by
+one. Its two changes are functional ECOs on the A0 database that make
+rebuilds at the netlist freeze, each a small gate list spliced into the
+frozen netlist by register and net names and proved equal to its patched
+sources before layout (runs/eco-b0.rst, doc/closure_b0.rst). Fire rule 8
+reads registers alone, and only the last op of a group is renamed as a zero
+idiom, which misses a requirement (Open, and doc/spec.rst, section Revision
+B0).
 
 | ECO | added | moved | removed | resized | setup, hold (router) | proof | run |
 |---|---|---|---|---|---|---|---|
-| reserve (eco1) | 25 | 0 | 0 | 0 | +8.9 ps, +16.3 ps | equivalent before and after routing | eco1-b, clean-11 |
-| zero idiom (eco2) | 286 | 0 | 0 | 0 | +5.6 ps, +16.8 ps | equivalent from the reset, before and after routing | eco2-b, clean-11 |
+| reserve (eco1) | 25 | 0 | 0 | 0 | +10.3 ps, +16.3 ps | equivalent before and after routing | clean-12 |
+| zero idiom (eco2) | 291 | 0 | 0 | 0 | +8.2 ps, +17.0 ps | equivalent from the reset, before and after routing | clean-12 |
 
-The counts come from each ECO's own stage, in runs eco1-b and eco2-b and
-again in run clean-11 with the same figures, and are held to 300 cells added
-or moved by the target check. The router's slack in the table is its own
-estimate; the sign-off figures are those above. The rtl check of the
-sign-off rests 7 of 19,456 compare points (bits of the free count) on random
-cycles; the ECO's own proof from the reset covers them in full.
+The counts come from each ECO's own stage in run clean-12 (as in runs eco1-c
+and eco2-d) and are held to 300 cells added or moved by the target check.
+Every start cell stays locked through the stage, and a start cell that moves
+stops it. The router's slack in the table is its own estimate; the sign-off
+figures are those above. The rtl check of the sign-off rests 7 of 19,456
+compare points (bits of the free count) on random cycles; the ECO's own proof
+from the reset covers them in full.
 
 Open:
 
+- B0 renames a marked op as a zero idiom only when it is the last valid op of
+  its group, against the requirement that every marked op is one. Three
+  methods for every op were counted (run eco2-trials, `make eco-trials`,
+  runs/eco-b0.rst): the pick register expanded in front of renaming needs 450
+  cells before timing repair and is proved equal to its RTL, registered zero
+  marks 799 gates and 24 flops, and the cones of a resynthesis 16,015, each
+  above the 300 of one ECO. The row `zero_idiom` of `signoff/pending` and
+  design review finding B9 record it. The rate stays 8.0 half micro-ops a
+  cycle with 10% and 50% of the ops marked (run workload-zero).
+- The Liberty readback fails on `ahb_hreadyout` hold, 16.5 ps at SS and 7.3
+  ps at FF on the safe side, because the model writer times joint inputs as
+  switching together (`signoff/pending`, runs/handoff.rst). The TT views get
+  the margin step but are not read back.
 - Global route leaves one gcell edge one track over at the keep-out before
   detailed routing, which ends with no violation (runs/flow-run18.rst).
-- The Liberty views of the hand-off match the flat block within 1 ps at every
-  port but five figures, in both revisions, which the integration notes list
-  with their use and cause (runs handoff-a0-3, handoff-b0-2 and
-  handoff-joint, runs/handoff.rst). Their readback check still fails on
-  those five (`signoff/pending`): four inputs of `dsp_credit`, where the
-  model writer drops an arc inside the full adders and the views are up to
-  21.0 ps optimistic on setup, and the output `ahb_hreadyout`, where it
-  times joint inputs as switching together and the views are 16.5 ps
-  pessimistic on hold.
 - Markers of rules that stock blocks also break: 18,336, 742 of them
   V7.M8.AUX.2, which every cut under a wider M8 strap breaks.
-- B0: the zero idiom is honoured only on the last op of a group, a limit
-  that the ECO size set (Argali-REN design review, finding B9).
-- B0: the legalizer of the zero-idiom ECO moves one locked start cell, for a
-  cause not found; the stage puts it back, so no cell counts as moved.
 - B0: the sign-off's rtl check rests 7 of 19,456 compare points on random
   cycles, decided in full only by the ECO's own proof from the reset.
+- B0: the reset testbench sends no zero idiom, so the four-state check meets
+  the zero-idiom gates only on an ordinary group.
+- B0: ECO 2 leaves 9 of its 300 cells.
 
 ## Building and testing
 
@@ -149,13 +159,15 @@ under `build/`, each redone only when the content of its inputs changes.
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS, then
 B0 by its two ECOs on the A0 database, and runs the whole sign-off of each
 (`signoff/ren.toml`, `signoff/ren_b0.toml`) and the project's own checks: the
-four-state reset simulation on the RTL and on the synthesized netlist, the
-scan shift simulation through every chain, and the floorplan target check on
-the placed and the final DEF. `make signoff-a0` and `make signoff-b0` run one
+four-state reset simulation on the RTL and on the synthesized netlist (for B0
+also on the ECO netlist that goes to GDS), the scan shift simulation through
+every chain, and the floorplan target check on the placed and the final DEF. `make signoff-a0` and `make signoff-b0` run one
 revision, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 `make handoff` writes the hand-off views of both revisions under
-`build/handoff/` and reads them back, and `make handoff-joint-a0` (or `-b0`)
-runs the joint-input probe of the Liberty views. `make picture` draws the
+`build/handoff/` and reads them back, `make handoff-bad-a0` (or `-b0`) shows
+the readback failing on a view with one arc made optimistic, and `make
+handoff-joint-a0` (or `-b0`) runs the joint-input probe of the Liberty views.
+`make eco-trials` counts the trials of the zero idiom on every op. `make picture` draws the
 README's layout picture. `make bench` runs the testbench alone.
 
 ## Tools
