@@ -2,8 +2,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := synth
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
-signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/ren.toml", "rb"))["files"]["$(1)"])' 2>/dev/null || echo $(2))
+# GRADE=1000 builds the speed grade with the rules below, from its own design
+# description, constraints and flow settings in grade1000/, into build/g1000
+GRADE ?=
+DESIGN_JSON := $(if $(GRADE),grade$(GRADE)/design.json,design.json)
+SIGNOFF_CONFIG := $(if $(GRADE),signoff/ren_$(GRADE).toml,signoff/ren.toml)
+BUILD := $(if $(GRADE),build/g$(GRADE),build)
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
+signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]["$(1)"])' 2>/dev/null || echo $(2))
 
 TOP := $(call design,d["top"])
 RTL := $(call design," ".join(d["files"]))
@@ -18,18 +25,22 @@ NETLIST := $(call signoff_file,synth,build/synth/$(TOP).v)
 FINAL_DEF := $(call signoff_file,def,build/flow/$(TOP)_final.def)
 FINAL_GDS := $(call signoff_file,gds,build/flow/$(TOP).gds)
 SYNTH_DIR := $(patsubst %/,%,$(dir $(NETLIST)))
-STAMPS := build/stamps
+STAMPS := $(BUILD)/stamps
 
 # an empty NUM_CKPT keeps the default of the RTL
 NUM_CKPT ?=
 SYNTH_PARAMETERS := $(if $(NUM_CKPT),NUM_CKPT=$(NUM_CKPT))
 
+ifneq ($(GRADE),)
+FLOW_WORK := $(BUILD)/flow
+FLOW_CONFIG := $(CURDIR)/grade$(GRADE)/config.mk
+endif
 include tools/tools.mk
 
 # the ECO, hand-off and picture scripts and the target check read a layout and never make one
 FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' -not -path 'flow/eco/*' \
 	-not -path 'flow/handoff*' -not -name 'picture*' -not -name check_targets.py -not -name eco_room.tcl \
-	2>/dev/null | sort) tools/tools.mk
+	2>/dev/null | sort) tools/tools.mk $(if $(GRADE),$(shell find grade$(GRADE) -type f | sort))
 
 # content stamps
 # a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date
@@ -49,7 +60,7 @@ FORCE:
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,design.json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
+	$(call content_stamp,$(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
@@ -240,3 +251,4 @@ include eco/signoff.mk
 include eco/trials.mk
 include flow/handoff.mk
 include flow/picture.mk
+include grade1000/grade.mk

@@ -258,11 +258,19 @@ def core_box(design):
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + row_height)
 
 
-def check_outline(design, figures, report, core):
+def check_outline(design, figures, report, core, fixed_outline):
     width, height = core[2] - core[0], core[3] - core[1]
     utilization = 100 * (figures["cell_area"] + figures["macro_area"]) / (width * height)
-    report.check("utilization", abs(utilization - UTILIZATION[0]) <= UTILIZATION[1],
-                 f"{utilization:.2f}% of the core at the floorplan (target {UTILIZATION[0]} +- {UTILIZATION[1]})")
+    if fixed_outline:
+        # The starting utilization sized the outline of revision A0 from A0's netlist. A design built in that
+        # frozen outline as a drop-in (the speed grade) has its own utilization in it, which is reported here,
+        # while the frozen die, core and keep-out below and the die-area goal of sign-off hold the outline.
+        report.check("utilization", 0 < utilization < 100,
+                     f"{utilization:.2f}% of the frozen A0 core at the floorplan, this design's own figure "
+                     f"(A0's outline was sized at {UTILIZATION[0]}%; {fixed_outline})")
+    else:
+        report.check("utilization", abs(utilization - UTILIZATION[0]) <= UTILIZATION[1],
+                     f"{utilization:.2f}% of the core at the floorplan (target {UTILIZATION[0]} +- {UTILIZATION[1]})")
     aspect = width / height
     report.check("aspect", abs(aspect - ASPECT[0]) <= ASPECT[1],
                  f"core {width:.3f} x {height:.3f} um, {aspect:.3f} (target {ASPECT[0]})")
@@ -573,6 +581,8 @@ def main():
     parser.add_argument("--settings", action="append", default=[],
                         help="further make settings that replace those of --config")
     parser.add_argument("--lef", action="append", help="LEF files with cell sizes")
+    parser.add_argument("--fixed-outline", metavar="REASON", default="",
+                        help="report the utilization in the frozen outline instead of holding it to the target")
     args = parser.parse_args()
 
     report = Report()
@@ -587,7 +597,7 @@ def main():
             [os.path.join(platform, BANK + ".lef")]
         sizes = lef_sizes(lefs)
         core = core_box(design)
-        check_outline(design, figures, report, core)
+        check_outline(design, figures, report, core, args.fixed_outline)
         check_frozen(design, settings, report, core)
         check_keepout(design, report, core, sizes)
         check_pins(design, report)

@@ -22,8 +22,9 @@ set activity 0.06
 set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 
-# each bank draws the specification's 1.5 mW on top of its Liberty power
-set bank_extra 1.5e-3
+# each bank draws the specification's extra power on top of its Liberty
+# power, 1.5 mW unless BANK_EXTRA_MW gives it
+set bank_extra [expr {([info exists ::env(BANK_EXTRA_MW)] ? $::env(BANK_EXTRA_MW) : 1.5) * 1e-3}]
 set scene [sta::cmd_scene]
 foreach bank [get_cells -hierarchical -filter "ref_name == $::env(BANK_MASTER)"] {
   set power [lindex [sta::instance_power $bank $scene] 3]

@@ -49,14 +49,20 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $m7_pitch -
 set bank_width [expr {double([[[ord::get_db] findMaster fakeregfile_32x46] getWidth]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set m7_pair [expr {2 * 0.544 + 0.5}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {$core_width - $bank_width}] \
-  -offset [expr {($bank_width - $m7_pair) / 2}]
+# PDN_BANK_M7_PAIRS pairs stand evenly over each column (one unless set)
+set bank_pairs [expr {[info exists ::env(PDN_BANK_M7_PAIRS)] ? $::env(PDN_BANK_M7_PAIRS) : 1}]
+for {set pair 0} {$pair < $bank_pairs} {incr pair} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {$core_width - $bank_width}] \
+    -offset [expr {($pair + 0.5) * $bank_width / $bank_pairs - $m7_pair / 2}]
+}
 # Each bank draws about 6 mW, four times what the plan assumed. With M8 pairs
 # every 21.6 um its current ran up to 15 um along M8 from the nearest M9 strap
 # and up to 10 um along the M7 pair over the column, and sign-off found 7.7% of
 # drop at the east banks (run flow-run14). M8 pairs every 5.4 um shorten both
 # runs; M8 carries no signals, so this costs no routing.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.7
+# PDN_M8 gives width, spacing and pitch of the pairs in place of 1.6, 1.0 and 5.4 um
+lassign [expr {[info exists ::env(PDN_M8)] ? $::env(PDN_M8) : {1.6 1.0 5.4}}] m8_width m8_spacing m8_pitch
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

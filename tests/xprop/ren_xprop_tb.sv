@@ -179,7 +179,9 @@ module ren_xprop_tb;
 
   localparam logic [7:0] GROUP_LANES = 8'b1110_0111;
 
-  task automatic send_group();
+  // marked: the last op of the group carries payload bit 15, which revision B0
+  // renames as a zero idiom and revision A0 passes on as payload
+  task automatic send_group(bit marked = 1'b0);
     for (int cycle = 0; dec_ready !== 1'b1; cycle++) begin
       if (cycle == 20) begin
         $error("XPROP dec_ready still low 40 cycles after the release");
@@ -189,7 +191,7 @@ module ren_xprop_tb;
       @(posedge clk);
     end
     #0.1;
-    dec_op = {make_op(4, 3, 1, 1'b1, 1'b0, 16'h4444),
+    dec_op = {make_op(4, 3, 1, 1'b1, 1'b0, {marked, 15'h4444}),
               make_op(3, 2, 0, 1'b0, 1'b1, 16'h3333),
               make_op(2, 1, 0, 1'b0, 1'b0, 16'h2222),
               make_op(1, 0, 5, 1'b1, 1'b0, 16'h1111)};
@@ -262,6 +264,14 @@ module ren_xprop_tb;
     repeat (12) @(posedge clk);
     if (first_valid !== GROUP_LANES) begin
       $error("XPROP the group came out on lanes %b, not %b", first_valid, GROUP_LANES);
+      errors++;
+    end
+    // a second group whose last op is marked, so that the zero-idiom logic of
+    // revision B0 runs from the reset state as well
+    send_group(1'b1);
+    repeat (12) @(posedge clk);
+    if (lanes_seen != 2 * $countones(GROUP_LANES)) begin
+      $error("XPROP %0d micro-ops came out of two groups, not %0d", lanes_seen, 2 * $countones(GROUP_LANES));
       errors++;
     end
     read_status();
