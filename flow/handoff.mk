@@ -5,6 +5,17 @@ HANDOFF_A0_DB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_A0_GDS ?= $(FINAL_GDS)
 HANDOFF_B0_DB ?= build/b0/eco2/ren.odb
 HANDOFF_B0_GDS ?= build/b0/eco2/ren.gds
+HANDOFF_G1000_DB ?= build/g1000/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_G1000_GDS ?= build/g1000/flow/ren.gds
+
+# constraints of each revision and mode
+HANDOFF_A0_SDC_func ?= constraints/func.sdc
+HANDOFF_A0_SDC_shift ?= constraints/shift.sdc
+HANDOFF_B0_SDC_func ?= constraints/func.sdc
+HANDOFF_B0_SDC_shift ?= constraints/shift.sdc
+HANDOFF_G1000_SDC_func ?= grade1000/constraints/func.sdc
+HANDOFF_G1000_SDC_shift ?= constraints/shift.sdc
+
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -17,15 +28,21 @@ HANDOFF_CHECKS := build/h
 # the netlist named here does not exist, so the flow's configuration leaves the floorplan outputs alone
 handoff_command = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DIR=$(abspath $(or $(5),$(HANDOFF_VIEWS)/$(1))) \
 	HANDOFF_CHECK_DIR=$(abspath $(or $(5),$(HANDOFF_CHECKS)/$(1))) HANDOFF_CORNER=$(3) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-	HANDOFF_MODES='$(HANDOFF_MODES)' \
+	HANDOFF_MODES='$(HANDOFF_MODES)' $(foreach mode,$(HANDOFF_MODES),HANDOFF_SDC_$(mode)=$(abspath $(call handoff_sdc,$(1),$(mode)))) \
 	$(flow) run RUN_SCRIPT=$(abspath $(if $(findstring /,$(2)),$(2),flow/handoff/$(2).tcl)) WORK_HOME=$(abspath $(HANDOFF_CHECKS)/$(1)/work) \
 	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
 	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1
 handoff_session = $(call handoff_command,$(1),$(2),$(3),$(4)) || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
-upper = $(subst a,A,$(subst b,B,$(1)))
+upper = $(subst a,A,$(subst b,B,$(subst g,G,$(1))))
+handoff_sdc = $(HANDOFF_$(call upper,$(1))_SDC_$(2))
+
+# The constraints are prerequisites by wildcard, so that a revision whose files are still to come can be
+# planned with make -n. A missing file stops the rule here.
+need_sdc = $(foreach file,$(1),test -f $(file) || { echo "no constraints $(file)"; exit 1; };)
 
 define handoff_revision
 $(1)_views := $(HANDOFF_VIEWS)/$(1)
+$(1)_sdc := $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 
 $$($(1)_views)/ren.odb: $$(wildcard $$(HANDOFF_$(call upper,$(1))_DB))
 	test -f $$(HANDOFF_$(call upper,$(1))_DB) || { echo "no database $$(HANDOFF_$(call upper,$(1))_DB)"; exit 1; }
@@ -42,7 +59,8 @@ $$($(1)_views)/ren_ss.spef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/ha
 
 $$($(1)_views)/ren_tt.spef $$($(1)_views)/ren_ff.spef: $$($(1)_views)/ren_ss.spef
 
-$$($(1)_views)/ren.v: $$($(1)_views)/ren_ss.spef flow/handoff/netlist.tcl $(wildcard constraints/*.sdc)
+$$($(1)_views)/ren.v: $$($(1)_views)/ren_ss.spef flow/handoff/netlist.tcl $$(wildcard $$($(1)_sdc))
+	$$(call need_sdc,$$($(1)_sdc))
 	$$(call handoff_session,$(1),netlist,ss,netlist)
 
 $$($(1)_views)/ren_func.sdc $$($(1)_views)/ren_shift.sdc: $$($(1)_views)/ren.v
@@ -52,7 +70,8 @@ $$($(1)_views)/ren.lef: $$($(1)_views)/ren.odb flow/handoff/load.tcl flow/handof
 
 # the model as written, then rounds of margin until no port figure reads above the flat block
 $$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef $$($(1)_views)/ren.v flow/handoff/liberty.tcl flow/handoff/port_slack.tcl \
-		flow/handoff/margin.tcl flow/handoff/model_top.tcl flow/handoff/arcs.tcl constraints/func.sdc
+		flow/handoff/margin.tcl flow/handoff/model_top.tcl flow/handoff/arcs.tcl $$(wildcard $$(call handoff_sdc,$(1),func))
+	$$(call need_sdc,$$(call handoff_sdc,$(1),func))
 	rm -f $$@ $(HANDOFF_CHECKS)/$(1)/margin_$$*.txt
 	$$(call handoff_session,$(1),liberty,$$*,liberty_$$*)
 	$$(foreach round,1 2 3,test -f $$@ || $$(call handoff_session,$(1),margin,$$*,margin_$$*_$$(round));)
@@ -104,6 +123,7 @@ endef
 
 $(eval $(call handoff_revision,a0))
 $(eval $(call handoff_revision,b0))
+$(eval $(call handoff_revision,g1000))
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-g1000

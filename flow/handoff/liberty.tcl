@@ -5,7 +5,7 @@ read_spef $out/$::env(DESIGN_NAME)_$corner.spef
 # more hold than it has, so the constraints are read without set_driving_cell.
 set checks $::env(HANDOFF_CHECK_DIR)
 file mkdir $checks
-set source [open $::env(PROJECT_ROOT)/constraints/func.sdc]
+set source [open $::env(HANDOFF_SDC_func)]
 set sdc $checks/func_no_driver.sdc
 set target [open $sdc.$corner w]
 foreach line [split [read $source] \n] {

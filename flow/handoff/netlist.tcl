@@ -6,7 +6,7 @@ write_verilog $out/$::env(DESIGN_NAME).v
 # each mode as read against the built tree, with its port budgets resolved
 set ::clock_tree_built 1
 foreach mode $::env(HANDOFF_MODES) {
-  read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/$mode.sdc
+  read_sdc -mode $mode $::env(HANDOFF_SDC_$mode)
 }
 foreach mode $::env(HANDOFF_MODES) {
   set_mode $mode
