@@ -90,7 +90,7 @@ $(HANDOFF_CHECKS)/$(1)/liberty_%.pass: $$($(1)_views)/ren_%.lib $$($(1)_views)/r
 handoff-$(1): $$(addprefix $$($(1)_views)/,ren.odb ren.gds ren.lef ren.v \
 		$$(foreach corner,$(HANDOFF_CORNERS),ren_$$(corner).lib ren_$$(corner).spef) \
 		$$(foreach mode,$(HANDOFF_MODES),ren_$$(mode).sdc)) \
-	$(HANDOFF_CHECKS)/$(1)/lef.pass $(HANDOFF_CHECKS)/$(1)/liberty_ss.pass $(HANDOFF_CHECKS)/$(1)/liberty_ff.pass
+	$(HANDOFF_CHECKS)/$(1)/lef.pass $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/liberty_$$(corner).pass)
 	ls -l $$($(1)_views)
 
 # probe, no check of the views: the readback of a model written with the inputs of a gate timed one by
