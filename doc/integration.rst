@@ -11,8 +11,10 @@ Views
 -----
 
 ``make handoff`` collects the views of a built release under
-``build/handoff/``. The target and its files exist once the release has been
-built.
+``build/handoff/``, in a folder for each revision. The target and its files
+exist once the release has been built. The speed grade 1000, with ``clk`` at
+1.000 ns, gets its views in the same way, from its own layout and func
+constraints, once both exist.
 
 =========  ===============  ==========================================================
 view       corner or mode   content
@@ -114,13 +116,12 @@ the margin, the views give the flat figure under the same bound, and they
 read pessimistic by that latency when the chip times these inputs as
 ordinary ``clk`` or ``hclk`` paths.
 
-With every port delay counted from the clock at the pin, the SS and FF views
-then give the flat block's setup and hold slack, or less, at every port of
-both revisions, and within 1 ps except at ``ahb_hreadyout``. There the views
-read hold 16.5 ps short at SS and 7.3 ps short at FF (runs handoff-a0-4 and
-handoff-b0-3). The TT views are not read back. At TT the margin step found no
-figure above the flat block in its second round, and the pessimistic side
-was not compared. The views time the gates behind that pin as if inputs that
+With every port delay counted from the clock at the pin, the views of all
+three corners then give the flat block's setup and hold slack, or less, at
+every port of both revisions, and within 1 ps except at ``ahb_hreadyout``.
+There the views read hold 16.5 ps short at SS and 7.3 ps short at FF (runs
+handoff-a0-4 and handoff-b0-3), and 10.2 ps short at TT (run handoff-tt-1).
+The views time the gates behind that pin as if inputs that
 carry one signal switched together, which the flat block does not do on that
 path, where those inputs turn at different times. The minimum
 clock-to-output time is therefore short, on the safe side for hold at the

@@ -60,7 +60,8 @@ that go with it (handoff-a0-3, handoff-b0-2, handoff-joint) are recorded in
 Run clean-12 is ``make gds`` and ``make signoff`` on a clean checkout of
 commit 04ec284 with an empty build folder, in the same parts; its hand-off
 runs (handoff-a0-5, handoff-b0-4) are in ``handoff.rst`` and its release runs
-in ``release-12.rst``. Runs eco2-c, eco1-c and eco2-d, which found why a
+in ``release-12.rst``. Run handoff-tt-1, the readback of the TT views on the
+same layouts, is in ``handoff.rst`` too. Runs eco2-c, eco1-c and eco2-d, which found why a
 start cell moved, are in ``eco-b0.rst``, with the runs that place no layout:
 eco2-trials (the zero idiom on every op, counted), checks-b0-eco (the reset
 check on the ECO netlist) and workload-zero (the rate with zero idioms).

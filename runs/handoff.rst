@@ -390,3 +390,119 @@ those of the reset and scan bounds. The bad-view case failed in both
 revisions, as it must::
 
   FAIL  dec_valid[0]         setup clk  from clk  flat    430.3 model    440.2 difference   10.0
+
+Readback at TT (run handoff-tt-1)
+---------------------------------
+
+The TT views were written and moved by the margin step, but the hand-off
+targets read back only the SS and FF views. Each revision's target now also
+needs the TT readback, so that all three shipped Liberty views are compared
+with the flat block. The readback script is the same at every corner.
+
+On commit 2358322, ``make -k handoff-a0 HANDOFF_THREADS=4`` and ``make -k
+handoff-b0 HANDOFF_THREADS=4`` ran side by side into empty ``build/handoff``
+and ``build/h`` folders, with ``-o`` on both databases and GDS. The layouts
+were copies of those of run clean-12. The abstract readback passed in both
+revisions. The Liberty readback failed at all three corners in both, on
+``ahb_hreadyout`` hold alone, on the safe side:
+
+.. code-block:: text
+
+   FAIL  ahb_hreadyout        hold  hclk from hclk flat    164.9 model    154.7 difference  -10.2
+   bound rst_n                setup clk  from none flat   1151.5 model   1151.5 difference   -0.0
+   largest difference setup clk output       -0.5 ps at dsp_uop[35]
+   1476 port figures compared at tt, 1 beyond 5.0 ps
+
+The margin step at TT moved 358 arcs in A0 and 359 in B0 in its first round
+(largest 169.99 and 170.01 ps, the ``rst_n`` bound) and found nothing in its
+second. The differences (model minus flat) of the judged figures, from the
+figure files to 0.001 ps:
+
+=======  ========  ===========  =====================  ===========================  ===========
+view     figures   beyond 5 ps  ``ahb_hreadyout``      most pessimistic otherwise   optimistic
+                                hold (ps)              (ps)                         (ps)
+=======  ========  ===========  =====================  ===========================  ===========
+A0 SS    1,476     1            -16.480                -0.933 ``dsp_uop[271]``      0.000
+A0 TT    1,476     1            -10.228                -0.547 ``dsp_uop[35]``       0.000
+A0 FF    1,476     1            -7.303                 -0.553 ``dsp_uop[93]``       0.000
+B0 SS    1,476     1            -16.480                -0.937 ``dsp_uop[271]``      0.000
+B0 TT    1,476     1            -10.228                -0.543 ``dsp_uop[35]``       0.000
+B0 FF    1,476     1            -7.303                 -0.554 ``dsp_uop[93]``       0.000
+=======  ========  ===========  =====================  ===========================  ===========
+
+The TT figure of ``ahb_hreadyout`` lies between those of SS and FF and has the
+same cause, the joint inputs of the gates behind that pin (run handoff-joint).
+It matches the -10.2 ps of the comparison by hand in run handoff-a0-2. The
+three bounds read -0.0 ps at TT as at the other corners. The TT view is
+therefore never optimistic and is pessimistic by more than 1 ps only at
+``ahb_hreadyout``. The readback fails on that one figure, as at SS and FF,
+and the miss stays listed.
+
+The readback must still fail on a bad TT view. The bad-view case of
+``make handoff-bad-a0``, with ``tests/cases/bad_liberty_arc.tcl`` applied to a
+copy of the A0 TT view, was run once from the commands of that target with
+the corner changed. It failed as it must, with 2 figures beyond 5 ps:
+
+.. code-block:: text
+
+   FAIL  dec_valid[0]         setup clk  from clk  flat    480.6 model    490.6 difference   10.0
+
+The bad-view target itself still runs at SS alone.
+
+Constraints of each revision
+----------------------------
+
+The speed grade 1000 (``ren_1000``) is the same RTL with ``clk`` at 1.000 ns,
+its own func constraints and the shift constraints of A0. The scripts read
+``constraints/func.sdc`` and ``constraints/<mode>.sdc`` by path, so the
+constraints of each mode became a setting of the revision,
+``HANDOFF_<revision>_SDC_<mode>`` in ``flow/handoff.mk``, passed to each
+session as ``HANDOFF_SDC_<mode>``. A0 and B0 keep the files that they had.
+The grade is revision ``g1000`` with the targets ``handoff-g1000`` and
+``handoff-bad-g1000``, and ``make handoff`` now builds all three revisions.
+
+=========  =============================================  ==================================
+revision   layout                                         constraints, func and shift
+=========  =============================================  ==================================
+a0         ``build/flow/results/asap7/ren/base``          ``constraints/func.sdc``,
+                                                          ``constraints/shift.sdc``
+b0         ``build/b0/eco2``                              the same
+g1000      ``build/g1000/flow/results/asap7/ren/base``    ``grade1000/constraints/func.sdc``,
+                                                          ``constraints/shift.sdc``
+=========  =============================================  ==================================
+
+The views of A0 and B0 were written before the change, by the scripts of
+commit 02670b9 into folders of their own, and after it in run handoff-tt-1,
+both from the same copied layouts. Every view is the same, byte for byte:
+
+=================================  ===========  ===========  ============
+file                               A0 (bytes)   B0 (bytes)   after
+=================================  ===========  ===========  ============
+``ren.lef``                        120,488      120,488      identical
+``ren.v``                          11,013,556   11,064,877   identical
+``ren_ss.lib``                     2,025,994    2,025,388    identical
+``ren_tt.lib``                     2,059,500    2,060,528    identical
+``ren_ff.lib``                     2,139,630    2,140,054    identical
+``ren_func.sdc``                   324,136      313,048      identical
+``ren_shift.sdc``                  325,174      314,086      identical
+=================================  ===========  ===========  ============
+
+The SPEF, database and GDS copies are identical as well, and so are the SS
+and FF comparison files of the readback. The views before the change are in
+turn the same files as those of runs handoff-a0-5 and handoff-b0-4.
+
+A missing constraints file stops the rule that reads it. With
+``HANDOFF_A0_SDC_shift`` set to a file that does not exist, the netlist rule
+stopped with ``no constraints constraints/missing.sdc``. The constraints
+are prerequisites by wildcard, so that the grade's targets can be planned
+before its files exist. ``make -n`` resolves ``handoff-g1000``,
+``handoff-bad-g1000``, ``handoff-joint-g1000`` and ``handoff``, and ``make
+handoff-g1000`` stops at ``no database
+build/g1000/flow/results/asap7/ren/base/6_final.odb``.
+
+Not run:
+
+- The views of the grade, whose layout does not exist yet.
+  ``grade1000/constraints/func.sdc`` is not in the repository either.
+- The joint-input probe, which this change does not touch.
+- The GDS was copied and not read back.

@@ -129,8 +129,8 @@ Open:
   cycle with 10% and 50% of the ops marked (run workload-zero).
 - The Liberty readback fails on `ahb_hreadyout` hold, 16.5 ps at SS and 7.3
   ps at FF on the safe side, because the model writer times joint inputs as
-  switching together (`signoff/pending`, runs/handoff.rst). The TT views get
-  the margin step but are not read back.
+  switching together (`signoff/pending`, runs/handoff.rst). At TT it fails
+  on the same figure by 10.2 ps (run handoff-tt-1).
 - Global route leaves one gcell edge one track over at the keep-out before
   detailed routing, which ends with no violation (runs/flow-run18.rst).
 - Markers of rules that stock blocks also break: 18,336, 742 of them
@@ -163,8 +163,10 @@ four-state reset simulation on the RTL and on the synthesized netlist (for B0
 also on the ECO netlist that goes to GDS), the scan shift simulation through
 every chain, and the floorplan target check on the placed and the final DEF. `make signoff-a0` and `make signoff-b0` run one
 revision, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-`make handoff` writes the hand-off views of both revisions under
-`build/handoff/` and reads them back, `make handoff-bad-a0` (or `-b0`) shows
+`make handoff` writes the hand-off views of both revisions and of the
+speed grade 1000 (`handoff-g1000`) under `build/handoff/` and reads them back,
+the Liberty views at SS, TT and FF. The grade's target stops until its layout
+and func constraints exist. `make handoff-bad-a0` (or `-b0`) shows
 the readback failing on a view with one arc made optimistic, and `make
 handoff-joint-a0` (or `-b0`) runs the joint-input probe of the Liberty views.
 `make eco-trials` counts the trials of the zero idiom on every op. `make picture` draws the
