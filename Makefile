@@ -173,7 +173,7 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off of both revisions, each with the own checks beside it
+# sign-off of both revisions and the speed grade, each with the own checks beside it
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -181,7 +181,9 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	a0=0; $(MAKE) --no-print-directory signoff-a0 || a0=$$?; \
 	b0=0; $(MAKE) --no-print-directory signoff-b0 || b0=$$?; \
-	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0"; [ $$a0 -eq 0 ] && [ $$b0 -eq 0 ]
+	g1000=0; $(MAKE) --no-print-directory signoff-1000 || g1000=$$?; \
+	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0, grade 1000 exit $$g1000"; \
+	[ $$a0 -eq 0 ] && [ $$b0 -eq 0 ] && [ $$g1000 -eq 0 ]
 
 signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
@@ -194,10 +196,24 @@ checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def
 	python3 scripts/xprop.py --netlist $(NETLIST)
 
+# worst path of each class at SS, on the layout and parasitics of a sign-off run
+PATHS_SIGNOFF ?= build/signoff/$(if $(GRADE),g$(GRADE),full)
+.PHONY: paths
+paths:
+	test -s $(PATHS_SIGNOFF)/layout/final.odb && test -s $(PATHS_SIGNOFF)/parasitics/SS.spef && test -s $(SYNTH_DIR)/libraries.txt
+	{ cat $(SYNTH_DIR)/libraries.txt; ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{RVT,SLVT}_SS_nldm_220123.lib; } \
+		> $(PATHS_SIGNOFF)/paths_libraries.txt
+	PATHS_DB=$(PATHS_SIGNOFF)/layout/final.odb PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/SS.spef PATHS_SDC=$(SDC) \
+		PATHS_LIBS=$(PATHS_SIGNOFF)/paths_libraries.txt PATHS_OUT=$(PATHS_SIGNOFF)/paths_ss.txt \
+		openroad -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(PATHS_SIGNOFF)/paths.log 2>&1 \
+		|| { tail -n 20 $(PATHS_SIGNOFF)/paths.log; exit 1; }
+	cat $(PATHS_SIGNOFF)/paths_ss.txt
+
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci
-CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets
+CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets \
+	signoff-1000-design gplace-1000 early-1000 targets-1000
 run_step = start=$$SECONDS; \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
 	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
@@ -243,6 +259,21 @@ ci-targets: ci-gplace
 	@$(call run_step,targets,python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def && \
 		! python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def --settings tests/cases/bad_outline.mk && \
 		! python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def --settings tests/cases/bad_keepout.mk)
+
+# the speed grade: its lock and design description, placement, early sign-off and targets
+G1000_PLACED := build/g1000/flow/results/asap7/ren/base/3_3_place_gp.def
+
+ci-signoff-1000-design:
+	@$(call run_step,signoff-1000-design,signoff run signoff/ren_1000.toml -j $(THREADS) --only lock$(,)design --out $(CI_DIR)/signoff-1000)
+
+ci-gplace-1000:
+	@$(call run_step,gplace-1000,$(MAKE) --no-print-directory GRADE=1000 gplace $(G1000_PLACED))
+
+ci-early-1000: ci-gplace-1000
+	@$(call run_step,early-1000,signoff run signoff/ren_1000.toml -j $(THREADS) --early $(G1000_PLACED) --out $(CI_DIR)/early-1000)
+
+ci-targets-1000: ci-gplace-1000
+	@$(call run_step,targets-1000,$(MAKE) --no-print-directory GRADE=1000 targets-grade)
 
 , := ,
 include eco/source.mk

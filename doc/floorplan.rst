@@ -354,3 +354,100 @@ The chain order differs between the two layouts, so an ECO reads the chains
 from the database it changes. Routing room, the slack of the fire decision and
 of the pick loop with the new logic, and the skew that added loads bring were
 not measured here.
+
+Speed grade 1000
+----------------
+
+The speed grade runs the function of revision A0 with ``clk`` at 1.0 GHz
+(1,000 ps at SS) in the outline of A0, as a drop-in for the same slot. Its
+netlist and layout are built from the A0 RTL with the constraints and flow
+settings in ``grade1000/``, and it is signed off as ``ren_1000``. Outline,
+keep-out, pins, bank columns, layers, regions, scan and the clock tree are
+those of A0. The sign-off holds the die area between 17,108 and 17,109 um2.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 46% starting utilization sized the A0 core from the A0 netlist. The grade
+keeps that core, so its utilization there is its own figure. Synthesis at
+1.0 ns gives 50,885 cells against 50,505 for A0, and the grade fills 46.03% of
+the core at the floorplan against 45.86% for A0. The target check reports
+this figure for the grade instead of holding it to 46%, because the frozen
+die, core and keep-out and the die-area goal of the sign-off hold the outline.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The external delays of the ports stay at 530, 645 and 590 ps and 1.0 ns,
+because the wires beyond the pins do not speed up with the clock. Every core
+port is registered at the edge, so the shorter cycle comes out of the time
+inside the block.
+
+=====================  ==============================  ========  ========
+path                   arithmetic at 1,000 ps          grade     A0
+=====================  ==============================  ========  ========
+register to register   (1,000 - 35) / 1.05             919 ps    1,087 ps
+decode input           (1,000 - 530 - 35) / 1.05       414 ps    582 ps
+dispatch output        (1,000 - 590 - 35) / 1.05       357 ps    525 ps
+ROB input              (1,000 - 645 - 35) / 1.05       305 ps    472 ps
+AHB-Lite ports         (2,500 - 1,000 - 35) / 1.05     1,395 ps  1,395 ps
+bank read              218 ps typical x 1.10           240 ps    240 ps
+=====================  ==============================  ========  ========
+
+The worst paths of A0 at sign-off are the pick loop and the map loop, with
+43.0 ps to spare at 1,176 ps. Such a path takes 1,176 - 35 - 43 = 1,098 ps with
+its clock skew, and at 1,000 ps it must lose 133 ps, about 12% of its delay.
+The trial at 1.0 ns (run g1000-trial) showed that timing repair finds this
+with SLVT and sizing alone: the pick loop ended with +36.8 ps and the map loop
+with +94.5 ps at SS, and the ports became the closest class (ROB input
++27.4 ps).
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+Flops and clock cells stay LVT, and timing repair picks LVT, RVT or SLVT for
+logic. The cap is 35% of the cells in SLVT. A0 uses 9.1% (of 65,085 cells);
+the trial used 18.0% (of 67,067), so about half the cap is left for later
+repair.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At 1.0 GHz each bank draws its Liberty power scaled with the clock plus the
+specification's 1.77 mW, about 7.3 mW, and the eight banks draw 58.4 mW. The
+standard cells draw the 12.4 mW of A0 scaled to 14.6 mW, so the grade starts
+near 73 mW. The A0 grid reads 2.54% at 62.2 mW, 0.29 mV per mW, and reaches
+3% near 73.5 mW.
+
+The A0 layout of run clean-12 was analysed with its powers scaled by 1.18
+(73.4 mW) and the grid rebuilt with each change (run ir-study). The worst drop
+sits at the VDD pins of the east banks, which lie 13 to 19 um east of the last
+VDD strap on M9, so their current runs along M8 and then down the M7 pair over
+the column.
+
+==============================================  ================  ================
+grid                                            VDD at 73.4 mW    VSS at 73.4 mW
+==============================================  ================  ================
+A0                                              2.99%             2.79%
+M8 pairs 2.0 um wide every 6.0 um               2.92%
+two M7 pairs over each bank column              2.42%
+three M7 pairs over each bank column            2.25%             2.07%
+three pairs and the wider M8 pairs              2.16%
+==============================================  ================  ================
+
+Halving the resistance of one layer at a time moved the worst drop by 0.78
+points for M8, 0.14 for V7, 0.11 for M7, 0.07 for M6 and less for the rest.
+M8 cannot gain much, because it is at most 2.0 um wide and a long M8 wire
+needs 1.0 um of space, which allows a sixth more metal per net than now. More
+M7 pairs over the bank columns take the banks' current from more M8 straps
+through more V7 arrays. Four pairs do not fit in the 6.08 um column.
+
+The grade takes three M7 pairs over each bank column and keeps the rest of the
+A0 grid, with the M9 straps that are the supply pins. The worst drop then
+costs 0.22 mV per mW, so 3% is reached near 98 mW if every current grows
+alike. The banks' share is fixed, so the power allowance is taken as 95 mW,
+which leaves the standard cells about 36 mW against the 14.6 mW expected.
+
+The two new pairs on each column take 2 x 2 x 25 = 100 of the 2,497 M7 tracks
+across the core, 4%. They lie over the bank columns, where there are no
+pins, logic or ports.

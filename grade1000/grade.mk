@@ -33,6 +33,12 @@ checks-grade: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	$(call grade_targets,$(FINAL_DEF))
 	python3 scripts/xprop.py --netlist $(NETLIST) --out $(BUILD)/checks/xprop-synth
 
+# the targets at placement, which must fail on a moved outline
+.PHONY: targets-grade
+targets-grade: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(call grade_targets,$<)
+	! $(call grade_targets,$<) --settings tests/cases/bad_outline.mk > /dev/null
+
 early-grade: $(FLOW_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff/g$(GRADE)-early
 endif
