@@ -40,7 +40,8 @@ include tools/tools.mk
 # the ECO, hand-off and picture scripts and the target check read a layout and never make one
 FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' -not -path 'flow/eco/*' \
 	-not -path 'flow/handoff*' -not -name 'picture*' -not -name check_targets.py -not -name eco_room.tcl \
-	2>/dev/null | sort) tools/tools.mk $(if $(GRADE),$(shell find grade$(GRADE) -type f | sort))
+	2>/dev/null | sort) tools/tools.mk \
+	$(if $(GRADE),$(shell find grade$(GRADE) -type f -not -name grade.mk -not -name design.json | sort))
 
 # content stamps
 # a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date

@@ -12,9 +12,9 @@ Views
 
 ``make handoff`` collects the views of a built release under
 ``build/handoff/``, in a folder for each revision. The target and its files
-exist once the release has been built. The speed grade 1000, with ``clk`` at
-1.000 ns, gets its views in the same way, from its own layout and func
-constraints, once both exist.
+exist once the release has been built. The speed grade 1000 gets its views
+in the same way, from its own layout and constraints (section Speed grade
+1000).
 
 =========  ===============  ==========================================================
 view       corner or mode   content
@@ -261,6 +261,27 @@ keeps the outline, pins and supply grid of A0.
 The chip's decode sets the reserved bit (op bit 47, which becomes payload
 bit 15 of each micro-op) only with revision B0. Revision A0 passes the bit
 through with no other effect.
+
+Speed grade 1000
+----------------
+
+The speed grade has the function, ports and pin order of revision A0 with
+``clk`` at 1.0 GHz (1.000 ns at SS), and it fits the same slot: the die, core,
+keep-out, pin edges, bank columns and M9 supply straps are those of A0, and
+the chip joins it as it joins A0. ``hclk`` and scan shift are unchanged.
+
+The external delays that the chip leaves at the core ports stay 530 ps
+(decode), 645 ps (ROB) and 590 ps (dispatch) at 1.0 GHz, so the chip's wires
+beyond the pins must meet the same budgets as with A0. Every count that the
+interface gives in cycles stays as it is, among them the rename latency of
+four cycles and the ROB's retire bound in ``clk`` cycles, which at 1.0 GHz is
+a shorter time.
+
+The grade draws about 73 mW on the workload, of which 58 mW are the banks',
+and its grid has two more M7 pairs over each bank column than A0's, which
+changes no pin. Its views come from its own layout under
+``build/handoff/g1000`` and must be used in place of A0's, since its clock
+tree and timing arcs differ.
 
 Revision B0
 -----------

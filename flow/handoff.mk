@@ -14,7 +14,7 @@ HANDOFF_A0_SDC_shift ?= constraints/shift.sdc
 HANDOFF_B0_SDC_func ?= constraints/func.sdc
 HANDOFF_B0_SDC_shift ?= constraints/shift.sdc
 HANDOFF_G1000_SDC_func ?= grade1000/constraints/func.sdc
-HANDOFF_G1000_SDC_shift ?= constraints/shift.sdc
+HANDOFF_G1000_SDC_shift ?= grade1000/constraints/shift.sdc
 
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff

@@ -19,23 +19,28 @@ rest with SLVT and sizing, and the router ended with +22.1 ps of setup.
 Paths by class
 --------------
 
-``scripts/path_classes.tcl`` read the sign-off's extracted layout at SS and
-gave the worst path of each class:
+``make paths`` (``scripts/path_classes.tcl``) read the sign-off's extracted
+layout at SS and gave the worst path of each class, here beside the same
+report on the A0 layout of run clean-12 at 1,176 ps:
 
-================  ========  ========  ====================================================
-class             setup     hold      worst setup path
-================  ========  ========  ====================================================
-ROB inputs        +27.4 ps  +49.6 ps  ``rob_ret_valid`` to ``u_commit.retire_idx[7]``
-credit inputs     +31.3 ps  +42.5 ps  ``dsp_credit[1]`` to ``u_dispatch.credits[3]``
-decode inputs     +33.8 ps  +54.3 ps  ``dec_valid[1]`` to ``u_decode.dec_ready``
-free list         +33.9 ps  +30.4 ps  ``u_free.free_vec[9]`` to ``u_free.free_vec[91]``
-pick loop         +36.8 ps  +45.0 ps  ``u_free.free_vec[32]`` to ``u_free.pick[59]``
-bank write        +46.0 ps  +107.7 ps ``u_commit.retire_idx[7]`` to bank 5 ``ren_in``
-map loop          +94.5 ps  +51.0 ps  ``u_log.rd_rec[104]`` to a map entry of half 0
-dispatch outputs  +138.7 ps +115.3 ps ``u_dispatch.payload[24]`` to ``dsp_uop[160]``
-decode outputs    +198.3 ps +180.9 ps ``u_decode.dec_ready`` to ``dec_ready``
-bank read         +404.1 ps +108.4 ps bank 6 ``rdata_out[6]`` to ``u_log.rd_rec[150]``
-================  ========  ========  ====================================================
+================  =========  =========  =========  ==================================================
+class             A0 setup   setup      hold       worst setup path of the trial
+================  =========  =========  =========  ==================================================
+ROB inputs        +123.8 ps  +27.4 ps   +49.6 ps   ``rob_ret_valid`` to ``u_commit.retire_idx[7]``
+credit inputs     +80.0 ps   +31.3 ps   +42.5 ps   ``dsp_credit[1]`` to ``u_dispatch.credits[3]``
+decode inputs     +115.8 ps  +33.8 ps   +54.3 ps   ``dec_valid[1]`` to ``u_decode.dec_ready``
+free list         +43.7 ps   +33.9 ps   +30.4 ps   ``u_free.free_vec[9]`` to ``u_free.free_vec[91]``
+pick loop         +43.0 ps   +36.8 ps   +45.0 ps   ``u_free.free_vec[32]`` to ``u_free.pick[59]``
+bank write        +90.2 ps   +46.0 ps   +107.7 ps  ``u_commit.retire_idx[7]`` to bank 5 ``ren_in``
+map loop          +128.6 ps  +94.5 ps   +51.0 ps   ``u_log.rd_rec[104]`` to a map entry of half 0
+dispatch outputs  +185.4 ps  +138.7 ps  +115.3 ps  ``u_dispatch.payload[24]`` to ``dsp_uop[160]``
+decode outputs    +343.4 ps  +198.3 ps  +180.9 ps  ``u_decode.dec_ready`` to ``dec_ready``
+bank read         +657.5 ps  +404.1 ps  +108.4 ps  bank 6 ``rdata_out[6]`` to ``u_log.rd_rec[150]``
+================  =========  =========  =========  ==================================================
+
+The period fell by 176 ps. The core inputs lost 49 to 96 ps of slack, and
+the pick loop and the free list only 6 to 10 ps, so timing repair took about
+170 ps out of the loops with SLVT and sizing.
 
 What limits each class:
 

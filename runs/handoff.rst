@@ -452,8 +452,8 @@ The bad-view target itself still runs at SS alone.
 Constraints of each revision
 ----------------------------
 
-The speed grade 1000 (``ren_1000``) is the same RTL with ``clk`` at 1.000 ns,
-its own func constraints and the shift constraints of A0. The scripts read
+The speed grade 1000 (``ren_1000``) is the same RTL with ``clk`` at 1.000 ns
+and constraints of its own for both modes. The scripts read
 ``constraints/func.sdc`` and ``constraints/<mode>.sdc`` by path, so the
 constraints of each mode became a setting of the revision,
 ``HANDOFF_<revision>_SDC_<mode>`` in ``flow/handoff.mk``, passed to each
@@ -468,7 +468,7 @@ a0         ``build/flow/results/asap7/ren/base``          ``constraints/func.sdc
                                                           ``constraints/shift.sdc``
 b0         ``build/b0/eco2``                              the same
 g1000      ``build/g1000/flow/results/asap7/ren/base``    ``grade1000/constraints/func.sdc``,
-                                                          ``constraints/shift.sdc``
+                                                          ``grade1000/constraints/shift.sdc``
 =========  =============================================  ==================================
 
 The views of A0 and B0 were written before the change, by the scripts of
@@ -502,7 +502,6 @@ build/g1000/flow/results/asap7/ren/base/6_final.odb``.
 
 Not run:
 
-- The views of the grade, whose layout does not exist yet.
-  ``grade1000/constraints/func.sdc`` is not in the repository either.
+- The views of the grade, whose layout did not exist yet.
 - The joint-input probe, which this change does not touch.
 - The GDS was copied and not read back.

@@ -13,4 +13,4 @@ sdc = ["grade1000/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["grade1000/constraints/shift.sdc"]
