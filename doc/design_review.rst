@@ -3,7 +3,8 @@ Argali-REN design review
 
 The findings below were raised against the specification and the
 implementation plan of Argali-REN. Findings R1 to R11 came from the first
-review and S1 to S3 from a second review of the revised specification. Each
+review and S1 to S3 from a second review of the revised specification,
+B1 to B9 concern revision B0, and G1 to G4 the plan of the speed grade 1000. Each
 fix is now part of the Argali-REN specification, the Argali-REN interface
 specification or the Argali-REN floorplan and budgets, at the section named in
 the fix.
@@ -323,6 +324,55 @@ be run alone with its own ``+test=``.
      - Bench run ``zero_override``, with a marked op read by a later op of
        the same group and by the first op of the next group. The trials in
        ``eco/trials``.
+
+   * - G1
+     - Scaled port delays gave the speed grade time that the specification
+       does not give.
+     - With the decode delay scaled to 451 ps, a 480 ps path from a decode
+       pin to the D register passes at 1.0 ns but fails the specification's
+       530 ps by 45 ps. Scaling gave away 79, 96 and 88 ps on decode, ROB and
+       dispatch, and the wires beyond the pins do not speed up.
+     - serious
+     - The grade keeps 530, 645 and 590 ps, and every port is registered at
+       its edge, so 435, 320 and 375 ps remain inside the cycle (floorplan
+       and budgets, section Speed grade 1000).
+     - The grade's locked port budgets and its sign-off timing: the ROB
+       inputs are its closest class, +24.6 ps at SS (run signoff-g1000).
+   * - G2
+     - The A0 grid is already at the 3% drop at 1.0 GHz.
+     - 2.54% at 62.2 mW is 0.041% per mW, so the grid reaches 3% at 73.5 mW,
+       and A0 scaled to 1.0 GHz draws about 73 mW before any SLVT, upsizing
+       or buffer.
+     - serious
+     - The grid was changed first: three M7 pairs over each bank column in
+       place of one, with A0's M8 and the M9 supply pins kept, for an
+       allowance of 95 mW (floorplan and budgets, section Speed grade 1000).
+     - Run ir-study (2.99% on the A0 grid at 73.4 mW, 2.25% with three
+       pairs), and the sign-off drop check of the grade, 2.24% on VDD and
+       2.05% on VSS at 72.9 mW (run signoff-g1000).
+   * - G3
+     - The fixed outline and the 46% starting utilization.
+     - A0 fills 45.9% of the core, so any cell that the faster synthesis adds
+       passes 46%, and a die-area goal with only a maximum would pass a
+       smaller die that is no drop-in.
+     - minor
+     - The grade keeps A0's outline and reports its utilization in it
+       (46.03% at the floorplan), and the die area is held between 17,108 and
+       17,109 um2.
+     - The locked die-area goal and the target check of the grade, which
+       reports the utilization in the frozen outline and fails on a moved
+       outline (``make targets-grade GRADE=1000``, CI step targets-1000).
+   * - G4
+     - An RTL fallback could lengthen the tag cycle.
+     - A stage added between rename and dispatch keeps the latency at five
+       but adds a cycle from fire to free, so the ROB must retire within
+       about seven cycles instead of eight, and the workload's 8.0 may fail.
+     - minor
+     - An RTL change of the grade adds no cycle between fire and a tag's
+       return to the pick register. The grade needed no RTL change, and it
+       builds from the A0 RTL.
+     - The locked workload's throughput goal, 8.0 half micro-ops per cycle
+       with a latency of 4 (run signoff-g1000).
 
 The following cases were checked against the text and hold as written.
 

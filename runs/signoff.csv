@@ -16,6 +16,23 @@ ren,setup_slack_ns,0.04299
 ren,synth_cells,50497
 ren,timed_endpoints,32134
 ren,wire_length_um,734999
+ren_1000,bench_half_uops_per_cycle,8
+ren_1000,bench_rename_latency_cycles,4
+ren_1000,bench_workload_end_ns,3119.5
+ren_1000,bench_workload_start_ns,119.5
+ren_1000,cell_area_um2,8303.16
+ren_1000,core_area_um2,15968
+ren_1000,die_area_um2,17108.8
+ren_1000,excepted_endpoints,440
+ren_1000,exceptions,13
+ren_1000,hold_slack_ns,0.012575
+ren_1000,max_delays_ns,1
+ren_1000,period_ns,1
+ren_1000,power_mw,72.9274
+ren_1000,setup_slack_ns,0.024644
+ren_1000,synth_cells,50877
+ren_1000,timed_endpoints,32134
+ren_1000,wire_length_um,746627
 ren_b0,bench_half_uops_per_cycle,8
 ren_b0,bench_rename_latency_cycles,4
 ren_b0,bench_workload_end_ns,3663.8

@@ -9,7 +9,8 @@ Eight history banks keep one record per micro-op, so that a flush can be
 undone and a retirement can free the old tag. It is built flat in ASAP7 for
 850 MHz at the slow corner (SS, 0.63 V, 100 C). Revision A0 is the base, and
 revision B0 adds an allocation reserve and a zero idiom as functional ECOs on
-the routed A0 layout.
+the routed A0 layout. The speed grade 1000 (`ren_1000`) builds A0's RTL for
+1.0 GHz at the same corner, in A0's outline, as a drop-in for the same slot.
 
 <img src="doc/images/signoff-a0-final-layout.png" width="360" alt="final A0 layout of run signoff-a0-final: cells shaded by unit, the eight banks on the west and east edges, the keep-out and the pins">
 
@@ -32,6 +33,13 @@ PICTURE_ONLY='eco*'`) with only the cells that the ECOs added: blue the 25 of
 the reserve (eco1), salmon the 290 of the zero idiom (eco2; its 291st, a tie
 cell, is not drawn), beside the banks, the keep-out and the pins. Every other
 cell stands where it stands in A0.
+
+<img src="doc/images/signoff-g1000-layout.png" width="360" alt="final layout of the speed grade 1000 of run signoff-g1000, cells shaded by unit">
+
+The third picture shows the final layout of the speed grade of run
+signoff-g1000 (`make picture GRADE=1000 PICTURE_RUN=signoff-g1000`), shaded as
+the first. Its floorplan is A0's, and timing repair and the clock tree placed
+its cells anew for 1.0 GHz.
 
 ## Targets and results
 
