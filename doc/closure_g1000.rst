@@ -86,8 +86,8 @@ Hand-off
 --------
 
 The views of the grade (``make handoff-g1000``) read back at SS, TT and FF
-with all 1,476 port figures within 5 ps of the flat block at each corner and
-none optimistic, and the LEF readback passed. ``ahb_hreadyout``, which fails
+with all 1,476 port figures within 1.1 ps of the flat block at each corner
+and none optimistic, and the LEF readback passed (run handoff-g1000-1). ``ahb_hreadyout``, which fails
 the readback of A0 and B0, agrees within 0.2 ps here.
 
 Open

@@ -12,9 +12,12 @@ keeps one record per half micro-op, so that a flush can be undone and a
 retirement can free the old tag.
 
 The block is one level, ``ren``, built in ASAP7 for 850 MHz at the slow
-corner (SS, 0.63 V, 100 C). The interface seen at the ports and registers is
-given in the Argali-REN interface specification. This document gives the
-function, the implementation plan and the derived sizes.
+corner (SS, 0.63 V, 100 C). The speed grade 1000 builds the same function
+for 1.0 GHz at that corner, in the same outline, with the same port delays in
+picoseconds (Argali-REN floorplan and budgets, section Speed grade 1000). The
+interface seen at the ports and registers is given in the Argali-REN
+interface specification. This document gives the function, the
+implementation plan and the derived sizes.
 
 Sizes
 -----

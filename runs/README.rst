@@ -47,6 +47,10 @@ clean-12 eco2       04ec284          GDS             +8.2      0           +17  
 clean-12 B0         04ec284          sign-off        +30.3     0           +9    --        0          --
 release-a0-12       04ec284          sign-off        +43.0     0           +11   --        0          8,935
 release-b0-12       04ec284          sign-off        +30.3     0           +9    --        0          --
+g1000-trial         02670b9 + tree   GDS             +22.1     0           --    4         0          9,133
+g1000-1             02670b9 + tree   GDS             +17.4     0           --    1         0          9,173
+signoff-g1000a      2d63274 + tree   sign-off        +24.6     0           +13   --        0          9,173
+signoff-g1000       3536dfb          sign-off        +24.6     0           +13   --        0          9,173
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -64,7 +68,15 @@ in ``release-12.rst``. Run handoff-tt-1, the readback of the TT views on the
 same layouts, is in ``handoff.rst`` too. Runs eco2-c, eco1-c and eco2-d, which found why a
 start cell moved, are in ``eco-b0.rst``, with the runs that place no layout:
 eco2-trials (the zero idiom on every op, counted), checks-b0-eco (the reset
-check on the ECO netlist) and workload-zero (the rate with zero idioms).
+check on the ECO netlist), workload-zero (the rate with zero idioms) and
+xprop-zero-1 (the reset check with a zero idiom).
+
+The speed grade's runs are recorded in ``g1000-trial.rst`` (the A0 flow at
+1.0 ns), ``ir-study.rst`` (the drop of grid changes on the A0 layout, which
+places no layout and has no row), ``g1000-1.rst`` (the grade's first layout)
+and ``signoff-g1000.rst`` (its sign-off, failed and passed). Their setup
+column is the router's for a GDS row and the sign-off's at SS for a sign-off
+row, and hold is the sign-off's at FF.
 
 A commit followed by "+ tree" is a run on the working tree over that commit,
 with RTL that was not yet committed. For a synthesis run, WNS is the slack of

@@ -339,6 +339,28 @@ Not run
 - A proof of the zero idiom from any power-up state, which cannot hold.
 - Proofs of the registered zero marks and of the resynthesized cones, and the
   timing repair and layout of any trial.
-- A zero-idiom op in the reset testbench. One run outside the check, with
-  the group's last op marked as a zero idiom, passed on the ECO 2 and the
-  resynthesized netlists with equal signatures.
+- A zero-idiom op in the reset testbench, until run xprop-zero-1 below.
+
+Reset check with a zero idiom (run xprop-zero-1)
+------------------------------------------------
+
+The reset testbench now sends a second group after the first, with bit 15 of
+the last op's payload set, so the zero-idiom logic of B0 runs from the reset
+state too. It requires 12 micro-ops from the two groups. Run xprop-zero-1 is
+``scripts/xprop.py`` on the working tree over commit 02670b9 with the
+changed bench, on each subject:
+
+==========================================  =======  ==================
+subject                                     result   signature
+==========================================  =======  ==================
+A0 RTL                                      pass     280b269a165db8b1
+B0 RTL (``--replace`` of the patched files)  pass     a7eed9050f47402f
+B0 ECO 2 netlist                            pass     a7eed9050f47402f
+B0 ECO 2 netlist, reset cut                 fails    as it must
+==========================================  =======  ==================
+
+Each passing subject ran nine times (four-state and eight random starts) with
+12 micro-ops seen and no unknown sample. B0's signature differs from A0's,
+because the marked op takes the zero tag in B0, and the ECO 2 netlist gives
+the signature of the B0 RTL. The copy of the ECO netlist with the reset of
+``dsp_valid[0]`` tied off failed one of its nine runs.

@@ -505,3 +505,28 @@ Not run:
 - The views of the grade, whose layout did not exist yet.
 - The joint-input probe, which this change does not touch.
 - The GDS was copied and not read back.
+
+Views of the speed grade (run handoff-g1000-1)
+----------------------------------------------
+
+Run handoff-g1000-1 is ``make -k handoff-g1000 HANDOFF_THREADS=4`` and ``make
+handoff-bad-g1000`` on the working tree over commit 3536dfb, from the layout
+of run signoff-g1000. Every view was written, and every readback passed:
+
+=======  ==========================  ==========================================
+corner   port figures within 5 ps    largest difference
+=======  ==========================  ==========================================
+SS       1,476 of 1,476              -1.1 ps, ``dec_valid[1]`` setup
+TT       1,476 of 1,476              -0.8 ps, ``dec_valid[1]`` setup
+FF       1,476 of 1,476              -0.7 ps, ``dec_valid[1]`` setup
+=======  ==========================  ==========================================
+
+No figure reads optimistic. The margin step shifted 334 arcs at SS in its
+first round, by up to 243.4 ps, one in its second and none in its third. The
+LEF readback passed. ``ahb_hreadyout`` hold, which fails the readback of A0
+and B0 by 7 to 17 ps, agrees within 0.2 ps at every corner of the grade: its
+flat hold at SS is 279.5 ps and the model's 279.2 ps.
+
+The bad-arc case failed as it must::
+
+  FAIL  dec_valid[0]         setup clk  from clk  flat    378.1 model    388.0 difference    9.9

@@ -52,29 +52,34 @@ from that of run clean-11, because the ECO stage now keeps every start cell
 locked through its timing repair (runs/eco-b0.rst, run eco2-c). Run records
 are in `runs/`.
 
-| target | specification | A0 measured | B0 measured |
-|---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup slack +43.0 ps at SS | +30.3 ps at SS |
-| clock `hclk` | 400 MHz, asynchronous | met in the same run | met in the same run |
-| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS |
-| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps |
-| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 logic cells (50,675 in all) |
-| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 |
-| outline | 1.6:1, 46% start, die at most 17,109 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | the same |
-| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage in the final DEF | the same |
-| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | within 3% per rail | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS |
-| power | no target; the workload's activity at SS | 62.2 mW | 62.5 mW |
-| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops marked as zero idioms (run workload-zero) |
-| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass |
-| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% |
-| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% |
-| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps at the ports, 39.5 ps overall |
-| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) |
-| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed |
-| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) |
+| target | specification | A0 measured | B0 measured | grade 1000 measured |
+|---|---|---|---|---|
+| clock `clk` | 850 MHz (1.176 ns) at SS; the grade 1.0 GHz (1.000 ns) | setup slack +43.0 ps at SS | +30.3 ps at SS | +24.6 ps at SS |
+| clock `hclk` | 400 MHz, asynchronous | met in the same run | met in the same run | met in the same run |
+| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS | +12.6 ps at FF, +27.9 ps at SS |
+| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps | setup +548.7 ps, hold +12.6 ps |
+| port budgets | 530, 645, 590 ps outside, at both speeds | met | met | met; ROB inputs closest, +24.6 ps |
+| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 logic cells (50,675 in all) | 50,638 logic cells (50,877 in all) |
+| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 | 3 |
+| outline | 1.6:1, 46% start, die at most 17,109 um2; the grade in A0's outline, 17,108 to 17,109 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | the same | A0's core, 46.03% at the floorplan (its own figure), die 17,108.8 um2 |
+| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage in the final DEF | the same | the same |
+| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% | 16.7% of 67,455 |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | within 3% per rail; banks 1.5 mW, the grade 1.77 mW | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS | 2.24% VDD, 2.05% VSS, with three M7 pairs over each bank column |
+| power | no target; the workload's activity at SS | 62.2 mW | 62.5 mW | 72.9 mW |
+| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops marked as zero idioms (run workload-zero) | 8.0 |
+| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 | 4 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
+| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% | 99.7% and 99.7% |
+| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps at the ports, 39.5 ps overall | 12.6 ps at the ports, 21.3 ps overall |
+| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) | -- |
+| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed | -- |
+| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) | -- |
+
+The grade's figures come from run signoff-g1000 (`make signoff-1000
+SIGNOFF_FLAGS=--record` on commit 3536dfb), with the path classes of `make
+paths GRADE=1000` on its layout (doc/closure_g1000.rst).
 
 ## Status
 
@@ -138,15 +143,15 @@ Open:
 - The Liberty readback fails on `ahb_hreadyout` hold, 16.5 ps at SS and 7.3
   ps at FF on the safe side, because the model writer times joint inputs as
   switching together (`signoff/pending`, runs/handoff.rst). At TT it fails
-  on the same figure by 10.2 ps (run handoff-tt-1).
+  on the same figure by 10.2 ps (run handoff-tt-1). The grade's views pass
+  the readback at all three corners (run handoff-g1000-1).
 - Global route leaves one gcell edge one track over at the keep-out before
-  detailed routing, which ends with no violation (runs/flow-run18.rst).
+  detailed routing, which ends with no violation (runs/flow-run18.rst), in
+  A0 and in the grade.
 - Markers of rules that stock blocks also break: 18,336, 742 of them
   V7.M8.AUX.2, which every cut under a wider M8 strap breaks.
 - B0: the sign-off's rtl check rests 7 of 19,456 compare points on random
   cycles, decided in full only by the ECO's own proof from the reset.
-- B0: the reset testbench sends no zero idiom, so the four-state check meets
-  the zero-idiom gates only on an ordinary group.
 - B0: ECO 2 leaves 9 of its 300 cells.
 
 ## Building and testing
@@ -157,28 +162,37 @@ The test command, which CI runs, is
 
 It runs the sign-off command on the lock, the design description, the
 testbench, coverage and mutants, the testbench of revision B0 on the patched
-sources, the reference model's self-test, synthesis,
-the flow through global placement with its checks, the equivalence of the
-placed netlist with the RTL, early sign-off on the placed DEF and the
-floorplan target check, and ends with a count of passed and failed steps.
+sources, the reference model's self-test, synthesis, the flow through global
+placement with its checks, the equivalence of the placed netlist with the
+RTL, early sign-off on the placed DEF and the floorplan target check. For the
+speed grade it runs the lock and design checks of `signoff/ren_1000.toml`,
+the grade's synthesis and placement, early sign-off on its placed DEF and its
+target check, which must fail on a moved outline. It ends with a count of
+passed and failed steps.
 
-`make synth`, `make place`, `make route` and `make gds` build the stages
-under `build/`, each redone only when the content of its inputs changes.
-`make signoff` rebuilds both revisions from a clean checkout: A0 to GDS, then
-B0 by its two ECOs on the A0 database, and runs the whole sign-off of each
-(`signoff/ren.toml`, `signoff/ren_b0.toml`) and the project's own checks: the
-four-state reset simulation on the RTL and on the synthesized netlist (for B0
-also on the ECO netlist that goes to GDS), the scan shift simulation through
-every chain, and the floorplan target check on the placed and the final DEF. `make signoff-a0` and `make signoff-b0` run one
-revision, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-`make handoff` writes the hand-off views of both revisions and of the
-speed grade 1000 (`handoff-g1000`) under `build/handoff/` and reads them back,
-the Liberty views at SS, TT and FF. The grade's target stops until its layout
-and func constraints exist. `make handoff-bad-a0` (or `-b0`) shows
-the readback failing on a view with one arc made optimistic, and `make
-handoff-joint-a0` (or `-b0`) runs the joint-input probe of the Liberty views.
-`make eco-trials` counts the trials of the zero idiom on every op. `make picture` draws the
-README's layout picture. `make bench` runs the testbench alone.
+`make synth`, `make place`, `make route` and `make gds` build the stages of
+A0 under `build/`, each redone only when the content of its inputs changes.
+`make synth-1000` to `make gds-1000` build the speed grade the same way, from
+`grade1000/` into `build/g1000` (the Makefile's rules with `GRADE=1000`).
+`make signoff` rebuilds all three configurations from a clean checkout: A0 to
+GDS, then B0 by its two ECOs on the A0 database, then the grade to GDS, and
+runs the whole sign-off of each (`signoff/ren.toml`, `signoff/ren_b0.toml`,
+`signoff/ren_1000.toml`) and the project's own checks: the four-state reset
+simulation on the RTL and on the synthesized netlist (for B0 also on the ECO
+netlist that goes to GDS, for the grade on its final netlist), the scan shift
+simulation through every chain, and the floorplan target check on the placed
+and the final DEF. `make signoff-a0`, `make signoff-b0` and `make
+signoff-1000` run one configuration, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make paths` (with `GRADE=1000` for the grade) prints the
+worst path of each class from a sign-off run's extracted layout.
+`make handoff` writes the hand-off views of both revisions and of the speed
+grade (`handoff-a0`, `handoff-b0`, `handoff-g1000`) under `build/handoff/`
+and reads them back, the Liberty views at SS, TT and FF. `make
+handoff-bad-a0` (or `-b0`, `-g1000`) shows the readback failing on a view
+with one arc made optimistic, and `make handoff-joint-a0` (or `-b0`) runs the
+joint-input probe of the Liberty views. `make eco-trials` counts the trials
+of the zero idiom on every op. `make picture` draws the README's layout
+picture. `make bench` runs the testbench alone.
 
 ## Tools
 
@@ -196,9 +210,10 @@ with the ASAP7 platform, KLayout, Verilator and Python 3.11 are needed too.
 | `tb/` | self-checking top-level testbench |
 | `model/` | group-level reference model and trace checker |
 | `constraints/` | SDC by mode (`func`, `shift`) |
+| `grade1000/` | speed grade 1000: design description, SDC by mode, flow settings, make rules |
 | `flow/` | floorplan, power grid, pins, regions, scan, clock, ECO and hand-off scripts |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `scripts/` | own checks: four-state reset, scan shift |
+| `scripts/` | own checks: four-state reset, scan shift; the report of paths by class |
 | `eco/` | revision B0: RTL and bench patches, ECO and sign-off make rules |
 | `doc/` | specification, interface, floorplan and budgets, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
