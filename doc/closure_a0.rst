@@ -29,6 +29,9 @@ PASS ren: 29 passed`` (run release-a0-11).
 Run clean-12, on commit 04ec284 with the final report's new drop analysis,
 rebuilt the same layout and ended ``SIGNOFF PASS ren: 29 passed`` with the
 same figures, and release 1.2 ships A0 again from it (run release-a0-12).
+Run clean-13, on commit f568d93 with the speed grade beside A0, rebuilt the
+same layout byte for byte and ended ``SIGNOFF PASS ren: 29 passed`` with the
+same figures, and release 1.3 ships A0 from it (run release-a0-13).
 
 =============================  ============================================
 figure                         value

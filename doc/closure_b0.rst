@@ -14,7 +14,11 @@ commit 04ec284 into an empty build folder) rebuilt A0 and both ECOs with the
 ECO stage that keeps every start cell locked, ended ``SIGNOFF PASS ren_b0: 30
 passed`` (the record check holds the figures to those of run signoff-b0c),
 and the own checks passed, the reset check now on the ECO netlist too.
-Release 1.2 ships B0 from the layouts of run clean-12 (run release-b0-12).
+Release 1.2 ships B0 from the layouts of run clean-12 (run release-b0-12). Run
+clean-13 (commit f568d93) rebuilt the same layouts byte for byte and ended
+``SIGNOFF PASS ren_b0: 30 passed`` with the same figures, and release 1.3
+ships B0 from it (run release-b0-13). Its reset check now also sends a marked
+last op (run xprop-zero-1).
 
 Method
 ------

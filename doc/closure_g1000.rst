@@ -41,11 +41,15 @@ SIGNOFF_FLAGS=--record`` on commit 3536dfb) ended::
 
   SIGNOFF PASS ren_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks passed on the same layout: the four-state reset
-simulation on the final and the synthesized netlists (nine runs each), the
-scan shift through all nine chains, and the target check on the placed and
-the final DEF (23 of 23 each), which reports the utilization in the frozen
-outline.
+Run clean-13 (``make gds`` and ``make signoff`` from a clean checkout of
+commit f568d93 into an empty build folder) rebuilt the same layout and ended
+``SIGNOFF PASS ren_1000: 29 passed``, with the record check holding the
+figures to those of run signoff-g1000, and release 1.3 ships the grade from
+it (run release-g1000-13). The project's own checks passed on both runs:
+the four-state reset simulation on the final and the synthesized netlists
+(nine runs each), the scan shift through all nine chains, and the target
+check on the placed and the final DEF (23 of 23 each), which reports the
+utilization in the frozen outline.
 
 =============================  ============================================
 figure                         value

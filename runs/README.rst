@@ -51,6 +51,12 @@ g1000-trial         02670b9 + tree   GDS             +22.1     0           --   
 g1000-1             02670b9 + tree   GDS             +17.4     0           --    1         0          9,173
 signoff-g1000a      2d63274 + tree   sign-off        +24.6     0           +13   --        0          9,173
 signoff-g1000       3536dfb          sign-off        +24.6     0           +13   --        0          9,173
+clean-13 A0         f568d93          sign-off        +43.0     0           +11   --        0          8,935
+clean-13 B0         f568d93          sign-off        +30.3     0           +9    --        0          --
+clean-13 grade      f568d93          sign-off        +24.6     0           +13   --        0          9,173
+release-a0-13       f568d93          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-13       f568d93          sign-off        +30.3     0           +9    --        0          --
+release-g1000-13    f568d93          sign-off        +24.6     0           +13   --        0          9,173
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -70,6 +76,12 @@ start cell moved, are in ``eco-b0.rst``, with the runs that place no layout:
 eco2-trials (the zero idiom on every op, counted), checks-b0-eco (the reset
 check on the ECO netlist), workload-zero (the rate with zero idioms) and
 xprop-zero-1 (the reset check with a zero idiom).
+
+Run clean-13 is ``make gds`` and ``make signoff`` on a clean checkout of
+commit f568d93 with an empty build folder, for all three configurations; its
+ECO stages gave the layouts of run clean-12 again, its hand-off runs
+(handoff-a0-6, handoff-b0-5, handoff-g1000-2) are in ``handoff.rst``, and its
+release runs in ``release-13.rst``.
 
 The speed grade's runs are recorded in ``g1000-trial.rst`` (the A0 flow at
 1.0 ns), ``ir-study.rst`` (the drop of grid changes on the A0 layout, which

@@ -530,3 +530,27 @@ flat hold at SS is 279.5 ps and the model's 279.2 ps.
 The bad-arc case failed as it must::
 
   FAIL  dec_valid[0]         setup clk  from clk  flat    378.1 model    388.0 difference    9.9
+
+Release 1.3 views (runs handoff-a0-6, handoff-b0-5 and handoff-g1000-2)
+-----------------------------------------------------------------------
+
+These runs are ``make -k handoff-a0 handoff-b0 handoff-bad-a0
+handoff-bad-b0`` and ``make -k handoff-g1000 handoff-bad-g1000`` with
+``HANDOFF_THREADS=4`` on the checkout and layouts of run clean-13. Every view
+of A0 and B0 (LEF, netlist, the three Liberty views and both SDC files) is
+the same, byte for byte, as that of runs handoff-a0-5 and handoff-b0-4, and
+every view of the grade as that of run handoff-g1000-1.
+
+============  ======================================  ======================================  ==========================
+readback      A0                                      B0                                      grade 1000
+============  ======================================  ======================================  ==========================
+LEF           pass                                    pass                                    pass
+Liberty, SS   ``ahb_hreadyout`` hold -16.5 ps         ``ahb_hreadyout`` hold -16.5 ps         pass
+Liberty, TT   ``ahb_hreadyout`` hold -10.2 ps         ``ahb_hreadyout`` hold -10.2 ps         pass
+Liberty, FF   ``ahb_hreadyout`` hold -7.3 ps          ``ahb_hreadyout`` hold -7.3 ps          pass
+bad arc       fails, ``dec_valid[0]`` +10.0 ps        fails, ``dec_valid[0]`` +10.0 ps        fails, ``dec_valid[0]`` +9.9 ps
+============  ======================================  ======================================  ==========================
+
+Each A0 and B0 readback fails on that one pessimistic figure alone, as in
+``signoff/pending``, and every other figure is within 0.9 ps and none
+optimistic.

@@ -45,6 +45,7 @@ its cells anew for 1.0 GHz.
 
 Both revisions' figures come from run clean-12: `make gds` and then `make
 signoff` from a clean checkout of commit 04ec284 into an empty build folder.
+Run clean-13 (commit f568d93) gave the same layouts and figures.
 It rebuilt A0 from its RTL (the netlist frozen at commit 12c9aa1), ran both
 ECOs on its database and signed off both revisions with the project's own
 checks. A0's figures equal those of run signoff-a0-final. B0's layout differs
@@ -79,29 +80,44 @@ are in `runs/`.
 
 The grade's figures come from run signoff-g1000 (`make signoff-1000
 SIGNOFF_FLAGS=--record` on commit 3536dfb), with the path classes of `make
-paths GRADE=1000` on its layout (doc/closure_g1000.rst).
+paths GRADE=1000` on its layout (doc/closure_g1000.rst). Run clean-13 rebuilt
+the same layout and gave the same figures.
 
 ## Status
 
-Release 1.2 ships revisions A0 and B0. On the layouts of run clean-12,
-`signoff run signoff/ren.toml --release` ended `SIGNOFF PASS ren: 29 passed`
-(run release-a0-12) and `signoff run signoff/ren_b0.toml --release` ended
-`SIGNOFF PASS ren_b0: 30 passed` (run release-b0-12), both on commit 04ec284
-(runs/release-12.rst). Releases 1.1 (runs release-a0-11 and release-b0-11,
-commit 7f5d0ee) and 1.0 (A0 alone, run release-a0, commit 12c9aa1) came
-before. The hand-off views of both revisions were built from the layouts of
-run clean-12 and read back (runs handoff-a0-5 and handoff-b0-4). A margin
-step makes every Liberty figure at least as pessimistic as the flat block,
-and the readback fails only on one pessimistic figure, listed under Open.
+Release 1.3 ships revisions A0 and B0 and the speed grade 1000. Run clean-13
+(`make gds` and then `make signoff` from a clean checkout of commit f568d93
+into an empty build folder) rebuilt all three and signed each off with the
+project's own checks beside it. A0's and B0's layouts are those of release
+1.2, byte for byte, with the same figures. On the same checkout and layouts,
+`signoff run ... --release` ended `SIGNOFF PASS ren: 29 passed` (run
+release-a0-13), `SIGNOFF PASS ren_b0: 30 passed` (run release-b0-13) and
+`SIGNOFF PASS ren_1000: 29 passed` (run release-g1000-13)
+(runs/release-13.rst). Releases 1.2 (commit 04ec284), 1.1 (commit 7f5d0ee)
+and 1.0 (A0 alone, commit 12c9aa1) came before. The hand-off views of all
+three were built from the layouts of run clean-13 and read back at SS, TT
+and FF (runs handoff-a0-6, handoff-b0-5 and handoff-g1000-2). A0's and B0's
+views are those of release 1.2, and their Liberty readback fails only on one
+pessimistic figure, listed under Open. The grade's views pass every readback.
 
-Revision A0 is signed off: run clean-12 ended `SIGNOFF PASS ren: 29 passed`,
+The speed grade 1000 is signed off: run clean-13 ended `SIGNOFF PASS
+ren_1000: 29 passed`, with the record check holding its figures to those of
+run signoff-g1000, and its own checks passed (the four-state reset
+simulation on its final and synthesized netlists, scan shift through all
+nine chains, and the target check on its placed and final DEF with its
+utilization in the frozen outline). It is the A0 RTL synthesized for 1.0 ns
+and laid out by the A0 flow, with three M7 pairs over each bank column to
+hold the drop at its 73 mW (doc/closure_g1000.rst, runs g1000-trial,
+ir-study and g1000-1). No RTL change, ECO or second attempt was needed.
+
+Revision A0 is signed off: runs clean-12 and clean-13 ended `SIGNOFF PASS ren: 29 passed`,
 as run signoff-a0-final (commit 12c9aa1) did, and the project's own checks
 passed in the same run (scan shift through all nine chains, the target check
 on the placed and the final DEF, and the four-state reset simulation on the
 RTL and the netlist). The netlist is frozen at commit 12c9aa1 (doc/spec.rst,
 section Netlist freeze).
 
-Revision B0 is signed off: run clean-12 ended `SIGNOFF PASS ren_b0: 30
+Revision B0 is signed off: runs clean-12 and clean-13 ended `SIGNOFF PASS ren_b0: 30
 passed`, with frozen, equiv, rtl and record passing. The project's own checks
 on B0 passed on the same layouts: the four-state reset simulation on the RTL,
 on the ECO 2 netlist that goes to GDS and on the resynthesized netlist, with
@@ -140,16 +156,19 @@ Open:
   above the 300 of one ECO. The row `zero_idiom` of `signoff/pending` and
   design review finding B9 record it. The rate stays 8.0 half micro-ops a
   cycle with 10% and 50% of the ops marked (run workload-zero).
-- The Liberty readback fails on `ahb_hreadyout` hold, 16.5 ps at SS and 7.3
+- A0's and B0's Liberty readback fails on `ahb_hreadyout` hold, 16.5 ps at SS and 7.3
   ps at FF on the safe side, because the model writer times joint inputs as
   switching together (`signoff/pending`, runs/handoff.rst). At TT it fails
   on the same figure by 10.2 ps (run handoff-tt-1). The grade's views pass
   the readback at all three corners (run handoff-g1000-1).
-- Global route leaves one gcell edge one track over at the keep-out before
-  detailed routing, which ends with no violation (runs/flow-run18.rst), in
-  A0 and in the grade.
-- Markers of rules that stock blocks also break: 18,336, 742 of them
-  V7.M8.AUX.2, which every cut under a wider M8 strap breaks.
+- Global route leaves one gcell edge one track over before detailed routing,
+  which ends with no violation: in A0 at the keep-out (runs/flow-run18.rst),
+  and in the grade (run g1000-1), whose edge was not located.
+- Markers of rules that stock blocks also break: 18,336 in A0, 742 of them
+  V7.M8.AUX.2, which every cut under a wider M8 strap breaks, and 17,940 in
+  the grade.
+- The grade's two extra M7 pairs on each bank column take about 100 of the
+  2,497 M7 tracks across the core (4%), over the bank columns.
 - B0: the sign-off's rtl check rests 7 of 19,456 compare points on random
   cycles, decided in full only by the ECO's own proof from the reset.
 - B0: ECO 2 leaves 9 of its 300 cells.
