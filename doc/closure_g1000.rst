@@ -23,10 +23,9 @@ The drop was the limit. At the grade's 73 mW the A0 grid reads 2.99% (run
 ir-study), and the worst points are the supply pins of the east banks, 13 to
 19 um east of the last VDD strap on M9. M8 cannot widen enough, so the grade
 puts three M7 pairs over each bank column (run g1000-1), which reads 2.24%
-on VDD and 2.05% on VSS at 72.9 mW and cost 2.8 ps of setup. The timing
+on VDD and 2.05% on VSS at 72.9 mW, while setup moved by 2.8 ps. The timing
 closed on the first layout, so no placement change, useful skew, ECO stage or
-RTL change was needed, and the three attempts that the plan allows for a miss
-were not used.
+RTL change was needed.
 
 Sign-off
 --------
