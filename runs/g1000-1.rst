@@ -11,7 +11,9 @@ slack,electrical,power,ir``).
 The grid change moved no timing class by much. Setup at SS lost 2.8 ps
 against the trial, on the same ROB input path, and hold at FF lost 1.0 ps.
 Global routing ended with one gcell edge one track over, as in A0, and
-detailed routing with no violation.
+detailed routing with no violation. The edge lies just west of the keep-out,
+at (59.3, 53.6) um, with 9 horizontal tracks used of 8 (the final congestion
+report of the router, after its repairs).
 
 =======================  ======================  ======================
 figure                   g1000-trial (A0 grid)   g1000-1 (three pairs)

@@ -161,9 +161,10 @@ Open:
   switching together (`signoff/pending`, runs/handoff.rst). At TT it fails
   on the same figure by 10.2 ps (run handoff-tt-1). The grade's views pass
   the readback at all three corners (run handoff-g1000-1).
-- Global route leaves one gcell edge one track over before detailed routing,
-  which ends with no violation: in A0 at the keep-out (runs/flow-run18.rst),
-  and in the grade (run g1000-1), whose edge was not located.
+- Global route leaves one gcell edge one track over at the keep-out before
+  detailed routing, which ends with no violation, in A0 (runs/flow-run18.rst)
+  and in the grade, where it lies just west of the keep-out at (59.3, 53.6)
+  um (run g1000-1).
 - Markers of rules that stock blocks also break: 18,336 in A0, 742 of them
   V7.M8.AUX.2, which every cut under a wider M8 strap breaks, and 17,940 in
   the grade.
