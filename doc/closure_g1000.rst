@@ -97,8 +97,8 @@ Open
 ----
 
 * Global route leaves one gcell edge one track over before detailed routing,
-  just west of the keep-out at (59.3, 53.6) um, which is where A0 has its
-  one, and detailed routing ends with no violation.
+  just west of the keep-out at (59.3, 53.6) um (A0's one is at the keep-out
+  too), and detailed routing ends with no violation.
 * The bank view has one typical corner, so paths through the banks are
   estimates in sign-off.
 * The two new M7 pairs on each column take about 100 of the 2,497 M7 tracks.
