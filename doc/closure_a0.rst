@@ -3,7 +3,7 @@ Closure of revision A0
 
 Revision A0 is the rename unit without the ECOs of revision B0. Its RTL is
 that of commit 5442127 at ``NUM_CKPT`` = 3, and its netlist and layout are
-frozen at commit 12c9aa1.
+frozen at commit 12c9aa1 (Argali-REN specification, section Netlist freeze).
 
 Sign-off
 --------
@@ -31,7 +31,8 @@ rebuilt the same layout and ended ``SIGNOFF PASS ren: 29 passed`` with the
 same figures, and release 1.2 ships A0 again from it (run release-a0-12).
 Run clean-13, on commit f568d93 with the speed grade beside A0, rebuilt the
 same layout byte for byte and ended ``SIGNOFF PASS ren: 29 passed`` with the
-same figures, and release 1.3 ships A0 from it (run release-a0-13).
+same figures, and release 1.3 ships A0 from it (run release-a0-13). The
+project's own checks passed in both runs.
 
 =============================  ============================================
 figure                         value
@@ -46,6 +47,38 @@ throughput, latency            8.0 half micro-ops per cycle, 4 cycles
 coverage, mutants              99.7% and 99.0%; 96.7% and 95.0%
 DRC, LVS                       0 violations, pass
 =============================  ============================================
+
+Layout
+------
+
+.. image:: images/signoff-a0-final-layout.png
+   :width: 360
+   :alt: final A0 layout of run signoff-a0-final, cells shaded by unit
+
+The picture is the final layout of run signoff-a0-final (``make picture``),
+with the cells shaded by unit and no wires, supply grid or fill. Registers
+take their unit from their instance name, and every other cell the unit of
+most of its loads, or else of most of its drivers. The eight banks are the
+hatched dark red boxes on the west and east edges, with their soft placement
+blockages beside them. The hatched square left of centre is the keep-out, and
+the white combs on the die edges are the pins.
+
+==================  ==============
+unit                colour
+==================  ==============
+``u_map``           orange
+``u_rename``        gold
+``u_free``          lime green
+``u_ckpt``          dark violet
+``u_decode``        spring green
+``u_csr``           crimson
+``u_commit``        cyan
+``u_ahb``           sky blue
+``u_dispatch``      blue
+``u_recover``       yellow-green
+``u_log``           orchid
+``u_cdc``           magenta
+==================  ==============
 
 Changes since the RTL freeze
 ----------------------------

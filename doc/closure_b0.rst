@@ -13,7 +13,10 @@ layouts. Run clean-12 (``make gds`` and ``make signoff`` from a clean checkout o
 commit 04ec284 into an empty build folder) rebuilt A0 and both ECOs with the
 ECO stage that keeps every start cell locked, ended ``SIGNOFF PASS ren_b0: 30
 passed`` (the record check holds the figures to those of run signoff-b0c),
-and the own checks passed, the reset check now on the ECO netlist too.
+and the own checks passed, the reset check now on the ECO netlist too. Its
+layout differs from that of run clean-11, because the ECO stage now keeps
+every start cell locked through its timing repair (runs/eco-b0.rst, run
+eco2-c).
 Release 1.2 ships B0 from the layouts of run clean-12 (run release-b0-12). Run
 clean-13 (commit f568d93) rebuilt the same layouts byte for byte and ended
 ``SIGNOFF PASS ren_b0: 30 passed`` with the same figures, and release 1.3
@@ -31,8 +34,25 @@ proved equal to the patched sources with the equivalence tool before any
 layout work, and the layout stage places the new cells, repairs the nets
 that they touch and routes them, with every start cell locked in place.
 Gates of the frozen netlist that lose their last load stay in place, so no
-start cell is removed. Neither ECO adds a flop, so no clock leaf or scan
-chain changes.
+start cell is removed. A start cell that moves stops the stage. Neither ECO
+adds a flop, so no clock leaf or scan chain changes.
+
+Layout
+------
+
+.. image:: images/clean-12-b0-eco-layout.png
+   :width: 360
+   :alt: the cells that the two B0 ECOs added, alone on the outline of the B0 layout of run clean-12
+
+The picture shows the B0 layout of run clean-12 with only the cells that the
+ECOs added, drawn by::
+
+  make picture PICTURE_RUN=clean-12-b0-eco PICTURE_DEF=build/b0/flow/ren_final.def PICTURE_ONLY='eco*'
+
+The 25 cells of the reserve (eco1) are blue and the 290 of the zero idiom
+(eco2) salmon. The zero idiom's 291st cell, a tie cell, is not drawn. The banks, the
+keep-out and the pins are drawn as in the A0 picture (Closure of revision A0,
+section Layout), and every other cell stands where it stands in A0.
 
 ECO cell counts
 ---------------

@@ -65,6 +65,18 @@ throughput, latency            8.0 half micro-ops per cycle, 4 cycles
 DRC, LVS                       0 violations, pass
 =============================  ============================================
 
+Layout
+------
+
+.. image:: images/signoff-g1000-layout.png
+   :width: 360
+   :alt: final layout of the speed grade 1000 of run signoff-g1000, cells shaded by unit
+
+The picture is the final layout of run signoff-g1000, drawn by ``make picture
+GRADE=1000 PICTURE_RUN=signoff-g1000`` and shaded by unit as the A0 picture
+(Closure of revision A0, section Layout). Its floorplan is A0's, and timing
+repair and the clock tree placed its cells anew for 1.0 GHz.
+
 Paths by class
 --------------
 
