@@ -19,7 +19,7 @@ ZERO_TAG = 191
 RESERVE = 4
 RULE8_COUNT = LANES + RESERVE
 BACK_TO_BACK = LANES
-REVISIONS = ("a0", "b0")
+REVISIONS = ("a0", "a1", "b0")
 
 EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
 EVENT_FIELDS = {"ACCEPT": 4, "UOP": 4, "RETIRE": 3, "FLUSH": 3, "FLUSHALL": 2, "RESET": 2, "CREDIT": 3}
@@ -136,6 +136,7 @@ class Unit:
 
     def __init__(self, checkpoints=4, revision="a0"):
         self.b0 = revision == "b0"
+        self.reserve = revision in ("a1", "b0")
         self.map = [32 * h + r for r in range(32) for h in range(2)]
         self.retired = list(self.map)
         self.free = set(range(64, ZERO_TAG if self.b0 else TAGS))
@@ -243,7 +244,7 @@ class Unit:
         # unit can pass. before is the need of a group dispatched in the cycle before. The unit's count
         # still held that group's tags and took them as eight, which the model has already taken as
         # its need.
-        if self.b0 and self.in_flight():
+        if self.reserve and self.in_flight():
             wanted = RULE8_COUNT if before is None else RULE8_COUNT + BACK_TO_BACK - before
             margin = self.free_count() - wanted
             if margin < 0:
@@ -894,10 +895,11 @@ class Checker:
                        "cycles" % (s["credit_lines"], s["strict_credit"]))
         else:
             out.append("credits not checked: the trace has no CREDIT lines")
-        if self.revision == "b0":
+        if self.revision in ("a1", "b0"):
             margin = s["reserve_margin"]
-            out.append("revision B0: %d zero-idiom lanes, lowest free count beyond what fire rule 8 needs at "
-                       "a fire with rows in flight %s" % (s["zero_lanes"], "none" if margin is None else margin))
+            zero = "%d zero-idiom lanes, " % s["zero_lanes"] if self.revision == "b0" else ""
+            out.append("revision %s: %slowest free count beyond what fire rule 8 needs at a fire with rows in "
+                       "flight %s" % (self.revision.upper(), zero, "none" if margin is None else margin))
             out.append("fire rule 8 checked as a bound, not cycle by cycle: the model's free count is never "
                        "below the unit's, and a fire needs %d of it, or %d less the need of a group "
                        "dispatched in the cycle before" % (RULE8_COUNT, RULE8_COUNT + BACK_TO_BACK))
@@ -1130,6 +1132,71 @@ def b0_unit_cases():
     return results
 
 
+def a1_unit_cases():
+    results = []
+
+    def case(name, cond):
+        results.append((name, bool(cond)))
+
+    unit = Unit(revision="a1")
+    case("reset free count 128 with tag 191 free", unit.free_count() == 128 and ZERO_TAG in unit.free
+         and unit.pick == list(range(64, 72)))
+    marked = Group(0, 0, 1, (1 << 47) | (1 << 24) | (1 << 20) | 4)
+    case("a wide marked op as the last op is an ordinary op (need 2)",
+         not unit.zero_idiom(marked.ops[0]) and unit.need(marked) == 2)
+    case("tag 191 is no zero tag", not unit.is_zero(ZERO_TAG))
+
+    # thirteen groups of eight and groups of four, eight and eight from 128 free tags leave the reserve
+    def lowest(rule):
+        needs = [8] * 13 + [4, 8, 8, 0, 1]
+        fired = []
+        for edge in range(30):
+            if len(fired) < len(needs) and rule.edge(needs[len(fired)], rows=len(fired)):
+                fired.append(edge)
+            else:
+                rule.edge()
+        return len(fired), rule.free
+
+    count, left = lowest(Reserve(TAGS - 64))
+    case("fire rule 8: a stream leaves exactly 4 of 128 tags, and then groups of none and of one wait "
+         "(%d fires, %d tags left)" % (count, left), count == 16 and left == 4)
+    count, left = lowest(Reserve(TAGS - 64, count=RESERVE))
+    case("fire rule 8: with a threshold of 4 the groups of none and of one take the reserve "
+         "(%d fires, %d tags left)" % (count, left), count == 18 and left == 3)
+
+    # a group of eight at every edge, each returning its eight tags ret edges after its fire
+    def full_rate(ret):
+        rule = Reserve(TAGS - 64)
+        fires = []
+        for edge in range(200):
+            back = 8 if edge - ret in fires else 0
+            if rule.edge(8, returned=back):
+                fires.append(edge)
+        return len(fires)
+
+    case("fire rule 8: returns 13 edges after the fire keep a fire at every edge (%d of 200)" % full_rate(13),
+         full_rate(13) == 200)
+    case("fire rule 8: returns 14 edges after the fire lose edges (%d of 200)" % full_rate(14),
+         full_rate(14) < 200)
+
+    for seed in range(1, 9):
+        error, seen = explore(Unit(revision="a1"), seed, 3000)
+        case("random sequence %d: nothing in flight never holds a group and the free count stays at 4 or "
+             "more at every edge (%d holds by the reserve, %d of them where the exact count would fire, "
+             "%d empty logs, %d flush-alls)"
+             % (seed, seen["reserve"], seen["late"], seen["empty"], seen["flush_all"]),
+             error is None and seen["reserve"] and seen["late"] and seen["empty"])
+        if error:
+            print("     " + error)
+    short, seen = explore(Unit(revision="a1"), 1, 3000, back_to_back=0)
+    case("random sequence that takes the fire of the edge before at its need is caught",
+         short is not None and ("fire rule 8" in short or "below the reserve" in short))
+    low, seen = explore(Unit(revision="a1"), 1, 3000, count=RESERVE)
+    case("random sequence with a threshold of 4 instead of 12 is caught",
+         low is not None and ("fire rule 8" in low or "below the reserve" in low))
+    return results
+
+
 class Reserve:
     """Fire rule 8 of revision B0 edge by edge, from the unit's registers: the free count of the cycle
     before the last edge, less eight when a group fired at the last edge, against 12 whatever the need.
@@ -1275,7 +1342,7 @@ def cmd_selftest(args):
     folder = args.cases or os.path.join(root, "tests", "cases")
     passed = failed = 0
     tally = {revision: [0, 0] for revision in REVISIONS}
-    for revision, cases in (("a0", unit_cases()), ("b0", b0_unit_cases())):
+    for revision, cases in (("a0", unit_cases()), ("a1", a1_unit_cases()), ("b0", b0_unit_cases())):
         for name, ok in cases:
             print("%-4s unit %s: %s" % ("ok" if ok else "FAIL", revision.upper(), name))
             passed += ok
@@ -1324,7 +1391,7 @@ def main():
     parser.add_argument("--drain", type=int, default=64,
                         help="cycles before the end of an epoch in which a group may still be waiting")
     parser.add_argument("--revision", choices=REVISIONS,
-                        help="a0 or b0 for a trace without a '# revision:' line, a0 when neither is given")
+                        help="a0, a1 or b0 for a trace without a '# revision:' line, a0 when neither is given")
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check")
     check.add_argument("trace")
