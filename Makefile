@@ -278,6 +278,7 @@ ci-targets-1000: ci-gplace-1000
 
 , := ,
 include eco/source.mk
+include eco/a1-source.mk
 include eco/layout.mk
 include eco/signoff.mk
 include eco/trials.mk
