@@ -620,3 +620,16 @@ full rate the count of rule 8 is 127 - 8R - 8, which must be at least 12, so
 rule 8 also allows 13 edges. The reserve does not bind at the full rate, and
 the cycle is lost to tag 191. The rename
 latency stays four cycles, under the specification's limit of five.
+
+Revision A1 of the speed grade
+------------------------------
+
+Revision A1 of the speed grade 1000 is revision A0 with fire rule 8 of
+section Revision B0 and nothing else. It has no zero tag, so tags 64 to 191
+are free after reset, the free count is 128, tag 191 is an ordinary tag and the
+reserved bit only passes through. At the full rate the count of rule 8 is
+128 - 8R - 8, which must be at least 12, so rule 8 allows 13 edges where rule
+1 allows 14, and the ROB must retire each micro-op within seven cycles of
+sampling it at the dispatch port, as in revision B0. The testbench checks
+revision A1 with ``+revision=a1``, which enables the checks of rule 8 and of
+the bound of 4 free tags at every edge, with 128 tags and no zero idiom.
