@@ -244,16 +244,16 @@
      for (int i = 0; i < 17; i++) gids[i] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
      t0 = e_done;
      while (send_q.size() > 0 || (gid_state[gids[15]] < 2 && e_done - t0 < 400)) @(posedge clk);
-@@ -1724,6 +1799,54 @@
+@@ -1724,6 +1799,57 @@
      cmd_retire(8 * gid_row[gids[0]] + 7);
      wait_cmds();
      wait_group(gids[16], 200);
 +  endtask
 +
 +  // Thirteen groups of eight and groups of four, eight and eight back to back leave exactly the four
-+  // tags of the reserve with rows in flight. A group without destination and a group of one then wait
-+  // until eight tags come back, and the group of one fires two edges after the other, because the
-+  // fire between is taken as eight tags.
++  // tags of the reserve with rows in flight, and the last of them fires on a count of exactly 12. A
++  // group without destination and a group of one then wait until eight tags come back, and the group
++  // of one fires two edges after the other, because the fire between is taken as eight tags.
 +  task automatic full_reserve();
 +    int gids[20];
 +    logic [191:0] ops;
@@ -272,6 +272,9 @@
 +    while (send_q.size() > 0 || (gid_state[gids[15]] < 2 && e_done - t0 < 400)) @(posedge clk);
 +    clk_wait(60);
 +    if (gid_state[gids[15]] != 2) fail("124 tags in sixteen groups did not fit in the 128 free tags");
++    for (int i = 1; i < 16; i++) begin
++      if (gid_disp[gids[i]] != gid_disp[gids[i-1]] + 1) fail($sformatf("group %0d of the stream did not fire in the edge after the one before", i));
++    end
 +    if (gid_state[gids[16]] == 2) fail("a group without destination fired with four free tags and rows in flight");
 +    if (gid_state[gids[17]] == 2) fail("a group of one took a reserved tag with rows in flight");
 +    check_status_partial("reserve reached");
@@ -299,7 +302,7 @@
      drain();
      check_status_stable("after the free list test");
  
-@@ -1893,8 +2016,9 @@
+@@ -1893,8 +2019,9 @@
    // flood every free tag with no retirement, so a tag that is free twice is given twice
    task automatic flood_tags();
      int gids[20];
@@ -311,7 +314,7 @@
      clk_wait(10);
      check_status_partial("flood");
      retire_all();
-@@ -2287,9 +2411,11 @@
+@@ -2287,9 +2414,11 @@
        wait_sent();
        retire_all();
        clk_wait(RECOVERY_BOUND);
@@ -325,7 +328,7 @@
          int i = 0;
          while (left > 0) begin
            int n = (i == 0 && shift > 0) ? shift : (i <= k) ? 8 : lanes;
-@@ -2774,6 +2900,206 @@
+@@ -2774,6 +2903,206 @@
      for (int m = 0; m < 64; m += 7) check_map_entry(m);
    endtask
  
@@ -532,7 +535,7 @@
    // run
  
    task automatic engine_loop();
-@@ -2800,6 +3126,16 @@
+@@ -2800,6 +3129,16 @@
      verbose = $test$plusargs("verbose");
      void'($value$plusargs("edge_limit=%d", edge_limit));
      void'($value$plusargs("num_ckpt=%d", want_ckpt));
@@ -549,7 +552,7 @@
      rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
      if (rng_state == 0) rng_state = 1;
      for (int i = 0; i < 8; i++) void'(rnd());
-@@ -2830,7 +3166,8 @@
+@@ -2830,7 +3169,8 @@
  
      power_on();
      started = 1'b1;
@@ -559,7 +562,7 @@
        fail($sformatf("unknown test %s", test_name));
      end
      wait (finished);
-@@ -2914,5 +3251,37 @@
+@@ -2914,5 +3254,37 @@
        finished = 1'b1;
      end
    end
