@@ -214,7 +214,7 @@ paths:
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci
 CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets \
-	signoff-1000-design gplace-1000 early-1000 targets-1000
+	signoff-1000-design gplace-1000 early-1000 targets-1000 signoff-a1-bench
 run_step = start=$$SECONDS; \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
 	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
@@ -275,6 +275,11 @@ ci-early-1000: ci-gplace-1000
 
 ci-targets-1000: ci-gplace-1000
 	@$(call run_step,targets-1000,$(MAKE) --no-print-directory GRADE=1000 targets-grade)
+
+# revision A1 of the grade: its lock and design description and the testbench on the patched sources
+ci-signoff-a1-bench:
+	@$(call run_step,signoff-a1-bench,$(MAKE) --no-print-directory a1-source && \
+		signoff run signoff/ren_1000_a1.toml -j $(THREADS) --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff-a1)
 
 , := ,
 include eco/source.mk
