@@ -30,6 +30,12 @@ foreach limit $limits {
   odb::dbBlockage_destroy $limit
 }
 
+# spare cells, where the settings ask for them, fixed among the placed logic
+# that they serve; detailed placement makes room for them
+if {[info exists ::env(SPARE_GRID_PITCH)]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 proc output_iterm {iterms} {
   foreach iterm $iterms {
     if {[$iterm isOutputSignal]} {
@@ -335,3 +341,12 @@ puts "moved $moved cells off the keep-out"
 
 estimate_parasitics -placement
 source [file join $::env(FLOW_DIR) checks.tcl]
+
+# spare flops are held like the other spares once they are in their chains
+if {[info exists ::env(SPARE_GRID_PITCH)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}

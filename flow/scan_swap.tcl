@@ -91,3 +91,8 @@ puts "scan: $swapped flops swapped for scan flops"
 if {$swapped == 0} {
   error "no flop was swapped for a scan flop"
 }
+
+# entry for a metal-only change of the fire decision, where the settings ask for one
+if {[info exists ::env(FIRE_ENTRY_REGISTER)]} {
+  source $::env(FLOW_DIR)/fire_entry.tcl
+}
