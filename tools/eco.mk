@@ -3,6 +3,10 @@
 eco_gates = PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/eco_gates.tcl $(1) $(2) $(3) $(4) > $(1).log 2>&1 \
 	|| { tail -n 20 $(1).log; exit 1; }
 
+# the same on the masters of the spare cells alone, for a metal-only change; $(5) the masters
+eco_spare_gates = PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/eco_spare_gates.tcl $(1) $(2) $(3) $(4) $(5) > $(1).log 2>&1 \
+	|| { tail -n 20 $(1).log; exit 1; }
+
 # equivalence from the reset of both clock domains on, for an ECO whose logic agrees with the patched sources
 # only in states that the reset reaches; the hints of the frozen netlist's synthesis describe other logic
 # there and kept the search from finding the relation between the registers within its budget
