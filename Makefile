@@ -290,3 +290,4 @@ include eco/trials.mk
 include flow/handoff.mk
 include flow/picture.mk
 include grade1000/grade.mk
+include eco/a1.mk

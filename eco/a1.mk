@@ -1,0 +1,87 @@
+# revision A1 of the speed grade: fire rule 8 on the spare cells of the grade's routed base, metal only
+A1_DIR := build/a1
+A1_ECO := $(A1_DIR)/eco
+A1_GATE_PS := 150
+A1_SPARE_MASTERS := $(addsuffix _ASAP7_75t_SL,INVx1 BUFx2 NAND2xp5 NOR2xp33 NAND3xp33 NOR3xp33 AOI21xp5 OAI21xp5 \
+	AOI211xp5 OAI211xp5 AOI22xp5 XNOR2xp5)
+
+.PHONY: a1-eco
+ifeq ($(GRADE),1000)
+# simply expanded, because the layout stages run the flow with a results folder of their own
+A1_START := $(FLOW_RESULTS)/6_final.odb
+A1_FLOW := $(A1_ECO)/flow/results/asap7/$(TOP)/base
+A1_SEQ_LIBERTY = $(foreach flavour,RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+
+a1-eco: $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
+
+# the A0 sources with the reserve patch alone, and their reference
+$(A1_DIR)/reserve/src/.applied: $(RTL) eco/b0-reserve.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -p1 -s -d $(@D) < eco/b0-reserve.patch
+	touch $@
+
+$(A1_DIR)/reserve/reference/$(TOP).v: $(A1_DIR)/reserve/src/.applied $(NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),,$(addprefix $(A1_DIR)/reserve/src/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+
+# the gate module on the spare masters
+$(A1_ECO)/stamps/gates.sum: FORCE
+	$(call content_stamp,eco/gates/reserve_entry.sv tools/eco_spare_gates.tcl tools/eco.mk,$(A1_GATE_PS) $(A1_SPARE_MASTERS) $(SYNTH_VERSION))
+
+$(A1_ECO)/gates.v: $(A1_ECO)/stamps/gates.sum
+	$(call eco_spare_gates,$@,reserve_entry,eco/gates/reserve_entry.sv,$(A1_GATE_PS),$(A1_SPARE_MASTERS))
+
+# each gate on a free spare, proved equal to the patched sources before any layout work
+$(A1_START:.odb=.v) $(A1_START:.odb=.def): $(A1_START) ;
+
+$(A1_ECO)/stamps/splice.sum: $(A1_ECO)/gates.v $(A1_START:.odb=.v) $(A1_START:.odb=.def) FORCE
+	$(call content_stamp,$(A1_START:.odb=.v) $(A1_START:.odb=.def) $(A1_ECO)/gates.v eco/a1.spec \
+		flow/eco/spare_splice.py flow/eco/splice.py flow/eco/netlist.py)
+
+$(A1_ECO)/eco.v $(A1_ECO)/patch.tcl &: $(A1_ECO)/stamps/splice.sum
+	mkdir -p $(A1_ECO)/reports
+	python3 flow/eco/spare_splice.py --layout $(A1_START:.odb=.v) --def $(A1_START:.odb=.def) --gates $(A1_ECO)/gates.v \
+		--spec eco/a1.spec --prefix a1 --liberty $$(cat $(SYNTH_DIR)/libraries.txt) $(A1_SEQ_LIBERTY) \
+		--netlist $(A1_ECO)/eco.v --tcl $(A1_ECO)/patch.tcl --summary $(A1_ECO)/reports/splice.json
+
+$(A1_ECO)/prove/run.log: $(A1_ECO)/eco.v $(A1_DIR)/reserve/reference/$(TOP).v
+	rm -rf $(A1_ECO)/prove
+	$(call equivalence_from_reset,$(A1_ECO)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$(A1_ECO)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+
+$(A1_ECO)/stamps/layout.sum: $(A1_ECO)/stamps/splice.sum FORCE
+	$(call content_stamp,$< flow/eco/spare_apply.tcl flow/eco/spare_route.tcl,$(FLOW_VERSION))
+
+$(A1_FLOW)/5_1_grt.odb $(A1_FLOW)/6_1_fill.odb $(A1_ECO)/$(TOP).gds: private FLOW_WORK = $(A1_ECO)/flow
+
+# the rewiring and global route of the touched nets, then their detailed route
+$(A1_FLOW)/5_1_grt.odb: $(A1_ECO)/stamps/layout.sum $(A1_ECO)/prove/run.log
+	mkdir -p $(@D)
+	for stage in eco_start 5_1_grt 5_route 6_1_fill 6_final; do cp $(A1_START:.odb=.sdc) $(@D)/$$stage.sdc; done
+	ln -sf $(abspath $(A1_START)) $(@D)/eco_start.odb
+	PATCH_TCL=$(abspath $(A1_ECO)/patch.tcl) REPORTS=$(abspath $(A1_ECO)/reports) END_ODB=$(abspath $@) \
+		$(flow) run RUN_SCRIPT=$(abspath flow/eco/spare_apply.tcl) RUN_LOG_NAME_STEM=eco_apply \
+		> $(A1_ECO)/apply.log 2>&1 || { tail -n 30 $(A1_ECO)/apply.log; exit 1; }
+
+$(A1_FLOW)/6_1_fill.odb: $(A1_FLOW)/5_1_grt.odb
+	START_ODB=$(abspath $<) REPORTS=$(abspath $(A1_ECO)/reports) END_ODB=$(abspath $@) \
+		$(flow) run RUN_SCRIPT=$(abspath flow/eco/spare_route.tcl) RUN_LOG_NAME_STEM=eco_route \
+		> $(A1_ECO)/route.log 2>&1 || { tail -n 30 $(A1_ECO)/route.log; exit 1; }
+
+$(A1_ECO)/$(TOP).gds: $(A1_FLOW)/6_1_fill.odb
+	$(call flow_stage,6_report gds)
+	for view in odb def v sdc spef gds; do cp $(A1_FLOW)/6_final.$$view $(A1_ECO)/$(TOP).$$view; done
+	python3 scripts/scan_shift.py $(A1_ECO)/$(TOP).v --out $(A1_ECO)/scan > $(A1_ECO)/reports/scan.txt 2>&1 \
+		|| { tail -n 20 $(A1_ECO)/reports/scan.txt; exit 1; }
+
+$(A1_ECO)/$(TOP).v $(A1_ECO)/$(TOP).def: $(A1_ECO)/$(TOP).gds ;
+
+# the routed netlist against the patched sources
+$(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP).gds $(A1_DIR)/reserve/reference/$(TOP).v
+	rm -rf $(A1_ECO)/equiv
+	$(call equivalence_from_reset,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$(A1_ECO)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+else
+a1-eco:
+	$(MAKE) --no-print-directory GRADE=1000 a1-eco
+endif
