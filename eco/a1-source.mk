@@ -1,10 +1,10 @@
-# revision A1 of the speed grade 1000, the A0 sources with fire rule 8 alone, applied in a copy under build/a1
+# revision A1 of the speed grade 1000, the A0 sources with fire rule 8 alone in its registered form, applied in a copy under build/a1
 A1_DIR := build/a1
 A1_SRC := $(A1_DIR)/src
 A1_STAMPS := $(A1_DIR)/stamps
 A1_DESIGN := grade1000/design.json
 A1_SDC := grade1000/constraints/func.sdc
-A1_RTL_PATCHES := eco/b0-reserve.patch
+A1_RTL_PATCHES := eco/a1-reserve.patch
 A1_PATCHES := $(A1_RTL_PATCHES) eco/a1-bench.patch
 A1_NETLIST := $(A1_DIR)/synth/$(TOP).v
 
