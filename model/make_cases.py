@@ -799,8 +799,8 @@ def a1_reserve_flush(t, bad):
     t.reset(0)
     drain(t, 13)
 
-    # 24 tags free: groups of four, eight and eight back to back leave exactly the reserve, and a wide
-    # marked op that ends its group takes two tags as any op
+    # 24 tags free: groups of four and eight back to back and one of eight a cycle later leave exactly
+    # the reserve, and a wide marked op that ends its group takes two tags as any op
     g13 = t.accept(23, op(dst=20, wide=True, payload=0x0E01), op(dst=21, wide=True, zero=True, payload=0x0E02))
     g14 = t.accept(24, *[op(dst=24 + k, wide=True, payload=0x0F01 + k) for k in range(4)])
     g15 = t.accept(25, *[op(dst=28 + k, wide=True, payload=0x1001 + k) for k in range(4)])
@@ -810,34 +810,39 @@ def a1_reserve_flush(t, bad):
         first[2:] = [(191,), (191,)]
     t.dispatch(27, g13, 13, first)
     t.dispatch(28, g14, 14, [(172 + i,) for i in range(8)])
-    t.dispatch(29, g15, 15, [(180 + i,) for i in range(8)])
+    if bad == "stream":
+        t.fail_next("fire rule 8: 12 tags free with rows in flight, the registered rule needs 16")
+        t.dispatch(29, g15, 15, [(180 + i,) for i in range(8)])
+    else:
+        t.dispatch(30, g15, 15, [(180 + i,) for i in range(8)])
 
     # 4 tags free: a group without destination waits until row 0 retires
     g16 = t.accept(26, op(payload=0x1101))
     if bad == "none":
-        t.fail_next("fire rule 8: 4 tags free with rows in flight, the count of rule 8 needs 20 less the 8 tags")
-        t.dispatch(30, g16, 16, [(None,)])
-    t.retire(30, 0x07)
+        t.fail_next("fire rule 8: 4 tags free with rows in flight, the registered rule needs 12")
+        t.dispatch(31, g16, 16, [(None,)])
+    t.retire(31, 0x07)
     if bad != "none":
-        t.dispatch(33, g16, 16, [(None,)])
+        t.dispatch(34, g16, 16, [(None,)])
 
-    # 12 tags free: a group of one waits in the cycle after a fire, which counts as eight tags
+    # 12 tags free: a group of one waits two cycles after a fire, which the registered rule takes as
+    # eight tags
     g17 = t.accept(27, op(dst=10, hi=1, payload=0x1201))
     if bad == "behind":
-        t.fail_next("fire rule 8: 12 tags free with rows in flight, the count of rule 8 needs 20 less the 0 tags")
-        t.dispatch(34, g17, 17, [(188,)])
+        t.fail_next("fire rule 8: 12 tags free with rows in flight, the registered rule needs 20")
+        t.dispatch(36, g17, 17, [(188,)])
     else:
-        t.dispatch(35, g17, 17, [(188,)])
+        t.dispatch(37, g17, 17, [(188,)])
 
     # 11 tags free: the reserve holds a full group when the flush comes, and it is cancelled
-    g18 = t.accept(36, *[op(dst=4 + k, wide=True, payload=0x1301 + k) for k in range(4)])
-    t.flush(40, 0x3F)
+    g18 = t.accept(37, *[op(dst=4 + k, wide=True, payload=0x1301 + k) for k in range(4)])
+    t.flush(41, 0x3F)
     if bad == "cancelled":
-        t.fail_next("the flush at cycle 40 cancelled it")
-        t.dispatch(42, g18, 8, [(128 + i,) for i in range(8)])
-    g19 = t.accept(42, *[op(dst=16 + k, wide=True, payload=0x1401 + k) for k in range(4)])
-    t.dispatch(46, g19, 8, [(128 + i,) for i in range(8)])
-    t.retire(50, 0x47)
+        t.fail_next("the flush at cycle 41 cancelled it")
+        t.dispatch(43, g18, 8, [(128 + i,) for i in range(8)])
+    g19 = t.accept(43, *[op(dst=16 + k, wide=True, payload=0x1401 + k) for k in range(4)])
+    t.dispatch(47, g19, 8, [(128 + i,) for i in range(8)])
+    t.retire(51, 0x47)
 
 
 CASES = [
@@ -885,7 +890,7 @@ B0_CASES = [
 
 A1_CASES = [
     ("a1_reserve_flush", "groups held by the reserve with 128 tags, a flush while one is held", a1_reserve_flush,
-     ["zero", "none", "behind", "cancelled"]),
+     ["zero", "stream", "none", "behind", "cancelled"]),
     ("a1_empty_log_flushall", "flush-all while the reserve holds a group, then an empty log",
      b0_empty_log_flushall, ["cancelled", "never"]),
 ]

@@ -19,6 +19,7 @@ ZERO_TAG = 191
 RESERVE = 4
 RULE8_COUNT = LANES + RESERVE
 BACK_TO_BACK = LANES
+REGISTERED = (28, 20, 20, 12)
 REVISIONS = ("a0", "a1", "b0")
 
 EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
@@ -137,6 +138,7 @@ class Unit:
     def __init__(self, checkpoints=4, revision="a0"):
         self.b0 = revision == "b0"
         self.reserve = revision in ("a1", "b0")
+        self.registered = revision == "a1"
         self.map = [32 * h + r for r in range(32) for h in range(2)]
         self.retired = list(self.map)
         self.free = set(range(64, ZERO_TAG if self.b0 else TAGS))
@@ -222,7 +224,7 @@ class Unit:
 
     # fire
 
-    def fire_rules(self, group, before=None):
+    def fire_rules(self, group, before=None, before2=None):
         if self.rows_after_fire() > ROW_LIMIT:
             raise Mismatch("fire into row %d with %d rows after it, and the row of the last retired "
                            "record 0x%02x must stay in the log"
@@ -244,9 +246,18 @@ class Unit:
         # unit can pass. before is the need of a group dispatched in the cycle before. The unit's count
         # still held that group's tags and took them as eight, which the model has already taken as
         # its need.
+        # Revision A1 decides rule 8 an edge early into a register, so the groups of the two cycles
+        # before are each taken as eight tags.
         if self.reserve and self.in_flight():
             wanted = RULE8_COUNT if before is None else RULE8_COUNT + BACK_TO_BACK - before
+            if self.registered and before2 is not None:
+                wanted += BACK_TO_BACK - before2
             margin = self.free_count() - wanted
+            if margin < 0 and self.registered:
+                needs = ", ".join("-" if n is None else str(n) for n in (before2, before))
+                raise Mismatch("fire rule 8: %d tags free with rows in flight, the registered rule needs %d "
+                               "after the groups of the two cycles before (needs %s)"
+                               % (self.free_count(), wanted, needs))
             if margin < 0:
                 text = ("fire rule 8: %d tags free with rows in flight, the count of rule 8 needs %d"
                         % (self.free_count(), RULE8_COUNT))
@@ -555,6 +566,8 @@ class Checker:
         self.first_accept = None
         self.last_uop = None
         self.last_need = None
+        self.prev_uop = None
+        self.prev_need = None
         self.stats["epochs"] += 1
 
     def end_epoch(self, cycle):
@@ -736,10 +749,17 @@ class Checker:
                 raise TraceFail(uop.line, "record index 0x%02x, expected 0x%02x (row %d lane %d)"
                                 % (uop.record, want, unit.head % ROWS, uop.lane))
         before = self.last_need if self.last_uop == cycle - 1 else None
+        before2 = None
+        if self.last_uop == cycle - 2:
+            before2 = self.last_need
+        elif self.prev_uop == cycle - 2:
+            before2 = self.prev_need
         try:
-            unit.fire_rules(group, before)
+            unit.fire_rules(group, before, before2)
         except Mismatch as err:
             raise TraceFail(uops[0].line, err.args[0])
+        self.prev_uop = self.last_uop
+        self.prev_need = self.last_need
         self.last_need = unit.need(group)
 
         # credits
@@ -1146,27 +1166,48 @@ def a1_unit_cases():
          not unit.zero_idiom(marked.ops[0]) and unit.need(marked) == 2)
     case("tag 191 is no zero tag", not unit.is_zero(ZERO_TAG))
 
-    # thirteen groups of eight and groups of four, eight and eight from 128 free tags leave the reserve
+    # thirteen groups of eight and groups of four, eight and eight from 128 free tags, then groups of
+    # none and of one
     def lowest(rule):
         needs = [8] * 13 + [4, 8, 8, 0, 1]
         fired = []
         for edge in range(30):
             if len(fired) < len(needs) and rule.edge(needs[len(fired)], rows=len(fired)):
                 fired.append(edge)
-            else:
+            elif len(fired) == len(needs):
                 rule.edge()
-        return len(fired), rule.free
+        return fired, rule.free
 
-    count, left = lowest(Reserve(TAGS - 64))
-    case("fire rule 8: a stream leaves exactly 4 of 128 tags, and then groups of none and of one wait "
-         "(%d fires, %d tags left)" % (count, left), count == 16 and left == 4)
-    count, left = lowest(Reserve(TAGS - 64, count=RESERVE))
-    case("fire rule 8: with a threshold of 4 the groups of none and of one take the reserve "
-         "(%d fires, %d tags left)" % (count, left), count == 18 and left == 3)
+    fired, left = lowest(Reserve(TAGS - 64, registered=REGISTERED))
+    case("fire rule 8: a stream leaves exactly 4 of 128 tags, the last group of eight one edge late, and "
+         "then groups of none and of one wait (%d fires, %d tags left)" % (len(fired), left),
+         fired == list(range(15)) + [16] and left == 4)
+    fired, left = lowest(Reserve(TAGS - 64, count=RESERVE, registered=(20, 12, 12, 4)))
+    case("fire rule 8: with thresholds of 20, 12, 12 and 4 the groups of none and of one take the reserve "
+         "(%d fires, %d tags left)" % (len(fired), left), len(fired) == 18 and left == 3)
+
+    # the example of the specification one edge later: 11 tags free with rows in flight, eight back
+    # at edge e, and the group fires at e + 3
+    def returns_at(rule, need):
+        rule.edge(need)
+        rule.edge(need)
+        return [rule.edge(need, returned=8), rule.edge(need), rule.edge(need), rule.edge(need)]
+
+    case("fire rule 8: a group of eight with 11 free tags and eight back at edge e fires at e + 3",
+         returns_at(Reserve(11, registered=REGISTERED), 8) == [False, False, False, True])
+    case("fire rule 8: a group of one fires at e + 3 as well",
+         returns_at(Reserve(11, registered=REGISTERED), 1) == [False, False, False, True])
+
+    # with 12 tags free a group of one waits two edges after a group without destination
+    def behind(rule):
+        return [rule.edge(need) for need in (0, 1, 1, 1)]
+
+    case("fire rule 8: with 12 tags free a group of one fires three edges after a group without destination",
+         behind(Reserve(12, registered=REGISTERED)) == [True, False, False, True])
 
     # a group of eight at every edge, each returning its eight tags ret edges after its fire
     def full_rate(ret):
-        rule = Reserve(TAGS - 64)
+        rule = Reserve(TAGS - 64, registered=REGISTERED)
         fires = []
         for edge in range(200):
             back = 8 if edge - ret in fires else 0
@@ -1174,10 +1215,10 @@ def a1_unit_cases():
                 fires.append(edge)
         return len(fires)
 
-    case("fire rule 8: returns 13 edges after the fire keep a fire at every edge (%d of 200)" % full_rate(13),
-         full_rate(13) == 200)
-    case("fire rule 8: returns 14 edges after the fire lose edges (%d of 200)" % full_rate(14),
-         full_rate(14) < 200)
+    case("fire rule 8: returns 12 edges after the fire keep a fire at every edge (%d of 200)" % full_rate(12),
+         full_rate(12) == 200)
+    case("fire rule 8: returns 13 edges after the fire lose edges (%d of 200)" % full_rate(13),
+         full_rate(13) < 200)
 
     for seed in range(1, 9):
         error, seen = explore(Unit(revision="a1"), seed, 3000)
@@ -1188,12 +1229,14 @@ def a1_unit_cases():
              error is None and seen["reserve"] and seen["late"] and seen["empty"])
         if error:
             print("     " + error)
-    short, seen = explore(Unit(revision="a1"), 1, 3000, back_to_back=0)
-    case("random sequence that takes the fire of the edge before at its need is caught",
-         short is not None and ("fire rule 8" in short or "below the reserve" in short))
-    low, seen = explore(Unit(revision="a1"), 1, 3000, count=RESERVE)
-    case("random sequence with a threshold of 4 instead of 12 is caught",
-         low is not None and ("fire rule 8" in low or "below the reserve" in low))
+    for wrong in ((27, 20, 20, 12), (28, 19, 20, 12), (28, 20, 19, 12), (28, 20, 20, 11), (20, 12, 20, 12)):
+        caught = None
+        for seed in range(1, 5):
+            caught, seen = explore(Unit(revision="a1"), seed, 3000, registered=wrong)
+            if caught:
+                break
+        case("random sequence with thresholds %s instead of %s is caught" % (wrong, REGISTERED),
+             caught is not None and ("fire rule 8" in caught or "below the reserve" in caught))
     return results
 
 
@@ -1201,17 +1244,31 @@ class Reserve:
     """Fire rule 8 of revision B0 edge by edge, from the unit's registers: the free count of the cycle
     before the last edge, less eight when a group fired at the last edge, against 12 whatever the need.
     With exact set, the rule that the registers cannot give: the tags of the cycle before the edge
-    against the need plus the reserve."""
+    against the need plus the reserve. With registered set to its four thresholds, the form of
+    revision A1, decided one edge early into a flop."""
 
-    def __init__(self, free=TAGS - 65, exact=False, back_to_back=BACK_TO_BACK, count=RULE8_COUNT):
+    def __init__(self, free=TAGS - 65, exact=False, back_to_back=BACK_TO_BACK, count=RULE8_COUNT,
+                 registered=None):
         self.free = free
         self.count = free
         self.fired = False
         self.exact = exact
         self.back_to_back = back_to_back
         self.wanted = count
+        self.registered = registered
+        self.ok = free >= count
+
+    # revision A1: the flop loaded at each edge, thresholds after a fire and otherwise, each with and
+    # without a fire at the edge before
+    def decide(self, fire, rows):
+        after_valid, after_idle, valid, idle = self.registered
+        if fire:
+            return self.count >= (after_valid if self.fired else after_idle)
+        return rows == 0 or self.count >= (valid if self.fired else idle)
 
     def allows(self, need, rows):
+        if self.registered:
+            return self.ok
         if rows == 0:
             return True
         if self.exact:
@@ -1220,6 +1277,8 @@ class Reserve:
 
     def edge(self, need=None, rows=1, returned=0):
         fire = need is not None and self.allows(need, rows)
+        if self.registered:
+            self.ok = self.decide(fire, rows)
         self.count = self.free
         self.free += returned - (need if fire else 0)
         self.fired = fire
@@ -1245,7 +1304,8 @@ class LeakyFlushAll(Unit):
     leaking = False
 
 
-def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count=RULE8_COUNT):
+def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count=RULE8_COUNT,
+            registered=REGISTERED):
     """Random groups, retires, flushes and flush-alls under fire rules 1, 4 and 8, one step an edge.
     Returns land at the edge of their step, and rule 8 reads the count of the cycle before the last
     edge, so within these steps it is decided as in the unit."""
@@ -1253,6 +1313,8 @@ def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count
     seen = {"reserve": 0, "late": 0, "empty": 0, "flush_all": 0}
     counts = [unit.free_count()] * 2
     before = None
+    before2 = None
+    ok = True
     for step in range(steps):
         if unit.free_count() < RESERVE:
             return ("seed %d step %d: %d tags in the free vector and the pick register, below the reserve"
@@ -1268,10 +1330,13 @@ def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count
         # alternate phases that drain the free list into the reserve and phases that return tags
         draining = (step // 64) % 2 == 0
         choice = rng.random()
-        rule = Reserve(unit.free_count(), back_to_back=back_to_back, count=count)
+        rule = Reserve(unit.free_count(), back_to_back=back_to_back, count=count,
+                       registered=registered if unit.registered else None)
         rule.count = counts[-2]
         rule.fired = before is not None
-        fired = before
+        rule.ok = ok
+        fired = (before, before2)
+        before2 = before
         before = None
         try:
             if choice < (0.9 if draining else 0.5):
@@ -1295,6 +1360,8 @@ def explore(unit, seed, steps, invariants=True, back_to_back=BACK_TO_BACK, count
         except Mismatch as err:
             text = err.args[0][0] if isinstance(err.args[0], tuple) else err.args[0]
             return "seed %d step %d: %s" % (seed, step, text), seen
+        if rule.registered:
+            ok = rule.decide(before is not None, 1 if live else 0)
         counts.append(unit.free_count())
     return None, seen
 
@@ -1332,7 +1399,7 @@ def fire_random(unit, rng, step, full, rule, before):
         else:
             uop.dst = next(tags)
         uops[lane] = uop
-    unit.fire_rules(group, before)
+    unit.fire_rules(group, *before)
     unit.fire(group, uops, step)
     return "fired", need
 
