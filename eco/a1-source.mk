@@ -41,3 +41,23 @@ a1-bench: $(A1_SRC)/.applied
 
 a1-coverage: $(A1_SRC)/.applied
 	signoff run signoff/ren_1000_a1.toml -j $(THREADS) --only coverage,mutants --out $(A1_DIR)/signoff/coverage
+
+# proof of the registered rule 8 on the rename stage and the free list, and three thresholds one off
+# that the same proof must fail
+A1_PROOF := $(A1_DIR)/proof
+A1_PROOF_MUTANTS := fire27 fire19 idle19
+
+.PHONY: a1-proof
+a1-proof: $(A1_SRC)/.applied
+	rm -rf $(A1_PROOF)
+	mkdir -p $(addprefix $(A1_PROOF)/,$(A1_PROOF_MUTANTS))
+	sed '/assign reserve_fired/s/8.d28/8'"'"'d27/' $(A1_SRC)/rtl/ren_rename.sv > $(A1_PROOF)/fire27/ren_rename.sv
+	sed '/assign reserve_fired/s/8.d20/8'"'"'d19/' $(A1_SRC)/rtl/ren_rename.sv > $(A1_PROOF)/fire19/ren_rename.sv
+	sed '/assign reserve_idle/s/8.d20/8'"'"'d19/' $(A1_SRC)/rtl/ren_rename.sv > $(A1_PROOF)/idle19/ren_rename.sv
+	$(foreach mutant,$(A1_PROOF_MUTANTS),! cmp -s $(A1_SRC)/rtl/ren_rename.sv $(A1_PROOF)/$(mutant)/ren_rename.sv &&) true
+	/usr/bin/time -f '%e s' -o $(A1_PROOF)/prove.time sby -f --prefix $(A1_PROOF)/rule8 tests/formal/a1_rule8.sby prove
+	grep -q "^PASS" $(A1_PROOF)/rule8_prove/status
+	$(foreach mutant,$(A1_PROOF_MUTANTS),/usr/bin/time -f '%e s' -o $(A1_PROOF)/$(mutant).time \
+		sby -f --prefix $(A1_PROOF)/rule8 tests/formal/a1_rule8.sby $(mutant) || true;)
+	$(foreach mutant,$(A1_PROOF_MUTANTS),grep -q '^FAIL' $(A1_PROOF)/rule8_$(mutant)/status &&) true
+	@$(foreach task,prove $(A1_PROOF_MUTANTS),echo "$(task): $$(cat $(A1_PROOF)/rule8_$(task)/status), $$(cat $(A1_PROOF)/$(task).time)";)
