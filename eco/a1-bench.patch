@@ -85,13 +85,15 @@
    longint edge_limit = 100000;
  
    longint unsigned rng_state = 64'h9E3779B97F4A7C15;
-@@ -280,6 +289,13 @@
+@@ -280,6 +289,15 @@
    longint disp_groups = 0;
    longint disp_uops = 0;
    longint flushes_taken = 0;
 +  int     freed_at [longint];
 +  longint last_fire_edge = -100;
 +  int     last_fire_need = 0;
++  longint prev_fire_edge = -100;
++  int     prev_fire_need = 0;
 +  longint last_ret_edge = -100;
 +  longint gid_disp [int];
 +  int     cnt_reserve_close = 0;
@@ -99,16 +101,17 @@
    longint max_latency = 0;
    longint last_dispatch_edge = 0;
    int     stall_limit = 3000;
-@@ -470,6 +486,8 @@
+@@ -470,6 +488,9 @@
      disp_groups = 0;
      disp_uops = 0;
      flushes_taken = 0;
 +    freed_at.delete();
 +    last_fire_edge = -100;
++    prev_fire_edge = -100;
    endfunction
  
    function automatic int find_flight(int idx);
-@@ -615,6 +633,7 @@
+@@ -615,6 +636,7 @@
      int row;
      int l;
      int nrec;
@@ -116,7 +119,7 @@
      bit ser;
      bit blk;
      bit ck;
-@@ -653,6 +672,25 @@
+@@ -653,6 +675,48 @@
      if (ser && (flight.size() != 0 || e - last_drain_edge < 2)) fail("a serialize group fired with records in flight");
      if (blk_in_flight > 0 || e - last_blk_clear_edge < 2) fail("a group fired while an earlier block group is in flight");
  
@@ -130,6 +133,8 @@
 +    end
 +    if (rev_a1) begin
 +      int upper = 192 - count_live();
++      int older;
++      int wanted = 12;
 +      for (longint x = e - 1 - RETURN_LAG; x < e; x++) if (freed_at.exists(x)) upper -= freed_at[x];
 +      if (last_fire_edge == e - 1) upper += last_fire_need - 8;
 +      if (rows_in_flight() > 0 && upper < 12) begin
@@ -137,22 +142,45 @@
 +                       g.gid, need, upper));
 +      end
 +      if (rows_in_flight() > 0 && upper < 16) cnt_reserve_close++;
++
++      // registered rule 8, loaded at edge e - 3 from the free count of the cycle before edge e - 4
++      // The count misses returns of one more edge, and each fire at e - 3 and e - 4 adds eight to the
++      // threshold.
++      older = 192 - count_live();
++      for (longint x = e - 2 - RETURN_LAG; x < e; x++) if (freed_at.exists(x)) older -= freed_at[x];
++      if (last_fire_edge == e - 1) begin
++        older += last_fire_need;
++        wanted += 8;
++      end
++      if (last_fire_edge == e - 2) begin
++        older += last_fire_need;
++        wanted += 8;
++      end else if (last_fire_edge == e - 1 && prev_fire_edge == e - 2) begin
++        older += prev_fire_need;
++        wanted += 8;
++      end
++      if (rows_in_flight() > 0 && older < wanted) begin
++        fail($sformatf("group %0d (need %0d) fired with rows in flight and at most %0d in the free count that loaded rule 8, %0d wanted",
++                       g.gid, need, older, wanted));
++      end
 +    end
 +
      // rename each lane
      local_map = spec_map;
      for (int i = 0; i < 192; i++) seen[i] = 1'b0;
-@@ -735,6 +773,9 @@
+@@ -735,6 +799,11 @@
      disp_uops += $countones(mask);
      gid_state[g.gid] = 2;
      gid_row[g.gid] = row;
 +    gid_disp[g.gid] = e;
++    prev_fire_edge = last_fire_edge;
++    prev_fire_need = last_fire_need;
 +    last_fire_edge = e;
 +    last_fire_need = need;
  
      // credits held by the receiver
      outstanding += $countones(mask);
-@@ -769,6 +810,7 @@
+@@ -769,6 +838,7 @@
      end
      for (int i = 0; i <= j; i++) flight[i].retired = 1'b1;
      last_ret_idx = int'(rob_ret_idx);
@@ -160,7 +188,7 @@
      have_retired = 1'b1;
      pulled_lo_idx = -1;
      commit_ready(e);
-@@ -1025,10 +1067,33 @@
+@@ -1025,10 +1095,33 @@
                            rob_flush_valid, rob_flush_idx, rob_flush_all);
      process_dispatch(e);
      process_credit(e);
@@ -196,18 +224,18 @@
      if (pending.size() > 0 && !hold_enforced && e - last_dispatch_edge > stall_limit && e - pending[0].accept > stall_limit) begin
        fail($sformatf("no micro-op presented for %0d cycles with %0d groups waiting", stall_limit, pending.size()));
      end
-@@ -1460,6 +1525,10 @@
+@@ -1460,6 +1553,10 @@
      realtime w_end_ns;
      int reads = 0;
      real rate;
-+    // Fire rule 8 wants 12 in a count that lags a cycle and takes the fire of the last edge as eight,
-+    // so at the full rate it leaves 128 - 8R - 8 with R edges from fire to return, and R must stay at
-+    // 13. The ROB retires one cycle sooner than in revision A0 for that.
-+    if (rev_a1) ret_delay = 7;
++    // Registered fire rule 8 wants 28 in the free count behind two fires, so at the full rate it needs
++    // 128 - 8R >= 28 with R edges from fire to return, and R must stay at 12. The ROB retires two
++    // cycles sooner than in revision A0 for that.
++    if (rev_a1) ret_delay = 6;
      void'($value$plusargs("window=%d", window));
      void'($value$plusargs("retire_delay=%d", ret_delay));
      void'($value$plusargs("credit_delay=%d", credit_delay));
-@@ -1490,6 +1559,7 @@
+@@ -1490,6 +1587,7 @@
      $display("FIGURE rename_latency_cycles %0d", max_latency);
      $display("FIGURE workload_start_ns %0.1f", w_start_ns);
      $display("FIGURE workload_end_ns %0.1f", w_end_ns);
@@ -215,7 +243,7 @@
      if (reads != 1) fail("the debug read in the window did not complete");
  
      // debug reads back to back at full rate
-@@ -1702,16 +1772,21 @@
+@@ -1702,16 +1800,21 @@
      if (int'(d[13:8]) < lo || int'(d[13:8]) > hi) fail($sformatf("%s: STATUS rows in flight %0d, expected %0d to %0d", what, d[13:8], lo, hi));
    endtask
  
@@ -244,16 +272,17 @@
      for (int i = 0; i < 17; i++) gids[i] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
      t0 = e_done;
      while (send_q.size() > 0 || (gid_state[gids[15]] < 2 && e_done - t0 < 400)) @(posedge clk);
-@@ -1724,6 +1799,57 @@
+@@ -1724,6 +1827,60 @@
      cmd_retire(8 * gid_row[gids[0]] + 7);
      wait_cmds();
      wait_group(gids[16], 200);
 +  endtask
 +
-+  // Thirteen groups of eight and groups of four, eight and eight back to back leave exactly the four
-+  // tags of the reserve with rows in flight, and the last of them fires on a count of exactly 12. A
-+  // group without destination and a group of one then wait until eight tags come back, and the group
-+  // of one fires two edges after the other, because the fire between is taken as eight tags.
++  // Thirteen groups of eight and groups of four and eight back to back, and a group of eight one edge
++  // later, leave exactly the four tags of the reserve with rows in flight, and the last of them fires
++  // on a count of exactly 12. A group without destination and a group of one then wait until eight
++  // tags come back, and the group of one fires three edges after the other, because the registered
++  // rule takes the fire between as eight tags for two edges.
 +  task automatic full_reserve();
 +    int gids[20];
 +    logic [191:0] ops;
@@ -272,9 +301,11 @@
 +    while (send_q.size() > 0 || (gid_state[gids[15]] < 2 && e_done - t0 < 400)) @(posedge clk);
 +    clk_wait(60);
 +    if (gid_state[gids[15]] != 2) fail("124 tags in sixteen groups did not fit in the 128 free tags");
-+    for (int i = 1; i < 16; i++) begin
++    for (int i = 1; i < 15; i++) begin
 +      if (gid_disp[gids[i]] != gid_disp[gids[i-1]] + 1) fail($sformatf("group %0d of the stream did not fire in the edge after the one before", i));
 +    end
++    if (gid_disp[gids[15]] != gid_disp[gids[14]] + 2)
++      fail($sformatf("the last group of the stream fired %0d edges after the one before, expected 2", gid_disp[gids[15]] - gid_disp[gids[14]]));
 +    if (gid_state[gids[16]] == 2) fail("a group without destination fired with four free tags and rows in flight");
 +    if (gid_state[gids[17]] == 2) fail("a group of one took a reserved tag with rows in flight");
 +    check_status_partial("reserve reached");
@@ -283,8 +314,8 @@
 +    cmd_retire(8 * gid_row[gids[0]] + 7);
 +    wait_cmds();
 +    wait_group(gids[17], 200);
-+    if (gid_disp[gids[17]] != gid_disp[gids[16]] + 2)
-+      fail($sformatf("a group of one fired %0d edges after a group without destination with 12 free tags, expected 2",
++    if (gid_disp[gids[17]] != gid_disp[gids[16]] + 3)
++      fail($sformatf("a group of one fired %0d edges after a group without destination with 12 free tags, expected 3",
 +                     gid_disp[gids[17]] - gid_disp[gids[16]]));
 +  endtask
 +
@@ -302,7 +333,7 @@
      drain();
      check_status_stable("after the free list test");
  
-@@ -1893,8 +2019,9 @@
+@@ -1893,8 +2050,9 @@
    // flood every free tag with no retirement, so a tag that is free twice is given twice
    task automatic flood_tags();
      int gids[20];
@@ -314,7 +345,7 @@
      clk_wait(10);
      check_status_partial("flood");
      retire_all();
-@@ -2287,9 +2414,11 @@
+@@ -2287,9 +2445,11 @@
        wait_sent();
        retire_all();
        clk_wait(RECOVERY_BOUND);
@@ -328,7 +359,7 @@
          int i = 0;
          while (left > 0) begin
            int n = (i == 0 && shift > 0) ? shift : (i <= k) ? 8 : lanes;
-@@ -2774,6 +2903,206 @@
+@@ -2774,6 +2934,206 @@
      for (int m = 0; m < 64; m += 7) check_map_entry(m);
    endtask
  
@@ -437,7 +468,7 @@
 +        3: cmd_flush(last_ret_idx);
 +        default: begin
 +          // the oldest group retires and its tags come back near the flush edge, the held group
-+          // can fire five edges after the retire and is presented two edges later
++          // can fire six edges after the retire and is presented two edges later
 +          cmd_retire(8 * gid_row[gids[0]] + 7);
 +          for (int i = 0; i < gap; i++) rob_cmd.push_back('{default: 0});
 +          if (kind == 4) cmd_flush(8 * gid_row[gids[10]] + 7);
@@ -469,13 +500,13 @@
 +    wait_group(held, 100);
 +    e = last_ret_edge + APPLY_LAG;
 +    fire_edge = gid_disp[held] - 2;
-+    if (fire_edge < e + 2) fail($sformatf("%s: the held group fired at edge e + %0d, before the eight tags back at e were in the count", what, fire_edge - e));
-+    if (fire_edge > e + 2) fail($sformatf("%s: the held group waited until edge e + %0d with 19 tags free since e", what, fire_edge - e));
++    if (fire_edge < e + 3) fail($sformatf("%s: the held group fired at edge e + %0d, before the eight tags back at e were in the registered rule", what, fire_edge - e));
++    if (fire_edge > e + 3) fail($sformatf("%s: the held group waited until edge e + %0d with 19 tags free since e", what, fire_edge - e));
 +  endtask
 +
 +  // Commit returns eight tags at edge e to a count of 11 with rows in flight. A group of eight then
-+  // waits at e and e + 1, and fires at e + 2, and so does a group of one. A group of eight right
-+  // behind a fire waits with 19 free tags, because that fire is taken as eight tags.
++  // waits at e to e + 2, and fires at e + 3, and so does a group of one. A group of eight right
++  // behind two fires waits with 19 free tags, because the registered rule wanted 28 before them.
 +  task automatic test_reserve_returns();
 +    int gids[20];
 +    int held;
@@ -535,7 +566,7 @@
    // run
  
    task automatic engine_loop();
-@@ -2800,6 +3129,16 @@
+@@ -2800,6 +3160,16 @@
      verbose = $test$plusargs("verbose");
      void'($value$plusargs("edge_limit=%d", edge_limit));
      void'($value$plusargs("num_ckpt=%d", want_ckpt));
@@ -552,7 +583,7 @@
      rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
      if (rng_state == 0) rng_state = 1;
      for (int i = 0; i < 8; i++) void'(rnd());
-@@ -2830,7 +3169,8 @@
+@@ -2830,7 +3200,8 @@
  
      power_on();
      started = 1'b1;
@@ -562,7 +593,7 @@
        fail($sformatf("unknown test %s", test_name));
      end
      wait (finished);
-@@ -2914,5 +3254,37 @@
+@@ -2914,5 +3285,37 @@
        finished = 1'b1;
      end
    end
