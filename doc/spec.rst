@@ -625,11 +625,60 @@ Revision A1 of the speed grade
 ------------------------------
 
 Revision A1 of the speed grade 1000 is revision A0 with fire rule 8 of
-section Revision B0 and nothing else. It has no zero tag, so tags 64 to 191
-are free after reset, the free count is 128, tag 191 is an ordinary tag and the
-reserved bit only passes through. At the full rate the count of rule 8 is
-128 - 8R - 8, which must be at least 12, so rule 8 allows 13 edges where rule
-1 allows 14, and the ROB must retire each micro-op within seven cycles of
-sampling it at the dispatch port, as in revision B0. The testbench checks
-revision A1 with ``+revision=a1``, which enables the checks of rule 8 and of
-the bound of 4 free tags at every edge, with 128 tags and no zero idiom.
+section Revision B0 in a registered form, and nothing else. It has no zero
+tag, so tags 64 to 191 are free after reset, the free count is 128, tag 191 is
+an ordinary tag and the reserved bit only passes through.
+
+Registered rule 8. The fire decision must settle about 200 ps after the clock
+edge, and the registers that rule 8 reads take most of that, so revision A1
+decides the rule one edge early into a flop (``reserve_ok``) whose output is
+the last input of the fire decision. The flop has no reset and loads at every
+edge from the free count, the rename register's valid bit and the log:
+
+====================  ================  ===================================
+group in C            valid bit         ``reserve_ok`` at the next edge
+====================  ================  ===================================
+fires                 set               free count at least 28
+fires                 clear             free count at least 20
+does not fire         set               free count at least 20, or no row
+                                        in flight
+does not fire         clear             free count at least 12, or no row
+                                        in flight
+====================  ================  ===================================
+
+A group in C fires only if ``reserve_ok`` is set, in addition to fire rules 1
+to 7. The thresholds follow from one fact. The free count of the next cycle is
+the number of tags in the free vector and the pick register in this cycle,
+which is at least the free count of this cycle less eight when the valid bit
+is set, because a fire takes at most eight tags and returns only add. A fire
+in this cycle sets the valid bit of the next, in which rule 8 of revision B0
+wants 20, so the flop wants 28 behind a fire and 20 otherwise. Without a fire
+the next valid bit is clear and rule 8 wants 12. An empty log stays empty
+without a fire, because only a fire moves the head forward, and a recovery
+that sets the head holds fire rule 3 in the next cycle. A set flop therefore
+implies rule 8 of revision B0 in the cycle in which it is used, and revision
+A1 never lets a group into the reserve that revision B0 would hold. While the
+reset is held no group fires and the log is empty, so the flop is set from the
+second reset edge on, and the first group after reset sees it set.
+
+The registered rule holds a group one cycle longer than rule 8 of revision B0
+after every change of the free count. With rows in flight, 11 tags in the free
+vector and the pick register and eight returned at edge ``e``, a waiting group
+fires at ``e + 3``, whatever its ``need``. A group of one behind a group
+without destination, with 12 tags, fires three edges after it.
+
+Throughput in revision A1. A tag comes back ``R`` edges after its fire, where
+``R`` is the ROB's retire time plus six, as in revision B0. With a fire of
+eight tags at every edge the free count is 128 - 8R, and the flop wants 28
+behind two fires, so R must be at most (128 - 28) / 8 = 12.5, that is 12
+edges, where the combinational rule allowed 13 and fire rule 1 allows 14. The
+ROB must therefore retire each micro-op within six cycles of sampling it at
+the dispatch port. The registered rule holds back eight more tags than the
+combinational one at the full rate, and that costs the cycle. The rename
+latency stays four cycles.
+
+The testbench checks revision A1 with ``+revision=a1``. At every fire with
+rows in flight it checks rule 8 of revision B0 on its own count and the
+registered rule on the count of one cycle earlier, and at every edge the bound
+of 4 free tags, with 128 tags and no zero idiom. The workload's ROB retires
+six cycles after the dispatch port.
