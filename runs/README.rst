@@ -97,10 +97,11 @@ with ideal clocks and fan-out wires (``reports/results.txt``). Synthesis does
 not time hold and does not route, so hold, overflow and DRC count are empty.
 The area includes the eight banks (659.3 um2).
 
-Runs a1-bench-1, a1-coverage-1, a1-bench-2, a1-coverage-2 and ci-a1-1, the
-testbench, coverage and mutants of revision A1 of the speed grade on its
-patched sources, place no layout and have no row. They are recorded in
-``a1-bench.rst``.
+Runs a1-bench-1 to a1-bench-3, a1-coverage-1 to a1-coverage-3, ci-a1-1 and
+ci-a1-2, the testbench, coverage and mutants of revision A1 of the speed grade
+on its patched sources, and runs a1-proof-1, a1-xprop-1 and a1-synth-1, the
+proof of its registered rule 8, its reset check and its synthesis, place no
+layout and have no row. They are recorded in ``a1-bench.rst``.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).

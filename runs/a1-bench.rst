@@ -1,6 +1,11 @@
 Testbench of revision A1 of the speed grade
 ===========================================
 
+Runs a1-bench-1 and a1-bench-2 below tested fire rule 8 in its combinational
+form (``eco/b0-reserve.patch``). From run a1-bench-3 on, revision A1 takes the
+registered form of ``eco/a1-reserve.patch``, described at the end of this
+record.
+
 Revision A1 of the speed grade 1000 is revision A0 with fire rule 8 alone
 (``eco/b0-reserve.patch``) and 128 free tags. The B0 bench setting could not
 serve it: ``+revision=b0`` also expects the zero idiom and the 127-tag pool,
@@ -61,44 +66,45 @@ Checks seen failing
 The bench was built as the sign-off's bench check builds it, on copies of
 the A1 sources with one change each, and run with ``+revision=a1``:
 
-===========================  ==============================================  ==========================================
-copy                         first failure                                   runs that passed
-===========================  ==============================================  ==========================================
-A0 RTL, no rule 8            count of rule 8 at a fire (a1, full,            workload, random seed 1
-                             commit and each reserve run)
-threshold 11 instead of 12   count of rule 8 at a fire (a1, commit)          full, workload, random seed 1
-behind a fire, 19 for 20     count of rule 8 at a fire (a1, random seed 1)   full, workload, commit
-threshold 13 instead of 12   group without destination never presented      a1, workload, commit, random seed 1
-                             (full)
-behind a fire, 21 for 20     stream of the free-list run late at group 15    a1, workload, commit, random seed 1,
-                             (full, with the check of commit 08c01a6)        review; full before that check
-no clause for an empty log   none                                            a1, full, workload, commit, random
-                                                                             seed 1, review
-clause for an empty log      oldest group waits with no record in flight     none of the six
-inverted                     (every run)
-===========================  ==============================================  ==========================================
+==============================  ==============================================  ========================================
+copy                          first failure                                   runs that passed
+============================  ==============================================  ========================================
+28 -> 27 behind a fire        count of rule 8 (a1, commit), free count that   full, workload, random seed 2, review,
+                              loaded rule 8 (random seed 1)                   ckpt
+20 -> 19 behind a fire        count of rule 8 (a1)                            the other seven
+20 -> 19 without a fire       count of rule 8 (a1, commit)                    the other six
+12 -> 11 without a fire       count of rule 8 (a1, commit)                    the other six
+20 -> 21 behind a fire        none                                            all eight
+no clause for an empty log    none                                            all eight
+============================  ==============================================  ========================================
 
-The A1 reserve traces of the reference model (``a1_reserve_flush``,
-``a1_empty_log_flushall``) pass, and each of their six partners fails at its
-marked line (``make model``: 144 passed, 25 of them for A1).
+The model's A1 traces were regenerated for the registered rule, and each of
+their seven partners fails at its marked line (``make model``: 151 passed, 32
+of them for A1). The partners ``stream`` and ``behind`` obey the
+combinational rule and fail only on the registered one.
 
 Open
 ----
 
-- The bound of 4 free tags at every edge was never seen failing on its own.
-  Every fire that breaks it also breaks the count of rule 8, which the bench
-  checks at the same edge and first.
-- A rule 8 without the clause for an empty log passed every run. The
-  specification expects such a design to hold a group for one more cycle at
-  the first edge after a flush-all, and no run was found to show it.
-- Two mutants survive, as in A0 and the grade. The stuck bit 1 of the
-  register compare in the retirement map entry of ``v11.lo`` is on the
-  record of lane 1, which holds a hi half whenever it is valid, so no legal
-  input reaches it. The debug-index compare of the bank read enable of lane 4 stuck at 1
-  adds a read of that bank at each debug read. No better test was written
-  for either in these runs.
-- With the reserve, the checkpoint passes of the commit run give out all
-  tags but four, so the highest tags are not always given out after a
-  checkpoint, and the flood of the review and commit runs stops eight tags
-  short of an empty list.
+- The proof assumes that an empty log stays empty without a fire unless busy
+  is high in the next cycle. The bench cannot see the log's rows inside the
+  unit and does not assert it, and no proof of it over the log, commit and
+  recovery was made. It rests on the RTL (the head moves forward only on a
+  fire, and a recovery that sets the head holds busy in the next cycle) and on
+  a ROB that names only dispatched records.
+- An attempt to prove the whole unit was not made. Its clock gates need a
+  multiclock proof, and its ROB interface needs a model of the ROB.
+- The registered check of the bench was seen failing on its own only with 27
+  for 28. For the other thresholds the check of rule 8 of revision B0 failed
+  first, at the same or an earlier fire.
+- A flop that wants 21 instead of 20 behind a fire with the valid bit clear,
+  which is stricter than the rule, passed all eight runs. No run fires a
+  group in the cycle after a fire made on a free count of exactly 20 to 27
+  with no fire before it, and no better test was written in these runs.
+- A flop without the clause for an empty log passed all eight runs, as the
+  combinational rule without it did in run a1-bench-2.
+- The bench patch keeps the bound of 4 free tags at every edge and the check
+  of the oldest group, which were not seen failing on their own here, as in
+  the runs above.
 - The layout of A1 and its equivalence with the A1 netlist were not run here.
+
