@@ -66,7 +66,143 @@ Checks seen failing
 The bench was built as the sign-off's bench check builds it, on copies of
 the A1 sources with one change each, and run with ``+revision=a1``:
 
-==============================  ==============================================  ========================================
+===========================  ==============================================  ==========================================
+copy                         first failure                                   runs that passed
+===========================  ==============================================  ==========================================
+A0 RTL, no rule 8            count of rule 8 at a fire (a1, full,            workload, random seed 1
+                             commit and each reserve run)
+threshold 11 instead of 12   count of rule 8 at a fire (a1, commit)          full, workload, random seed 1
+behind a fire, 19 for 20     count of rule 8 at a fire (a1, random seed 1)   full, workload, commit
+threshold 13 instead of 12   group without destination never presented      a1, workload, commit, random seed 1
+                             (full)
+behind a fire, 21 for 20     stream of the free-list run late at group 15    a1, workload, commit, random seed 1,
+                             (full, with the check of commit 08c01a6)        review; full before that check
+no clause for an empty log   none                                            a1, full, workload, commit, random
+                                                                             seed 1, review
+clause for an empty log      oldest group waits with no record in flight     none of the six
+inverted                     (every run)
+===========================  ==============================================  ==========================================
+
+The A1 reserve traces of the reference model (``a1_reserve_flush``,
+``a1_empty_log_flushall``) pass, and each of their six partners fails at its
+marked line (``make model``: 144 passed, 25 of them for A1).
+
+Open
+----
+
+- The bound of 4 free tags at every edge was never seen failing on its own.
+  Every fire that breaks it also breaks the count of rule 8, which the bench
+  checks at the same edge and first.
+- A rule 8 without the clause for an empty log passed every run. The
+  specification expects such a design to hold a group for one more cycle at
+  the first edge after a flush-all, and no run was found to show it.
+- Two mutants survive, as in A0 and the grade. The stuck bit 1 of the
+  register compare in the retirement map entry of ``v11.lo`` is on the
+  record of lane 1, which holds a hi half whenever it is valid, so no legal
+  input reaches it. The debug-index compare of the bank read enable of lane 4 stuck at 1
+  adds a read of that bank at each debug read. No better test was written
+  for either in these runs.
+- With the reserve, the checkpoint passes of the commit run give out all
+  tags but four, so the highest tags are not always given out after a
+  checkpoint, and the flood of the review and commit runs stops eight tags
+  short of an empty list.
+- The layout of A1 and its equivalence with the A1 netlist were not run here.
+
+Registered rule 8
+-----------------
+
+The combinational rule missed setup on the spares of the grade's base by
+195.8 ps at SS (run a1-trial-1), so revision A1 now decides rule 8 one edge
+early into a flop, with thresholds of 28 and 20 behind a fire and 20 and 12
+otherwise (Argali-REN specification, section Revision A1 of the speed grade).
+The bench patch expects its timing: a held group fires at ``e + 3`` once eight
+tags are back at ``e``, the last group of the free-list stream fires one edge
+late, and a group of one fires three edges behind a group without
+destination. At every fire with rows in flight the bench checks rule 8 of
+revision B0 on its own count, as before, and the registered rule on the count
+of the cycle before edge ``e - 4``, which wants 12 plus eight for each fire at
+edges ``e - 3`` and ``e - 4``.
+
+The registered rule holds back eight more tags at the full rate, so the
+workload's ROB now retires six cycles after the dispatch port. With seven
+cycles the workload run read 7.997 half micro-ops per cycle (23,992 in 3,000
+cycles) and failed its rate check, and with six it read 8.000.
+
+Proof
+-----
+
+Run a1-proof-1 was ``make a1-proof`` on commit 0f95ec5 with the proof files of
+commit 63c8efa. It proves by k-induction (depth 4, yices) that, from reset,
+every fire of the rename stage meets rule 8 of revision B0 in the same cycle.
+The proof holds the RTL of the rename stage and of the free list from the
+patched sources, so the lag of the free count, the eight tags of a fire at
+most, the bound of 8 on the pick count and the valid bit come from the RTL.
+It assumes one fact of the log, commit and recovery, which it leaves out: a
+reset empties the log, and an empty log without a fire stays empty in the next
+cycle unless busy is high there. The decode inputs, credits, busy, hold, the
+map and every return to the free list are free. The rename register's data
+flops, which are clocked by the clock gate, step at every edge in the proof,
+and none of them reaches the fire decision. Three copies with one threshold
+one off fail the same proof in bounded mode from reset (depth 24)::
+
+  prove: PASS 0 269, 262.41 s
+  fire27: FAIL 2 220, 212.43 s      (28 -> 27, assertion fails at step 17)
+  fire19: FAIL 2 260, 252.18 s      (20 -> 19 behind a fire, step 18)
+  idle19: FAIL 2 276, 268.03 s      (20 -> 19 without a fire, step 18)
+
+Runs
+----
+
+Runs a1-bench-3 and a1-coverage-3 were ``make a1-bench -j 4`` and ``make
+a1-coverage -j 4`` on commit 63c8efa with the bench patch of commit 990cd0a::
+
+  PASS  design       14 of 14 items passed, 11 s
+  PASS  bench        16 of 16 items passed, 187 s
+  PASS  coverage     3 of 3 items passed, 289 s
+  PASS  mutants      2 of 2 items passed, 527 s
+
+=====================================  =================  =================
+figure                                 a1-bench-2,        a1-bench-3,
+                                       a1-coverage-2      a1-coverage-3
+=====================================  =================  =================
+rule 8                                 combinational      registered
+workload ROB retire time               7 cycles           6 cycles
+bench runs                             12 of 12 pass      12 of 12 pass
+half micro-ops per cycle (workload)    8.0                8.0
+rename latency                         4 cycles           4 cycles
+simulation time of the 12 runs         13.9 s             13.8 s
+lines, branches                        99.7%, 99.7%       99.7%, 99.7%
+mutants, in control logic              29 of 30, 19 of    29 of 30, 19 of
+                                       20 (96.7%, 95.0%)  20 (96.7%, 95.0%)
+=====================================  =================  =================
+
+Run ci-a1-2 was the CI step alone, ``make ci-signoff-a1-bench``, on commit
+d2d0e4d. It passed in 215 s (lock, design and bench). The step expects the CI
+folder ``build/ci``, which ``make ci`` makes, and in an empty build folder its
+first attempt ended at once, unable to write its log there. It passed once the
+folder was made.
+
+Run a1-xprop-1 was the four-state reset check on the A1 sources
+(``scripts/xprop.py`` with ``ren.sv`` and ``ren_rename.sv`` replaced by the
+patched copies). It passed on all 9 runs with one signature, and the flop of
+the registered rule, which has no reset, leaves no unknown at the outputs.
+Run a1-synth-1 (``make a1-synth`` on commit 2d51465) built the A1 netlist
+with the registered rule: 51,170 cells, 6,044 of them registers.
+
+The combined run of a1-bench-3 printed ``reserve: 555 STATUS reads, lowest
+free count 5, 58 fires within 4 tags of the count of rule 8`` and ``reserve
+flush: held group fired before the flush 2 times, cancelled 14 times``. The
+survivors are the two of run a1-coverage-2, and no mutant was drawn in the
+registered rule.
+
+Checks seen failing on the registered rule
+------------------------------------------
+
+The bench was built on copies of the A1 sources with one threshold of the
+flop changed, and eight runs were made with ``+revision=a1`` (a1, full,
+workload, commit, random seeds 1 and 2, review, ckpt):
+
+============================  ==============================================  ========================================
 copy                          first failure                                   runs that passed
 ============================  ==============================================  ========================================
 28 -> 27 behind a fire        count of rule 8 (a1, commit), free count that   full, workload, random seed 2, review,
@@ -83,8 +219,8 @@ their seven partners fails at its marked line (``make model``: 151 passed, 32
 of them for A1). The partners ``stream`` and ``behind`` obey the
 combinational rule and fail only on the registered one.
 
-Open
-----
+Open on the registered rule
+---------------------------
 
 - The proof assumes that an empty log stays empty without a fire unless busy
   is high in the next cycle. The bench cannot see the log's rows inside the
@@ -92,8 +228,8 @@ Open
   recovery was made. It rests on the RTL (the head moves forward only on a
   fire, and a recovery that sets the head holds busy in the next cycle) and on
   a ROB that names only dispatched records.
-- An attempt to prove the whole unit was not made. Its clock gates need a
-  multiclock proof, and its ROB interface needs a model of the ROB.
+- No proof of the whole unit was tried. Its clock gates need a multiclock
+  proof, and its ROB interface needs a model of the ROB.
 - The registered check of the bench was seen failing on its own only with 27
   for 28. For the other thresholds the check of rule 8 of revision B0 failed
   first, at the same or an earlier fire.
@@ -103,8 +239,6 @@ Open
   with no fire before it, and no better test was written in these runs.
 - A flop without the clause for an empty log passed all eight runs, as the
   combinational rule without it did in run a1-bench-2.
-- The bench patch keeps the bound of 4 free tags at every edge and the check
-  of the oldest group, which were not seen failing on their own here, as in
-  the runs above.
+- The bound of 4 free tags at every edge and the check of the oldest group
+  were not seen failing on their own here, as in the runs above.
 - The layout of A1 and its equivalence with the A1 netlist were not run here.
-
