@@ -8,6 +8,7 @@ import argparse
 import fnmatch
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -35,6 +36,11 @@ PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 # hold repair strings buffers into the chains
 BUFFER_DEPTH = 32
+# spare cells (the architecture's section on spare cells): named spare_CLUSTER_N or spare_CLUSTER_tieN, fixed,
+# at most SPARE_AREA_PCT of the logic area, and no core cell more than about 20 um from one, taken as 22 um
+# unless the settings give SPARE_REACH_UM
+SPARE_NAME = re.compile(r"^spare_(.*)_(?:tie)?\d+$")
+SPARE_REACH_UM = 22.0
 
 
 def tokens(text):
@@ -81,6 +87,7 @@ class Design:
 
     def _components(self):
         self.components = {}
+        self.status = {}
         for statement in statements(self.parts["COMPONENTS"]):
             words = tokens(statement)
             name, master = unescape(words[1]), words[2]
@@ -88,6 +95,7 @@ class Design:
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER", "FIRM"):
                     place = (int(words[index + 2]) / self.dbu, int(words[index + 3]) / self.dbu, words[index + 5])
+                    self.status[name] = word
             self.components[name] = (master, place)
 
     def _pins(self):
@@ -557,6 +565,56 @@ def check_settings(settings, report):
                  "keep-out, scan chains and corners as targeted")
 
 
+def check_spares(design, settings, report):
+    if "SPARE_AREA_PCT" not in settings:
+        return
+    spares = {name: cell for name, cell in design.components.items() if SPARE_NAME.match(name)}
+    logic = {name: cell for name, cell in design.components.items() if name not in spares
+             and cell[0] != BANK and not PHYSICAL_CELLS.match(cell[0])}
+    if not spares or not logic:
+        raise ValueError(f"{len(spares)} spare cells and {len(logic)} logic cells")
+    unplaced = [name for name, (_, place) in {**spares, **logic}.items() if place is None]
+    if unplaced:
+        raise ValueError(f"{len(unplaced)} cells without a place, {unplaced[0]} first")
+    sizes = design.sizes
+
+    def area(cells):
+        return sum(sizes[master][0] * sizes[master][1] for master, _ in cells.values())
+    spare_area, logic_area = area(spares), area(logic)
+    share = 100 * spare_area / logic_area
+    clusters = sorted({SPARE_NAME.match(name).group(1) for name in spares})
+    limit = float(settings["SPARE_AREA_PCT"])
+    report.check("spare area", share <= limit, f"{len(spares)} spare cells in {len(clusters)} clusters, "
+                 f"{spare_area:.2f} um2, {share:.2f}% of the logic area of {logic_area:.1f} um2 (limit {limit}%)")
+    loose = sorted(name for name in spares if design.status.get(name) != "FIXED")
+    report.check("spares fixed", not loose, "every spare cell is FIXED" if not loose
+                 else f"{len(loose)} not FIXED, {loose[0]} first")
+    tile = 5.0
+    buckets = {}
+    for _, place in spares.values():
+        buckets.setdefault((int(place[0] // tile), int(place[1] // tile)), []).append(place[:2])
+    reach = max(abs(key[axis]) for key in buckets for axis in (0, 1)) + 2 * int(max(design.die) // tile) + 2
+
+    def nearest(x, y):
+        column, row = int(x // tile), int(y // tile)
+        best = math.inf
+        for ring in range(reach):
+            if best <= (ring - 1) * tile:
+                break
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) == ring:
+                        for px, py in buckets.get((i, j), ()):
+                            best = min(best, math.hypot(px - x, py - y))
+        return best
+    distance, name = max((nearest(*logic[name][1][:2]), name) for name in logic)
+    place = logic[name][1]
+    reach_limit = float(settings.get("SPARE_REACH_UM", SPARE_REACH_UM))
+    report.check("spare reach", distance <= reach_limit,
+                 f"largest distance from a core cell to a spare cell {distance:.1f} um ({name} at "
+                 f"{place[0]:.1f}, {place[1]:.1f}; limit {reach_limit} um)")
+
+
 def check_layers(design, settings, report):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report.check("routing layers", (low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
@@ -605,6 +663,8 @@ def main():
         check_scan(design, report, settings.get("SCAN_SYNC_PATTERN", "*sync*"))
         check_settings(settings, report)
         check_layers(design, settings, report)
+        design.sizes = sizes
+        check_spares(design, settings, report)
         check_flavours(design, report)
     except (OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")

@@ -33,11 +33,16 @@ checks-grade: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	$(call grade_targets,$(FINAL_DEF))
 	python3 scripts/xprop.py --netlist $(NETLIST) --out $(BUILD)/checks/xprop-synth
 
-# the targets at placement, which must fail on a moved outline
+# the targets at placement, which must fail on a moved outline, a smaller spare budget and a shorter reach
 .PHONY: targets-grade
 targets-grade: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(call grade_targets,$<)
 	! $(call grade_targets,$<) --settings tests/cases/bad_outline.mk > /dev/null
+	mkdir -p $(BUILD)/checks
+	{ ! $(call grade_targets,$<) --settings tests/cases/bad_spare_area.mk > $(BUILD)/checks/bad_spare_area.txt; } \
+		&& grep '^FAIL spare area' $(BUILD)/checks/bad_spare_area.txt
+	{ ! $(call grade_targets,$<) --settings tests/cases/bad_spare_reach.mk > $(BUILD)/checks/bad_spare_reach.txt; } \
+		&& grep '^FAIL spare reach' $(BUILD)/checks/bad_spare_reach.txt
 
 early-grade: $(FLOW_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff/g$(GRADE)-early
