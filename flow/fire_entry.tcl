@@ -62,7 +62,7 @@ if {[llength $fire_loads] == 0} {
 }
 
 set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_SL] fire_entry_tie]
-set tie_net [odb::dbNet_create $block fire_entry_tie]
+set tie_net [odb::dbNet_create $block fire_entry_tie_hi]
 [$tie findITerm H] connect $tie_net
 set entry [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_SL] fire_entry]
 set entry_net [odb::dbNet_create $block fire_entry_hold_n]

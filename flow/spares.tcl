@@ -286,7 +286,7 @@ foreach {name point cell_set} $clusters {
   set tie_count 0
   for {set first 0} {$first < [llength $inputs]} {incr first $ties_per_cell} {
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_SL] spare_${name}_tie$tie_count]
-    set net [odb::dbNet_create $block spare_${name}_tie$tie_count]
+    set net [odb::dbNet_create $block spare_${name}_tie${tie_count}_lo]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $ties_per_cell - 1}]] {
       $iterm connect $net
