@@ -174,7 +174,7 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off of both revisions and the speed grade, each with the own checks beside it
+# sign-off of both revisions, the speed grade and its revision A1, each with the own checks beside it
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -183,8 +183,9 @@ signoff:
 	a0=0; $(MAKE) --no-print-directory signoff-a0 || a0=$$?; \
 	b0=0; $(MAKE) --no-print-directory signoff-b0 || b0=$$?; \
 	g1000=0; $(MAKE) --no-print-directory signoff-1000 || g1000=$$?; \
-	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0, grade 1000 exit $$g1000"; \
-	[ $$a0 -eq 0 ] && [ $$b0 -eq 0 ] && [ $$g1000 -eq 0 ]
+	a1=0; $(MAKE) --no-print-directory signoff-a1 || a1=$$?; \
+	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0, grade 1000 exit $$g1000, grade 1000 A1 exit $$a1"; \
+	[ $$a0 -eq 0 ] && [ $$b0 -eq 0 ] && [ $$g1000 -eq 0 ] && [ $$a1 -eq 0 ]
 
 signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \

@@ -658,8 +658,9 @@ without a fire, because only a fire moves the head forward, and a recovery
 that sets the head holds fire rule 3 in the next cycle. A set flop therefore
 implies rule 8 of revision B0 in the cycle in which it is used, and revision
 A1 never lets a group into the reserve that revision B0 would hold. While the
-reset is held no group fires and the log is empty, so the flop is set from the
-second reset edge on, and the first group after reset sees it set.
+reset is held the flop loads as without a fire, as the valid bit does, and the
+log is empty, so the flop is set from the second reset edge on, and the first
+group after reset sees it set.
 
 The registered rule holds a group one cycle longer than rule 8 of revision B0
 after every change of the free count. With rows in flight, 11 tags in the free

@@ -41,7 +41,7 @@
 +  // four tags stay back for the oldest group
 +  // Rule 8 is decided one edge early into a flop, because the fire decision has no time left for the
 +  // compare. By the next cycle a fire of this one can have taken eight more tags, while returns only
-+  // add, so a fire raises both thresholds by eight.
++  // add, so a fire raises both thresholds by eight. In reset no fire counts, as for the R valid bit.
 +  logic reserve_ok;
 +  logic reserve_fired;
 +  logic reserve_idle;
@@ -50,7 +50,7 @@
 +  assign reserve_idle = (rows == 5'd0) | (free_count >= (r_valid ? 8'd20 : 8'd12));
 +
 +  always_ff @(posedge clk) begin
-+    reserve_ok <= fire ? reserve_fired : reserve_idle;
++    reserve_ok <= (fire & ~rst) ? reserve_fired : reserve_idle;
 +  end
 +
    // fire rule

@@ -1,7 +1,11 @@
 # revision A1 of the speed grade: fire rule 8 on the spare cells of the grade's routed base, metal only
 A1_DIR := build/a1
 A1_ECO := $(A1_DIR)/eco
-A1_GATE_PS := 150
+A1_FINAL_DEF := $(A1_DIR)/flow/$(TOP)_final.def
+A1_FINAL_GDS := $(A1_DIR)/flow/$(TOP).gds
+# the gate module's clock: the fire decision arrives late in the cycle, the register outputs early
+A1_GATE_PS := 300
+A1_LATE_INPUTS := fire=220
 A1_SPARE_MASTERS := $(addsuffix _ASAP7_75t_SL,INVx1 BUFx2 NAND2xp5 NOR2xp33 NAND3xp33 NOR3xp33 AOI21xp5 OAI21xp5 \
 	AOI211xp5 OAI211xp5 AOI22xp5 XNOR2xp5)
 
@@ -12,29 +16,21 @@ A1_START := $(FLOW_RESULTS)/6_final.odb
 A1_FLOW := $(A1_ECO)/flow/results/asap7/$(TOP)/base
 A1_SEQ_LIBERTY = $(foreach flavour,RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 
-a1-eco: $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
+a1-eco: $(A1_FINAL_DEF) $(A1_FINAL_GDS)
 
-# the A0 sources with the reserve patch alone, and their reference
-$(A1_DIR)/reserve/src/.applied: $(RTL) eco/b0-reserve.patch
-	rm -rf $(@D)
+# the reference of the A1 sources (the A0 sources with the registered rule 8, eco/a1-source.mk)
+$(A1_DIR)/reserve/reference/$(TOP).v: $(A1_SRC)/.applied $(NETLIST)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	patch -p1 -s -d $(@D) < eco/b0-reserve.patch
-	touch $@
-
-$(A1_DIR)/reserve/reference/$(TOP).v: $(A1_DIR)/reserve/src/.applied $(NETLIST)
-	mkdir -p $(@D)
-	$(call reference,$@,$(TOP),,$(addprefix $(A1_DIR)/reserve/src/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+	$(call reference,$@,$(TOP),,$(addprefix $(A1_SRC)/,$(RTL)),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
 
 # the gate module on the spare masters
 $(A1_ECO)/stamps/gates.sum: FORCE
-	$(call content_stamp,eco/gates/reserve_entry.sv tools/eco_spare_gates.tcl tools/eco.mk,$(A1_GATE_PS) $(A1_SPARE_MASTERS) $(SYNTH_VERSION))
+	$(call content_stamp,eco/gates/reserve_registered.sv tools/eco_spare_gates.tcl tools/eco.mk,$(A1_GATE_PS) $(A1_LATE_INPUTS) $(A1_SPARE_MASTERS) $(SYNTH_VERSION))
 
 $(A1_ECO)/gates.v: $(A1_ECO)/stamps/gates.sum
-	$(call eco_spare_gates,$@,reserve_entry,eco/gates/reserve_entry.sv,$(A1_GATE_PS),$(A1_SPARE_MASTERS))
+	ECO_LATE_INPUTS='$(A1_LATE_INPUTS)' $(call eco_spare_gates,$@,reserve_registered,eco/gates/reserve_registered.sv,$(A1_GATE_PS),$(A1_SPARE_MASTERS))
 
 # each gate on a free spare, proved equal to the patched sources before any layout work
-$(A1_START:.odb=.v) $(A1_START:.odb=.def): $(A1_START) ;
 
 $(A1_ECO)/stamps/splice.sum: $(A1_ECO)/gates.v $(A1_START:.odb=.v) $(A1_START:.odb=.def) FORCE
 	$(call content_stamp,$(A1_START:.odb=.v) $(A1_START:.odb=.def) $(A1_ECO)/gates.v eco/a1.spec \
@@ -81,7 +77,51 @@ $(A1_ECO)/$(TOP).v $(A1_ECO)/$(TOP).def: $(A1_ECO)/$(TOP).gds ;
 $(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP).gds $(A1_DIR)/reserve/reference/$(TOP).v
 	rm -rf $(A1_ECO)/equiv
 	$(call equivalence_from_reset,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$(A1_ECO)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+
+# the files that sign-off reads
+$(A1_FINAL_DEF): $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
+	mkdir -p $(@D)
+	cp $(A1_ECO)/$(TOP).def $@
+
+$(A1_FINAL_GDS): $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
+	mkdir -p $(@D)
+	cp $< $@
+
+# the proof before layout must reject the registered rule with one threshold off by one, spliced the same way
+$(A1_DIR)/mutant/gates.v: tests/cases/a1_off_by_one.sv tools/eco_spare_gates.tcl
+	mkdir -p $(@D)
+	ECO_LATE_INPUTS='$(A1_LATE_INPUTS)' $(call eco_spare_gates,$@,reserve_registered,$<,$(A1_GATE_PS),$(A1_SPARE_MASTERS))
+
+$(A1_DIR)/mutant/eco.v: $(A1_DIR)/mutant/gates.v $(A1_START:.odb=.v) $(A1_START:.odb=.def) eco/a1.spec flow/eco/spare_splice.py
+	python3 flow/eco/spare_splice.py --layout $(A1_START:.odb=.v) --def $(A1_START:.odb=.def) --gates $< \
+		--spec eco/a1.spec --prefix a1 --liberty $$(cat $(SYNTH_DIR)/libraries.txt) $(A1_SEQ_LIBERTY) \
+		--netlist $@ --tcl $(@D)/patch.tcl --summary $(@D)/splice.json
+
+$(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco.v $(A1_DIR)/reserve/reference/$(TOP).v
+	rm -rf $(@D)/prove $@
+	{ $(call equivalence_from_reset,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) || true; }
+	tail -n 1 $(@D)/prove/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/prove/run.log
+	touch $@
+
+# sign-off of A1 with its own checks: four-state reset on the netlist of the A1 layout, scan shift through every
+# chain, the targets of the floorplan on its final layout, the proof of the registered rule with its three
+# thresholds one off, and the proof of the spliced netlist with a threshold one off
+.PHONY: signoff-a1-grade checks-a1-grade
+signoff-a1-grade: $(A1_SRC)/.applied $(A1_NETLIST) $(A1_FINAL_DEF) $(A1_FINAL_GDS)
+	status=0; signoff run signoff/ren_1000_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/a1 || status=$$?; \
+	$(MAKE) --no-print-directory -k GRADE=1000 checks-a1-grade || status=1; exit $$status
+
+checks-a1-grade: $(A1_FINAL_DEF) $(A1_ECO)/$(TOP).v $(A1_DIR)/mutant/rejected
+	python3 scripts/xprop.py --netlist $(A1_ECO)/$(TOP).v --out $(A1_DIR)/checks/xprop-final
+	python3 scripts/scan_shift.py $(A1_ECO)/$(TOP).v --out $(A1_DIR)/checks/scan
+	$(call grade_targets,$(A1_FINAL_DEF))
+	$(MAKE) --no-print-directory a1-proof
 else
-a1-eco:
-	$(MAKE) --no-print-directory GRADE=1000 a1-eco
+a1-eco signoff-a1-grade checks-a1-grade:
+	$(MAKE) --no-print-directory GRADE=1000 $@
 endif
+
+.PHONY: signoff-a1
+signoff-a1:
+	$(MAKE) --no-print-directory GRADE=1000 signoff-a1-grade

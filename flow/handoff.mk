@@ -7,6 +7,8 @@ HANDOFF_B0_DB ?= build/b0/eco2/ren.odb
 HANDOFF_B0_GDS ?= build/b0/eco2/ren.gds
 HANDOFF_G1000_DB ?= build/g1000/flow/results/asap7/ren/base/6_final.odb
 HANDOFF_G1000_GDS ?= build/g1000/flow/ren.gds
+HANDOFF_A1_DB ?= build/a1/eco/ren.odb
+HANDOFF_A1_GDS ?= build/a1/flow/ren.gds
 
 # constraints of each revision and mode
 HANDOFF_A0_SDC_func ?= constraints/func.sdc
@@ -15,6 +17,8 @@ HANDOFF_B0_SDC_func ?= constraints/func.sdc
 HANDOFF_B0_SDC_shift ?= constraints/shift.sdc
 HANDOFF_G1000_SDC_func ?= grade1000/constraints/func.sdc
 HANDOFF_G1000_SDC_shift ?= grade1000/constraints/shift.sdc
+HANDOFF_A1_SDC_func ?= grade1000/constraints/func.sdc
+HANDOFF_A1_SDC_shift ?= grade1000/constraints/shift.sdc
 
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
@@ -124,6 +128,7 @@ endef
 $(eval $(call handoff_revision,a0))
 $(eval $(call handoff_revision,b0))
 $(eval $(call handoff_revision,g1000))
+$(eval $(call handoff_revision,a1))
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0 handoff-g1000
+handoff: handoff-a0 handoff-b0 handoff-g1000 handoff-a1

@@ -27,6 +27,9 @@ set_thread_count 1
 read_rtl -top $top $source
 create_clock -name eco -period $period
 set_input_delay 0 -clock eco [all_inputs]
+foreach {port delay} [split [expr {[info exists ::env(ECO_LATE_INPUTS)] ? $::env(ECO_LATE_INPUTS) : ""}] " ="] {
+  set_input_delay $delay -clock eco [get_ports $port]
+}
 set_output_delay 0 -clock eco [all_outputs]
 
 synthesize

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from netlist import Netlist, read_liberty
-from splice import bits_of, fail, flop_pin_nets, read_spec, statement_spans
+from splice import fail, flop_of, flop_pin_nets, statement_spans
 
 
 # places of the instances of a DEF, in um, by the names that the netlist uses
@@ -20,6 +20,33 @@ def read_places(path):
         name = match.group(1).replace("\\", "")
         places[name] = (int(match.group(3)) / units, int(match.group(4)) / units, match.group(2))
     return places
+
+
+# the specification names each port of the gate module once, bit 0 of the port first
+# input PORT register FLOPS    the QN output of each flop whose instance name is NAME[i]$...
+# input PORT dnet FLOPS        the net on the D pin of each flop
+# output PORT pin INST PIN     the pin leaves its net and takes the port
+# output PORT flop INST PIN    a free spare flop takes the port on its D pin, so that it holds the value of the
+#                              register that the sources have there; the scan flop has an inverted output alone,
+#                              so a spare inverter follows it, and the pin leaves its net and takes the inverter's
+SHAPES = {("input", "register"): 4, ("input", "dnet"): 4, ("output", "pin"): 5, ("output", "flop"): 5}
+
+
+def read_spec(path):
+    inputs, outputs = {}, {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or SHAPES.get((words[0], words[2])) != len(words):
+            fail(f"{path}:{number}: can't read '{line.strip()}'")
+        (inputs if words[0] == "input" else outputs)[words[1]] = words[2:]
+    return inputs, outputs
+
+
+def clock_domain(layout, name):
+    net = layout.cells[name][1].get("CLK", [""])[0]
+    return "hclk" if "hclk" in net else "clk" if re.search(r"(^|_)clk$", net) else ""
 
 
 def cluster_of(name):
@@ -60,18 +87,17 @@ def main():
     # module ports to layout nets, each with the place of its driver or load
     bound, anchors = {}, {}
     for port, (kind, *words) in inputs.items():
-        if kind != "register":
-            fail(f"input {port}: a metal-only change reads register outputs alone")
-        nets = flop_pin_nets(layout, words[0], "QN")
+        nets = flop_pin_nets(layout, words[0], "QN" if kind == "register" else "D")
         if len(nets) != len(port_bits(port)):
             fail(f"port {port} has {len(port_bits(port))} bits and {words[0]} {len(nets)}")
         for bit, net in zip(port_bits(port), nets):
             bound[bit] = net
-            anchors[bit] = places[layout.driver[net][0]][:2]
+            anchors[bit] = places[layout.driver[net][0] if kind == "register" else flop_of(layout, words[0])][:2]
     moves = []
+    flops = {}
     for port, (kind, *words) in outputs.items():
-        if kind != "pin" or len(port_bits(port)) != 1:
-            fail(f"output {port}: a metal-only change drives one named pin")
+        if len(port_bits(port)) != 1:
+            fail(f"output {port}: a metal-only change drives one named pin from each output")
         instance, pin = words
         if instance not in layout.cells:
             fail(f"no instance {instance} in the layout")
@@ -80,8 +106,11 @@ def main():
             fail(f"{instance} ({master}) has no connected input pin {pin}")
         net = f"{args.prefix}_{port}"
         bound[port] = net
-        anchors[port] = places[instance][:2]
-        moves.append((instance, pin, pins[pin][0], net))
+        if kind == "pin":
+            anchors[port] = places[instance][:2]
+            moves.append((instance, pin, pins[pin][0], net))
+        else:
+            flops[port] = (instance, pin, pins[pin][0])
 
     def net_of(net):
         if net in bound:
@@ -96,14 +125,28 @@ def main():
         if not name.startswith("spare_") or "_tie" in name:
             continue
         outputs_used = [pin for pin in pins if layout.direction(master, pin) == "output"]
-        tied = all(re.fullmatch(r"spare_.*_tie\d+", nets[0]) for pin, nets in pins.items()
+        tied = all(re.fullmatch(r"spare_.*_tie\d+_lo", nets[0]) for pin, nets in pins.items()
                    if layout.direction(master, pin) == "input")
         if not outputs_used and tied and name in places:
             free.setdefault(master, []).append(name)
 
-    # gate places: the mean of the places they connect to, relaxed a few times from the ports
+    # a registered output is a spare flop of the clk domain, placed as a gate between its logic and its load
+    free_flops = sorted(name for name, (master, pins) in layout.cells.items()
+                        if name.startswith("spare_") and master.startswith("SDFH") and name in places
+                        and re.fullmatch(r"spare_.*_tie\d+_lo", pins.get("D", [""])[0]) and clock_domain(layout, name) == "clk")
     gate_cells = sorted(gates.cells.items())
+    for port, (instance, pin, old) in flops.items():
+        gate_cells.append((f"flop_{port}", ("SDFHx1_ASAP7_75t_L", {"D": [port], "QN": [f"{port}_q"]})))
+        gate_cells.append((f"inv_{port}", ("INVx1_ASAP7_75t_SL", {"A": [f"{port}_q"], "Y": [f"{port}_inv"]})))
+        bound[f"{port}_inv"] = f"{args.prefix}_{port}_inv"
+        anchors[f"{port}_inv"] = places[instance][:2]
+    gate_master = {name: cell[0] for name, cell in gate_cells}
+    gate_pins = {name: cell[1] for name, cell in gate_cells}
+
+    # gate places: the mean of the places they connect to, relaxed a few times from the ports
     position = {name: None for name, _ in gate_cells}
+    if not gate_cells:
+        fail("the gate module has no cell")
     neighbours = {}
     for name, (master, pins) in gate_cells:
         for pin, nets in pins.items():
@@ -124,28 +167,38 @@ def main():
     def level(name):
         if name not in depth:
             depth[name] = 0
-            master, pins = gates.cells[name]
-            for pin, nets in pins.items():
-                if gates.direction(master, pin) == "output":
-                    for load, _ in gates.loads.get(nets[0], []):
-                        depth[name] = max(depth[name], level(load) + 1)
+            for pin, nets in gate_pins[name].items():
+                if pin in ("Y", "QN"):
+                    for load in neighbours.get(nets[0], []):
+                        if load != name:
+                            depth[name] = max(depth[name], level(load) + 1)
         return depth[name]
     order = sorted((level(name), name) for name, _ in gate_cells)
 
     assignment = {}
     for _, name in order:
-        master = gates.cells[name][0]
-        candidates = free.get(master, [])
+        master = gate_master[name]
+        candidates = free_flops if name.startswith("flop_") else free.get(master, [])
         if not candidates:
             fail(f"no free spare {master} is left for gate {name}")
         x, y = position[name]
         best = min(candidates, key=lambda spare: (math.hypot(places[spare][0] - x, places[spare][1] - y), spare))
         candidates.remove(best)
         assignment[name] = best
+        if name.startswith("flop_"):
+            bound[f"{name[len('flop_'):]}_q"] = layout.cells[best][1]["QN"][0]
 
-    # rewired connections of each used spare
+    # rewired connections of each used spare; a flop keeps its clock and chain and takes its data input
     edits = {}
+    flop_edits = []
     for name, (master, pins) in gate_cells:
+        if name.startswith("flop_"):
+            port = name[len("flop_"):]
+            spare = assignment[name]
+            instance, pin, old = flops[port]
+            flop_edits.append((spare, "D", layout.cells[spare][1]["D"][0], net_of(port)))
+            moves.append((instance, pin, old, net_of(f"{port}_inv")))
+            continue
         edits[assignment[name]] = (master, {pin: net_of(nets[0]) for pin, nets in pins.items()})
     new_nets = sorted({net for _, connections in edits.values() for net in connections.values()}
                       - set(layout.driver) - set(layout.loads))
@@ -157,7 +210,7 @@ def main():
     for spare, (master, connections) in edits.items():
         pins = ",\n    ".join(f".{pin}({net})" for pin, net in sorted(connections.items()))
         replacements.append((spans[spare], f" {master} {spare} ({pins});"))
-    for instance, pin, old, new in moves:
+    for instance, pin, old, new in moves + flop_edits:
         start, end = spans[instance]
         statement = text[start:end]
         pattern = re.compile(r"\." + pin + r"\(\s*" + re.escape(old if re.fullmatch(r"[\w\[\]]+", old) else "\\" + old + " ")
@@ -181,18 +234,19 @@ def main():
     for spare, (master, connections) in sorted(edits.items()):
         pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
         tcl.append(f"eco_spare {spare} {master} {{{pins}}}")
-    for instance, pin, old, new in moves:
+    for instance, pin, old, new in flop_edits + moves:
         tcl.append(f"eco_pin {{{instance}}} {pin} {{{new}}}")
     Path(args.tcl).write_text("\n".join(tcl) + "\n")
 
+    free["SDFHx1_ASAP7_75t_L (clk)"] = free_flops
     left = {master: len(names) for master, names in sorted(free.items())}
-    used = [{"gate": name, "spare": assignment[name], "master": gates.cells[name][0], "cluster": cluster_of(assignment[name]),
+    used = [{"gate": name, "spare": assignment[name], "master": gate_master[name], "cluster": cluster_of(assignment[name]),
              "level": level(name), "distance_um": round(math.hypot(places[assignment[name]][0] - position[name][0],
                                                                    places[assignment[name]][1] - position[name][1]), 2)}
             for _, name in order]
     summary = {"spares_used": len(used), "used": used, "free_left": left, "free_left_total": sum(left.values()),
                "bound": {bit: bound[bit] for bit in sorted(bound)},
-               "moved_pins": [f"{instance}/{pin}: {old} -> {new}" for instance, pin, old, new in moves]}
+               "moved_pins": [f"{instance}/{pin}: {old} -> {new}" for instance, pin, old, new in flop_edits + moves]}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"spare splice: {len(used)} spares used, {sum(left.values())} left, {len(moves)} pins moved")
 
