@@ -34,7 +34,7 @@ $(A1_ECO)/gates.v: $(A1_ECO)/stamps/gates.sum
 
 $(A1_ECO)/stamps/splice.sum: $(A1_ECO)/gates.v $(A1_START:.odb=.v) $(A1_START:.odb=.def) FORCE
 	$(call content_stamp,$(A1_START:.odb=.v) $(A1_START:.odb=.def) $(A1_ECO)/gates.v eco/a1.spec \
-		flow/eco/spare_splice.py flow/eco/splice.py flow/eco/netlist.py)
+		flow/eco/spare_splice.py flow/eco/splice.py flow/eco/netlist.py flow/eco/name_flops.py)
 
 $(A1_ECO)/eco.v $(A1_ECO)/patch.tcl &: $(A1_ECO)/stamps/splice.sum
 	mkdir -p $(A1_ECO)/reports
@@ -42,9 +42,14 @@ $(A1_ECO)/eco.v $(A1_ECO)/patch.tcl &: $(A1_ECO)/stamps/splice.sum
 		--spec eco/a1.spec --prefix a1 --liberty $$(cat $(SYNTH_DIR)/libraries.txt) $(A1_SEQ_LIBERTY) \
 		--netlist $(A1_ECO)/eco.v --tcl $(A1_ECO)/patch.tcl --summary $(A1_ECO)/reports/splice.json
 
-$(A1_ECO)/prove/run.log: $(A1_ECO)/eco.v $(A1_DIR)/reserve/reference/$(TOP).v
+# the proofs read copies in which the spare flop carries the name of the register that it stands for
+# (flow/eco/name_flops.py), so that they pair the two by name
+$(A1_ECO)/eco_named.v: $(A1_ECO)/eco.v flow/eco/name_flops.py
+	python3 flow/eco/name_flops.py $< --summary $(A1_ECO)/reports/splice.json --out $@
+
+$(A1_ECO)/prove/run.log: $(A1_ECO)/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v
 	rm -rf $(A1_ECO)/prove
-	$(call equivalence_from_reset,$(A1_ECO)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$(A1_ECO)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence_from_reset,$(A1_ECO)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 $(A1_ECO)/stamps/layout.sum: $(A1_ECO)/stamps/splice.sum FORCE
 	$(call content_stamp,$< flow/eco/spare_apply.tcl flow/eco/spare_route.tcl,$(FLOW_VERSION))
@@ -74,9 +79,12 @@ $(A1_ECO)/$(TOP).gds: $(A1_FLOW)/6_1_fill.odb
 $(A1_ECO)/$(TOP).v $(A1_ECO)/$(TOP).def: $(A1_ECO)/$(TOP).gds ;
 
 # the routed netlist against the patched sources
-$(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP).gds $(A1_DIR)/reserve/reference/$(TOP).v
+$(A1_ECO)/$(TOP)_named.v: $(A1_ECO)/$(TOP).gds flow/eco/name_flops.py
+	python3 flow/eco/name_flops.py $(A1_ECO)/$(TOP).v --summary $(A1_ECO)/reports/splice.json --out $@
+
+$(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP)_named.v $(A1_DIR)/reserve/reference/$(TOP).v
 	rm -rf $(A1_ECO)/equiv
-	$(call equivalence_from_reset,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$(A1_ECO)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence_from_reset,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 # the files that sign-off reads
 $(A1_FINAL_DEF): $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
@@ -97,7 +105,10 @@ $(A1_DIR)/mutant/eco.v: $(A1_DIR)/mutant/gates.v $(A1_START:.odb=.v) $(A1_START:
 		--spec eco/a1.spec --prefix a1 --liberty $$(cat $(SYNTH_DIR)/libraries.txt) $(A1_SEQ_LIBERTY) \
 		--netlist $@ --tcl $(@D)/patch.tcl --summary $(@D)/splice.json
 
-$(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco.v $(A1_DIR)/reserve/reference/$(TOP).v
+$(A1_DIR)/mutant/eco_named.v: $(A1_DIR)/mutant/eco.v flow/eco/name_flops.py
+	python3 flow/eco/name_flops.py $< --summary $(@D)/splice.json --out $@
+
+$(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v
 	rm -rf $(@D)/prove $@
 	{ $(call equivalence_from_reset,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) || true; }
 	tail -n 1 $(@D)/prove/run.log

@@ -11,4 +11,4 @@ input fire dnet u_rename.r_valid
 # a free spare flop of the clk domain takes the next value of the rule, and its output, through a spare
 # inverter (the scan flop has an inverted output alone), replaces the
 # tie-high input of the entry gate
-output reserve_next flop fire_entry B
+output reserve_next flop fire_entry B u_rename.reserve_ok

@@ -29,7 +29,11 @@ def read_places(path):
 # output PORT flop INST PIN    a free spare flop takes the port on its D pin, so that it holds the value of the
 #                              register that the sources have there; the scan flop has an inverted output alone,
 #                              so a spare inverter follows it, and the pin leaves its net and takes the inverter's
-SHAPES = {("input", "register"): 4, ("input", "dnet"): 4, ("output", "pin"): 5, ("output", "flop"): 5}
+# output PORT flop INST PIN REG  the same, where REG names the register of the sources that the flop stands
+#                              for: the summary lists it, and flow/eco/name_flops.py gives the flop that name
+#                              in a copy of a netlist for the proofs, so that they pair the two registers by
+#                              name (they still prove them equal)
+SHAPES = {("input", "register"): (4,), ("input", "dnet"): (4,), ("output", "pin"): (5,), ("output", "flop"): (5, 6)}
 
 
 def read_spec(path):
@@ -38,7 +42,7 @@ def read_spec(path):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if len(words) < 3 or SHAPES.get((words[0], words[2])) != len(words):
+        if len(words) < 3 or len(words) not in SHAPES.get((words[0], words[2]), ()):
             fail(f"{path}:{number}: can't read '{line.strip()}'")
         (inputs if words[0] == "input" else outputs)[words[1]] = words[2:]
     return inputs, outputs
@@ -95,10 +99,11 @@ def main():
             anchors[bit] = places[layout.driver[net][0] if kind == "register" else flop_of(layout, words[0])][:2]
     moves = []
     flops = {}
+    registers = {}
     for port, (kind, *words) in outputs.items():
         if len(port_bits(port)) != 1:
             fail(f"output {port}: a metal-only change drives one named pin from each output")
-        instance, pin = words
+        instance, pin, *register = words
         if instance not in layout.cells:
             fail(f"no instance {instance} in the layout")
         master, pins = layout.cells[instance]
@@ -111,6 +116,8 @@ def main():
             moves.append((instance, pin, pins[pin][0], net))
         else:
             flops[port] = (instance, pin, pins[pin][0])
+            if register:
+                registers[port] = register[0]
 
     def net_of(net):
         if net in bound:
@@ -246,6 +253,7 @@ def main():
             for _, name in order]
     summary = {"spares_used": len(used), "used": used, "free_left": left, "free_left_total": sum(left.values()),
                "bound": {bit: bound[bit] for bit in sorted(bound)},
+               "registers": {assignment[f"flop_{port}"]: register for port, register in sorted(registers.items())},
                "moved_pins": [f"{instance}/{pin}: {old} -> {new}" for instance, pin, old, new in flop_edits + moves]}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"spare splice: {len(used)} spares used, {sum(left.values())} left, {len(moves)} pins moved")
