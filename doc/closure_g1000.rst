@@ -97,6 +97,33 @@ decode outputs    +214.7 ps  +171.6 ps  ``u_decode.dec_ready`` to ``dec_ready``
 bank read         +531.9 ps  +101.0 ps  bank 3 ``rdata_out[6]`` to ``u_log.rd_rec[78]``
 ================  =========  =========  ==================================================
 
+Base with spare cells
+---------------------
+
+From release 1.4 the grade's layout carries 414 spare cells in 24 clusters
+and a fire entry, so that revision A1 (Closure of revision A1 of the speed
+grade) can be made in metal alone; the plan is in the Argali-REN floorplan
+and budgets, section Spare cells and the fire entry. The base is built from
+the same RTL and settings with ``flow/spares.tcl`` and ``flow/fire_entry.tcl``
+added, and its placed netlist is proved equal to the A0 RTL. Run
+signoff-g1000-2 (``runs/signoff-g1000-2.rst``) gave setup +29.6 ps at SS
+(pick loop), hold +15.2 ps at FF and +35.5 ps at SS, a drop of 2.24% VDD and
+2.06% VSS, 72.8 mW and 67,172 placed cells; every check but record passed,
+which failed on four more endpoints under the exceptions (the spare flops)
+against release 1.3's row, and the release run records the new row. The
+figures in the table above are those of release 1.3's layout without spares.
+
+.. image:: images/signoff-g1000-2-spares-layout.png
+   :width: 360
+   :alt: the grade's base of run signoff-g1000-2 with its spare cells and banks alone
+
+The picture is the base of run signoff-g1000-2 with the spare cells and the
+banks alone (``make picture PICTURE_RUN=signoff-g1000-2-spares
+PICTURE_DEF=build/g1000/flow/ren_final.def PICTURE_ONLY='spare_*'``): the
+three dense fire clusters right of the keep-out, the commit's two halves,
+the AHB-Lite cluster in the north-west corner and the grid of 18 small
+clusters.
+
 Hand-off
 --------
 

@@ -408,3 +408,88 @@ The following cases were checked against the text and hold as written.
        group whole and frees its tags once.
      - Model cases ``b0_reserve_flush`` and ``b0_empty_log_flushall``, bench
        run ``reserve_flush``.
+
+Revision A1 of the speed grade
+------------------------------
+
+Findings M1 to M5 were raised against the plan of the spare cells and of
+revision A1 (the architecture's section on spare cells and revision A1 of the
+speed grade) before any of it was built. Each fix is part of that plan, of the
+specification's section on revision A1 and of the floorplan and budgets
+document's section on spare cells and the fire entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 8 30 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - Rule 8 does not fit on two-input spare types at 1.0 GHz.
+     - Rule 8 reads 20 register bits; on two-input types it is about 20
+       gates in six levels plus hops between clusters, against about 150 ps
+       at the join, and a metal-only change adds no repair cell. The entry's
+       tie hides this logic from the base's sign-off.
+     - serious
+     - The fire clusters hold NAND3, NOR3, AOI211, OAI211 and five XNOR2 in
+       SLVT, and rule 8 was rewired into the entry in a copy of the base and
+       timed before the base was kept. The combinational form missed by
+       195.8 ps, so rule 8 takes a registered form in a spare flop, with
+       thresholds derived again (28 and 20 behind a fire, 20 and 12 without)
+       and proved.
+     - Runs a1-trial-1 (miss) and a1-trial-2 (pass), ``runs/a1-trials.rst``;
+       run a1-proof-1 (``make a1-proof``); A1's setup at SS in its sign-off
+       (``runs/a1-eco.rst``).
+   * - M2
+     - Spare flops on the nearest leaf or chain.
+     - The nearest leaf can be a map entry's gated leaf or the banks' early
+       tap, and the nearest chain in the north-west corner the ``hclk``
+       chain.
+     - serious
+     - Each spare flop takes its domain's clock port net before the tree is
+       built, so it gets an ungated leaf of that domain, and the stitcher
+       puts ``clk`` flops in chains 0 to 7 and the AHB-Lite cluster's
+       ``hclk`` flops in chain 8.
+     - The scan shift check through every chain of the base and of A1
+       (``make signoff-1000``, ``make signoff-a1``), the sign-off's
+       crossings and clocks checks of ``ren_1000`` and ``ren_1000_a1``, and
+       the flow's spares report.
+   * - M3
+     - A1's bench and off-by-one proof only served B0.
+     - B0's bench switches the reserve, the zero idiom and the 127-tag pool
+       together, and B0's off-by-one proof splices its mutant at A0's net.
+     - serious
+     - A1's bench patch has the setting ``+revision=a1`` (the registered
+       reserve alone, 128 tags), and the off-by-one case
+       ``tests/cases/a1_off_by_one.sv`` is spliced at the grade base's entry
+       by the same script as A1 and must be rejected by the proof against
+       A1's sources.
+     - ``make a1-bench`` (runs a1-bench-3 and ci-a1-2), ``make a1-proof``
+       with its three mutants, and ``build/a1/mutant/rejected`` in
+       ``make signoff-a1``.
+   * - M4
+     - Incremental routing can move untouched wires.
+     - The router's incremental passes can move neighbouring nets and clock
+       wires, and the frozen clock-tree comparison reads cells, places and
+       sinks only.
+     - minor
+     - Only the touched nets lose their wires and are routed again (the
+       metal-only stage lists them in ``reports/touched_nets.txt``), and
+       A1's configuration has a goal that the sign-off's frozen check's
+       count of rerouted nets equals the nets that the change touches.
+     - The goal ``a1_nets_rerouted`` of ``ren_1000_a1`` and A1's hold at FF
+       in its sign-off (``runs/a1-eco.rst``).
+   * - M5
+     - The base with spares replaces the released grade.
+     - Release 1.3's grade has no spares, and its record row holds the
+       figures of run signoff-g1000.
+     - minor
+     - The base with spares is signed off again with ``--record`` for a row
+       of its own, its views are rebuilt, and A1's [frozen] start is that
+       base's final layout.
+     - The grade's sign-off with ``--record`` in the release run, and the
+       frozen check of ``ren_1000_a1``.

@@ -451,3 +451,84 @@ which leaves the standard cells about 36 mW against the 14.6 mW expected.
 The two new pairs on each column take 2 x 2 x 25 = 100 of the 2,497 M7 tracks
 across the core, 4%. They lie over the bank columns, where there are no
 pins, logic or ports.
+
+Spare cells and the fire entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's base carries spare cells so that a late functional change can be
+made in signal wires and vias alone (Argali-REN specification, section
+Revision A1 of the speed grade). ``flow/spares.tcl`` places them after global
+placement, before legalization, and finds what it needs by query: the fire
+entry's loads, the registers ``u_free.free_count``, ``u_free.pick``,
+``u_commit`` (west and east halves) and ``u_ahb``, and the core's free sites
+between fixed cells, macros and blockages. Its report is
+``reports/.../spares.txt`` of the flow. Figures below are those of run
+a1-eco-1 (``runs/a1-eco.rst``).
+
+Sets. Three kinds of cluster, all logic in SLVT at the smallest drive, flops
+the scan flop ``SDFHx1`` in LVT like the rest of the registers:
+
+==============  =====================================================  =====  ======  ========
+cluster         cells                                                  ties   cells   um2
+==============  =====================================================  =====  ======  ========
+fire (3)        NAND3 2, NOR3 2, AOI211 2, OAI211 2, XNOR2 5, INV 3,    6      36      3.22
+                NAND2 3, NOR2 3, AOI21 2, OAI21 2, AOI22 1, BUF 1,
+                scan flop 2
+path (3)        INV 4, NAND2 2, NOR2 2, AOI21 2, OAI21 2, AOI22 2,      4      24      2.19
+                XNOR2 2, BUF 2, scan flop 2
+grid (18)       INV 2, NAND2, NOR2, AOI21, OAI21, AOI22, XNOR2, BUF     2      13      1.46
+                1 each, scan flop 2
+==============  =====================================================  =====  ======  ========
+
+In all 414 cells in 24 clusters: 300 logic spares, 48 scan flops (46 on
+``clk``, 2 on ``hclk``) and 66 tie-low cells, 42.47 um2, 0.55% of the logic
+area at placement (7,702.5 um2) and 0.52% of that of the final layout
+(8,235.6 um2), against the budget of 1.5% (``SPARE_AREA_PCT``, which the
+placement script and the target check both hold).
+
+Sizing. Rule 8 in its registered form (revision A1) maps onto 19 spare gates,
+one spare flop and one spare inverter after it (``eco/gates/reserve_registered.sv``,
+mapped by ``tools/eco_spare_gates.tcl``; the scan flop has an inverted output
+alone): INV 5 (the one after the flop among them), XNOR2 5, OAI21 3, AOI21 2,
+NAND3 2, AOI22 1, NAND2 1, AOI211 1 and the flop. Three such changes take NAND3 6 of 6, XNOR2 15 of 39, INV 15 of
+57, OAI21 9 of 30, AOI211 3 of 6, the flop 3 of 46 on ``clk``, and every other
+type less than a third, so the set holds rule 8 twice over and one change of
+the same size elsewhere. The three fire clusters alone hold one mapping and
+all of a second but one inverter. A1 takes 4 of its 21 cells from the grid
+clusters ``grid_3_1``, ``grid_4_2`` and ``grid_4_3``, which lie nearer than a
+fire cluster to where their fan-in and fan-out put them, and no cell of A1 is
+more than 24.1 um from that place (run a1-eco-1).
+
+Clusters. The fire clusters sit at the fire entry (91.6, 92.2), at the mean
+place of the free count (81.9, 36.5) and at that of the pick register
+(88.2, 58.2); the path clusters at the west and east halves of the commit
+stage (21.0, 44.6 and 146.9, 33.9) and at the AHB-Lite registers (6.8, 92.3,
+on ``hclk``). The grid has a pitch of 27 um (``SPARE_GRID_PITCH``): 6 columns
+of 26.6 um and 4 rows of 25.0 um over the core, of which the 6 nodes that lie
+within half a pitch of a data-flow cluster are left out. Each cell lands on
+the nearest free site within four rows of its cluster's point, so none sits in
+the keep-out, the bank columns or their blockages. The target check measures
+the largest distance from a core cell to the nearest spare: 20.5 um on the
+final layout (20.3 um at placement), against the plan's "about 20 um", which
+the check takes as 22 um.
+
+Ties, outputs and flops. Each cluster's inputs are held low by tie cells of
+their own (at most twelve inputs a tie, on nets ``spare_CLUSTER_tieN_lo``), and
+every output is open, so a change cuts only a tie. The scan flops take their
+domain's clock port net before the clock tree is built, so the tree gives each
+an ungated leaf of that domain: never the banks' early tap, never a map
+entry's gated leaf. The chain stitcher puts the ``clk`` flops in chains 0 to 7
+and the two ``hclk`` flops in chain 8, with their data inputs on a tie. The
+spares are FIXED from placement on and marked do-not-touch (the flops after
+stitching), so no repair step sizes, moves, buffers or uses them; the target
+check fails if any is not FIXED. The spares report and the target check count
+them apart from the logic.
+
+Fire entry. ``flow/fire_entry.tcl`` finds the hold register's loads that reach
+the fire decision and moves them behind an AND2 (``fire_entry``), whose
+second input a tie-high cell (``fire_entry_tie``, net ``fire_entry_tie_hi``)
+holds at its neutral value. ``flow/spares.tcl`` places the gate and its tie at
+the mean place of those loads, FIRM, before legalization. The placed netlist
+is proved equal to the A0 RTL (``make GRADE=1000 equiv``), and the gate is
+timed with the base. Revision A1 moves the tie-high input onto the output of
+a spare flop of the ``fire_entry`` cluster.

@@ -57,6 +57,15 @@ clean-13 grade      f568d93          sign-off        +24.6     0           +13  
 release-a0-13       f568d93          sign-off        +43.0     0           +11   --        0          8,935
 release-b0-13       f568d93          sign-off        +30.3     0           +9    --        0          --
 release-g1000-13    f568d93          sign-off        +24.6     0           +13   --        0          9,173
+spares-1            9e332b7 + tree   GDS             +22.5     0           +16   --        0          --
+a1-trial-1          cb1ac56 + tree   global route    -195.8    --          --    --        --         --
+a1-trial-2          cb1ac56 + tree   global route    +3.7      --          +20   --        --         --
+signoff-g1000-2     d4439d8 + tree   sign-off        +29.6     0           +15   --        0          9,095
+a1-eco-1            db32ea8 + tree   GDS             +5.7      0           +17   --        0          --
+signoff-a1-1        db32ea8 + tree   sign-off        +27.8     0           +15   --        0          9,095
+a1-route-2          db32ea8 + tree   detailed route  --        --          --    --        0          --
+a1-route-3          db32ea8 + tree   detailed route  --        --          --    --        0          --
+a1-route-4          db32ea8 + tree   detailed route  --        --          --    --        0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -102,6 +111,19 @@ ci-a1-2, the testbench, coverage and mutants of revision A1 of the speed grade
 on its patched sources, and runs a1-proof-1, a1-xprop-1 and a1-synth-1, the
 proof of its registered rule 8, its reset check and its synthesis, place no
 layout and have no row. They are recorded in ``a1-bench.rst``.
+
+The runs of the spare cells and revision A1 of the grade are recorded in
+``a1-trials.rst`` (spares-1, the base of both trials, and the trials of rule
+8 on the spares: a1-trial-1, combinational, missed at the entry by the figure
+in its row; a1-trial-2, registered), ``signoff-g1000-2.rst`` (the base with
+spares that A1 starts from, and its views, run handoff-g1000-3) and
+``a1-eco.rst`` (the metal-only stage a1-eco-1, its sign-off signoff-a1-1,
+the three other routes of the touched nets a1-route-2 to a1-route-4, proof
+a1-proof-2 and bench a1-bench-4 on the A1 sources as they now stand, and the
+views of run handoff-a1-1). The trials' setup is the stage's global-route
+estimate at SS, which their build folders no longer hold (the machine was
+replaced); the area column of a sign-off row is the sign-off's cell area
+with the banks.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).

@@ -554,3 +554,16 @@ bad arc       fails, ``dec_valid[0]`` +10.0 ps        fails, ``dec_valid[0]`` +1
 Each A0 and B0 readback fails on that one pessimistic figure alone, as in
 ``signoff/pending``, and every other figure is within 0.9 ps and none
 optimistic.
+
+Views of the grade's base with spares and of revision A1 (runs handoff-g1000-3 and handoff-a1-1)
+------------------------------------------------------------------------------------------------
+
+Run handoff-g1000-3 is ``make GRADE=1000 handoff-g1000`` on the layout of run
+signoff-g1000-2, and run handoff-a1-1 is ``make handoff-a1`` on the layout of
+run a1-eco-1 (revision ``a1``, database ``build/a1/eco/ren.odb``, the grade's
+constraints), both on the working tree of commit db32ea8. Each Liberty view
+is written in a session of its own corner. All 1,476 port figures of each
+view read back within 5 ps of the flat block at SS, TT and FF, none of them
+optimistic; the largest differences are 0.8 ps at SS, 0.5 ps at TT and
+0.3 ps at FF in both, on ``dsp_uop`` setup. The LEF readback passed in both,
+with 785 signal pins.

@@ -10,7 +10,9 @@ tag. The block is built flat in ASAP7 for 850 MHz at the slow corner (SS,
 0.63 V, 100 C). Revision A0 is the base, and revision B0 adds an allocation
 reserve and a zero idiom as functional ECOs on the routed A0 layout. The
 speed grade 1000 (`ren_1000`) builds A0's RTL for 1.0 GHz at the same corner,
-in A0's outline, as a drop-in for the same slot.
+in A0's outline, as a drop-in for the same slot, with spare cells, and its
+revision A1 (`ren_1000_a1`) adds B0's allocation reserve to it, in a
+registered form, by rewiring spares in metal alone.
 
 <img src="doc/images/signoff-a0-final-layout.png" width="360" alt="final A0 layout of run signoff-a0-final, cells shaded by unit">
 
@@ -21,36 +23,38 @@ keep-out left of centre. Its colour key is in
 
 ## Targets and results
 
-A0's and B0's figures come from run clean-12 (commit 04ec284) and the grade's
-from run signoff-g1000 (commit 3536dfb). Run clean-13 (commit f568d93) gave
-the same figures. The closure notes of [A0](doc/closure_a0.rst),
-[B0](doc/closure_b0.rst) and [the grade](doc/closure_g1000.rst) tell how they
-were reached, and [runs/](runs/README.rst) holds a record of every run.
+A0's and B0's figures come from run clean-12 (commit 04ec284), and runs
+clean-13 and clean-14 gave them again. The grade's base with spares and A1
+come from runs signoff-g1000-2 (commit d4439d8) and signoff-a1-1 (commit
+db32ea8). The closure notes of [A0](doc/closure_a0.rst),
+[B0](doc/closure_b0.rst), [the grade](doc/closure_g1000.rst) and
+[A1](doc/closure_a1.rst) tell how they were reached, and
+[runs/](runs/README.rst) holds a record of every run.
 
-| target | specification | A0 | B0 | grade 1000 |
-|---|---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS, the grade 1.0 GHz (1.000 ns) | setup +43.0 ps at SS | +30.3 ps | +24.6 ps |
-| clock `hclk` | 400 MHz, asynchronous | met | met | met |
-| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS | +12.6 ps at FF, +27.9 ps at SS |
-| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps | setup +548.7 ps, hold +12.6 ps |
-| port budgets | 530, 645, 590 ps outside, at both speeds | met | met | met, ROB inputs closest at +24.6 ps |
-| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 (50,675) | 50,638 (50,877) |
-| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 | 3 |
-| outline | 1.6:1, 46% start, die at most 17,109 um2, the grade in A0's outline (17,108 to 17,109 um2) | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | as A0 | A0's core, 46.03% at the floorplan, die 17,108.8 um2 |
-| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage kept in the final DEF | as A0 | as A0 |
-| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% | 16.7% of 67,455 |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | within 3% per rail, banks 1.5 mW, the grade 1.77 mW | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS | 2.24% VDD, 2.05% VSS |
-| power | no target, the workload's activity at SS | 62.2 mW | 62.5 mW | 72.9 mW |
-| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops zero idioms (run workload-zero) | 8.0 |
-| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 | 4 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0, pass | 0, pass |
-| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% | 99.7% and 99.7% |
-| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
-| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps, 39.5 ps | 12.6 ps, 21.3 ps |
-| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) | -- |
-| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed | -- |
-| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) | -- |
+| target | specification | A0 | B0 | grade 1000 | grade A1 |
+|---|---|---|---|---|---|
+| clock `clk` | 850 MHz (1.176 ns) at SS, the grade 1.0 GHz (1.000 ns) | setup +43.0 ps at SS | +30.3 ps | +29.6 ps | +27.8 ps; rule 8 through its entry +99.1 ps |
+| clock `hclk` | 400 MHz, asynchronous | met | met | met | met |
+| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS | +15.2 ps at FF, +35.5 ps at SS | +15.2 ps at FF, +35.3 ps at SS |
+| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps | setup +534.3 ps, hold +15.2 ps | as the grade |
+| port budgets | 530, 645, 590 ps outside, at both speeds | met | met | met, credit inputs closest at +34.2 ps | met |
+| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 (50,675) | 50,638 (50,877), and 414 spares | the grade's cells, 21 spares used |
+| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 | 3 | 3 |
+| outline | 1.6:1, 46% start, die at most 17,109 um2, the grade in A0's outline (17,108 to 17,109 um2) | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | as A0 | A0's core, 46.03% at the floorplan, die 17,108.8 um2 | as the grade |
+| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage kept in the final DEF | as A0 | as A0 | as A0 |
+| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% | 18.8% of 67,172 | as the grade |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | within 3% per rail, banks 1.5 mW, the grade 1.77 mW | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS | 2.24% VDD, 2.06% VSS | 2.24% VDD, 2.06% VSS |
+| power | no target, the workload's activity at SS | 62.2 mW | 62.5 mW | 72.8 mW | 72.8 mW |
+| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops zero idioms (run workload-zero) | 8.0 | 8.0, with the ROB at 6 cycles |
+| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 | 4 | 4 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0, pass | 0, pass | 0, pass |
+| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% | 99.7% and 99.7% | 99.7% and 99.7% |
+| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps, 39.5 ps | 15.1 ps, 26.1 ps | 15.1 ps, 26.0 ps |
+| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) | -- | metal only: no cell added, moved, removed or resized |
+| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed | -- | frozen on the base; 90 nets rerouted against 54 touched, not met |
+| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) | -- | -- |
 
 ## Status
 
@@ -68,6 +72,18 @@ handoff-g1000-2).
 
 Open items:
 
+- A1's sign-off misses its goal on rerouted nets: the frozen check counts 90
+  against the 54 nets that the change touches, because the detailed router
+  adds short patches to 36 untouched signal nets beside the new wires (no
+  clock net); three other routes did no better (runs a1-eco-1, a1-route-2 to
+  a1-route-4, row `ren_1000_a1:goals:a1_nets_rerouted*` of
+  `signoff/pending`).
+- A1's proofs pair its spare flop with the sources' register by a name given
+  in a copy of the netlist (`flow/eco/name_flops.py`); without it they found
+  no relation within their budget. Rule 8's own proof assumes a fact of the
+  log and the recovery (`runs/a1-bench.rst`).
+- The three fire clusters hold one mapping of A1's rule and all of a second
+  but one inverter; A1 took 4 of its 21 cells from the grid.
 - B0 renames a marked op as a zero idiom only when it is the last valid op of
   its group, which misses the requirement that every marked op is one. The
   cheapest method for every op needs 450 cells against the 300 of one ECO
@@ -76,8 +92,8 @@ Open items:
 - The Liberty views of A0 and B0 fail the readback on `ahb_hreadyout` hold,
   on the safe side by 16.5 ps at SS and 7.3 ps at FF (runs handoff-a0-6 and
   handoff-b0-5) and by 10.2 ps at TT (run handoff-tt-1), because the model
-  writer times joint inputs as switching together. The grade's views pass
-  (run handoff-g1000-1).
+  writer times joint inputs as switching together. The grade's and A1's
+  views pass (runs handoff-g1000-3 and handoff-a1-1).
 - Global route leaves one gcell edge one track over, in A0 at the keep-out
   (run flow-run18) and in the grade just west of it at (59.3, 53.6) um (run
   g1000-1). Detailed routing ends with no violation.
@@ -102,16 +118,21 @@ For A0 and the speed grade it runs the sign-off's lock and design checks,
 synthesis, placement, early sign-off on the placed DEF and the target check,
 which must also fail on a moved outline (for A0 also on a moved keep-out).
 For A0 it adds the testbench, coverage, mutants, the reference model's
-self-test and the equivalence of the placed netlist with the RTL, and for B0
-the testbench on the patched sources. It ends with a count of passed and
-failed steps.
+self-test and the equivalence of the placed netlist with the RTL, for B0
+the testbench on the patched sources, and for A1 the sign-off's lock and
+design checks and the testbench on its patched sources. For the grade the
+target check must also fail on a smaller spare budget and a shorter reach to
+a spare. It ends with a count of passed and failed steps.
 
 `make synth` to `make gds` build the stages of A0 under `build/`, each redone
 only when the content of its inputs changes, and `make synth-1000` to `make
-gds-1000` those of the grade under `build/g1000`. `make signoff` rebuilds all
-three from a clean checkout and signs each off with the project's own checks.
-`make signoff-a0`, `make signoff-b0` and `make signoff-1000` do one, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` writes and
+gds-1000` those of the grade under `build/g1000`; `make a1-eco` makes A1 on
+the grade's routed base under `build/a1`, with its proofs before and after
+routing. `make signoff` rebuilds all four from a clean checkout and signs each
+off with the project's own checks. `make signoff-a0`, `make signoff-b0`,
+`make signoff-1000` and `make signoff-a1` do one, `make a1-bench` and `make
+a1-proof` check A1's sources, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make handoff` writes and
 reads back the hand-off views, `make paths` prints the paths by class,
 `make eco-trials` counts the zero-idiom trials, `make picture` draws the
 layout picture and `make bench` runs the testbench alone.
@@ -137,7 +158,7 @@ the ASAP7 platform, KLayout, Verilator and Python 3.11 are needed too.
 | `flow/` | floorplan, power grid, pins, regions, scan, clock, ECO and hand-off scripts |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `scripts/` | own checks: four-state reset, scan shift; the report of paths by class |
-| `eco/` | revision B0: RTL and bench patches, ECO and sign-off make rules |
+| `eco/` | revisions B0 and A1: RTL and bench patches, gate modules, ECO and sign-off make rules |
 | `doc/` | specification, interface, floorplan and budgets, design review, integration and closure notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs (`cases/`), reset and scan benches |
