@@ -178,8 +178,6 @@ Open
   the requirements. The cheapest of three methods for every op needs 450
   cells against 300 per ECO (run eco2-trials, design review finding B9, row
   ``zero_idiom`` of ``signoff/pending``).
-* The reset testbench sends one group, and none of its ops is a zero idiom,
-  so the zero-idiom gates are checked for unknowns only on an ordinary group.
-  One run outside the check, with the group's last op marked as a zero idiom
-  (payload bit 15 set), passed the four-state run on the ECO 2 and the
-  resynthesized netlist with equal signatures and ``STATUS`` 0x17B.
+* The reset testbench marks only the last op of its second group as a zero
+  idiom (run xprop-zero-1), so the four-state run checks the zero-idiom gates
+  for unknowns on that one op's path alone.

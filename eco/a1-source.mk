@@ -61,3 +61,31 @@ a1-proof: $(A1_SRC)/.applied
 		sby -f --prefix $(A1_PROOF)/rule8 tests/formal/a1_rule8.sby $(mutant) || true;)
 	$(foreach mutant,$(A1_PROOF_MUTANTS),grep -q '^FAIL' $(A1_PROOF)/rule8_$(mutant)/status &&) true
 	@$(foreach task,prove $(A1_PROOF_MUTANTS),echo "$(task): $$(cat $(A1_PROOF)/rule8_$(task)/status), $$(cat $(A1_PROOF)/$(task).time)";)
+
+# the same proof with the rule's register loaded by the gate module as mapped on the spare masters (each
+# cell taken as its Liberty function) in place of the sources' expression: it must pass with the gates of
+# the metal-only stage and fail with those of tests/cases/a1_off_by_one.sv, mapped the same way
+A1_GATES_PROOF := $(A1_DIR)/gates_proof
+A1_GATE_LIBS = $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 \
+	OA_SLVT_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
+
+.PHONY: a1-gates-proof
+a1-gates-proof: $(A1_SRC)/.applied $(A1_DIR)/eco/gates.v $(A1_DIR)/mutant/gates.v tests/formal/a1_gates.sby tests/formal/a1_gates_flat.tcl
+	rm -rf $(A1_GATES_PROOF)
+	mkdir -p $(A1_GATES_PROOF)/good $(A1_GATES_PROOF)/mutant
+	sed -e '/assign reserve_idle = /a\
+	  logic reserve_gate_next;\
+	  reserve_registered u_gates (.free_count_n(~free_count), .r_valid_n(~r_valid), .head_n(~rows), .tail_n(5'"'"'h1f),\
+	                              .fire(fire \& ~rst), .reserve_next(reserve_gate_next));' \
+		-e 's/^    reserve_ok <= (fire & ~rst) ? reserve_fired : reserve_idle;/    reserve_ok <= reserve_gate_next;/' \
+		$(A1_SRC)/rtl/ren_rename.sv > $(A1_GATES_PROOF)/ren_rename.sv
+	grep -q 'reserve_ok <= reserve_gate_next;' $(A1_GATES_PROOF)/ren_rename.sv && grep -q 'u_gates' $(A1_GATES_PROOF)/ren_rename.sv
+	GATES=$(A1_DIR)/eco/gates.v OUT=$(A1_GATES_PROOF)/good/gates_flat.v LIBS='$(A1_GATE_LIBS)' \
+		yosys -q -c tests/formal/a1_gates_flat.tcl > $(A1_GATES_PROOF)/good/flat.log 2>&1
+	GATES=$(A1_DIR)/mutant/gates.v OUT=$(A1_GATES_PROOF)/mutant/gates_flat.v LIBS='$(A1_GATE_LIBS)' \
+		yosys -q -c tests/formal/a1_gates_flat.tcl > $(A1_GATES_PROOF)/mutant/flat.log 2>&1
+	/usr/bin/time -f '%e s' -o $(A1_GATES_PROOF)/good.time sby -f --prefix $(A1_GATES_PROOF)/gates tests/formal/a1_gates.sby good
+	grep -q "^PASS" $(A1_GATES_PROOF)/gates_good/status
+	/usr/bin/time -f '%e s' -o $(A1_GATES_PROOF)/mutant.time sby -f --prefix $(A1_GATES_PROOF)/gates tests/formal/a1_gates.sby mutant || true
+	grep -q '^FAIL' $(A1_GATES_PROOF)/gates_mutant/status
+	@$(foreach task,good mutant,echo "$(task): $$(cat $(A1_GATES_PROOF)/gates_$(task)/status), $$(cat $(A1_GATES_PROOF)/$(task).time)";)

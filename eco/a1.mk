@@ -117,17 +117,27 @@ $(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/refere
 
 # sign-off of A1 with its own checks: four-state reset on the netlist of the A1 layout, scan shift through every
 # chain, the targets of the floorplan on its final layout, the proof of the registered rule with its three
-# thresholds one off, and the proof of the spliced netlist with a threshold one off
-.PHONY: signoff-a1-grade checks-a1-grade
+# thresholds one off (make a1-proof), the same proof with the mapped gates of the change and of a threshold one
+# off (make a1-gates-proof), and the proof of the spliced netlist with a threshold one off, which must be
+# rejected (a1-mutant); each check runs whatever another gives
+.PHONY: signoff-a1-grade checks-a1-grade a1-check-xprop a1-check-scan a1-check-targets a1-mutant
 signoff-a1-grade: $(A1_SRC)/.applied $(A1_NETLIST) $(A1_FINAL_DEF) $(A1_FINAL_GDS)
 	status=0; signoff run signoff/ren_1000_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/a1 || status=$$?; \
 	$(MAKE) --no-print-directory -k GRADE=1000 checks-a1-grade || status=1; exit $$status
 
-checks-a1-grade: $(A1_FINAL_DEF) $(A1_ECO)/$(TOP).v $(A1_DIR)/mutant/rejected
-	python3 scripts/xprop.py --netlist $(A1_ECO)/$(TOP).v --out $(A1_DIR)/checks/xprop-final
-	python3 scripts/scan_shift.py $(A1_ECO)/$(TOP).v --out $(A1_DIR)/checks/scan
-	$(call grade_targets,$(A1_FINAL_DEF))
-	$(MAKE) --no-print-directory a1-proof
+checks-a1-grade: a1-check-xprop a1-check-scan a1-check-targets a1-proof a1-gates-proof a1-mutant
+
+a1-check-xprop: $(A1_ECO)/$(TOP).v
+	python3 scripts/xprop.py --netlist $< --out $(A1_DIR)/checks/xprop-final
+
+a1-check-scan: $(A1_ECO)/$(TOP).v
+	python3 scripts/scan_shift.py $< --out $(A1_DIR)/checks/scan
+
+a1-check-targets: $(A1_FINAL_DEF)
+	$(call grade_targets,$<)
+
+a1-mutant: $(A1_DIR)/mutant/rejected
+
 else
 a1-eco signoff-a1-grade checks-a1-grade:
 	$(MAKE) --no-print-directory GRADE=1000 $@
