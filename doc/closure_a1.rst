@@ -100,8 +100,15 @@ are in ``runs/release-14.rst``.
 Own checks: the four-state reset on A1's netlist, the scan shift through all
 nine chains with the flop in its chain, the target check on A1's final DEF,
 ``make a1-proof`` (rule 8 at every fire, and its three thresholds one off
-failing), and the proof of a spliced rule with the threshold 27 for 28
-against the A1 sources, which must not pass.
+failing), ``make a1-gates-proof`` (the same proof with the change's gates as
+mapped on the spares loading the rule's register: it passes in 244 s, and
+with the mapped gates of the threshold 27 for 28 it fails at step 17, run
+a1-gates-proof-1), and the proof of the whole spliced netlist with that
+threshold against the A1 sources, which must end NOT-EQUIVALENT. That last
+one ended INCONCLUSIVE after 1,419 s with no trace found from reset (run
+a1-mutant-1): a difference needs the free count at 27, some thirteen fires
+after reset. It stays in ``make signoff-a1`` as a listed miss, so that target
+ends with exit 1.
 
 Hand-off
 --------
@@ -114,6 +121,8 @@ Open
 ----
 
 * The goal on rerouted nets: 90 against 54 (above).
+* The proof of the spliced netlist does not decide the off-by-one case within
+  its budget (run a1-mutant-1); the mapped gates' proof rejects it.
 * The proofs pair the spare flop with the sources' register by a name given
   in a copy of the netlist; without it the proof found no relation within
   its budget.

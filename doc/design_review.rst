@@ -468,9 +468,13 @@ document's section on spare cells and the fire entry.
        ``tests/cases/a1_off_by_one.sv`` is spliced at the grade base's entry
        by the same script as A1 and must be rejected by the proof against
        A1's sources.
-     - ``make a1-bench`` (runs a1-bench-3 and ci-a1-2), ``make a1-proof``
-       with its three mutants, and ``build/a1/mutant/rejected`` in
-       ``make signoff-a1``.
+     - ``make a1-bench`` (runs a1-bench-3, ci-a1-2 and a1-bench-4), ``make
+       a1-proof`` with its three mutants, and ``make a1-gates-proof``: rule
+       8's proof with the change's gates as mapped on the spares passes, and
+       with the mapped gates of ``tests/cases/a1_off_by_one.sv`` fails (run
+       a1-gates-proof-1). The proof of the whole spliced netlist with that
+       threshold against A1's sources ends undecided (run a1-mutant-1), so
+       the off-by-one case is not yet rejected at the netlist's level.
    * - M4
      - Incremental routing can move untouched wires.
      - The router's incremental passes can move neighbouring nets and clock

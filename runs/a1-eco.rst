@@ -136,3 +136,27 @@ stock-class markers    18,629              18,652
 =====================  ==================  ==================
 
 The base's figures are those of run signoff-g1000-2.
+
+Own checks of A1 (runs a1-mutant-1 and a1-gates-proof-1)
+--------------------------------------------------------
+
+Run a1-mutant-1 is the own check ``a1-mutant`` of ``make signoff-a1`` on the
+same tree: ``tests/cases/a1_off_by_one.sv`` (28 replaced by 27 behind a fire
+with a group in R) mapped and spliced as A1 is (24 spares), and proved from
+reset against the A1 sources. It must end NOT-EQUIVALENT and ended::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1419 s; no-proof no relation between the registers was found
+
+with no trace found that parts the designs: they differ only with the free
+count at 27, some thirteen fires after reset. The same proof from any
+power-up (mode replace) ends INCONCLUSIVE for the real netlist too, since the
+two designs agree only in states that the reset reaches, so it cannot stand
+in. The check stays in as a listed miss.
+
+Run a1-gates-proof-1 is ``make GRADE=1000 a1-gates-proof`` on commit
+0fd4ea4's tree: rule 8's proof of ``make a1-proof`` with the rule's register
+loaded by the change's gate module as mapped on the spare masters, each cell
+taken as its Liberty function (``tests/formal/a1_gates_flat.tcl``), in place
+of the sources' expression. With the gates of run a1-eco-1 the proof passes
+by k-induction in 244 s; with the mapped gates of the off-by-one case it
+fails on rule 8's assertion at step 17 (BMC, 227 s).
