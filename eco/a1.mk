@@ -47,9 +47,9 @@ $(A1_ECO)/eco.v $(A1_ECO)/patch.tcl &: $(A1_ECO)/stamps/splice.sum
 $(A1_ECO)/eco_named.v: $(A1_ECO)/eco.v flow/eco/name_flops.py
 	python3 flow/eco/name_flops.py $< --summary $(A1_ECO)/reports/splice.json --out $@
 
-$(A1_ECO)/prove/run.log: $(A1_ECO)/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v
+$(A1_ECO)/prove/run.log: $(A1_ECO)/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v $(A1_NETLIST)
 	rm -rf $(A1_ECO)/prove
-	$(call equivalence_from_reset,$(A1_ECO)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence_from_reset_guided,$(A1_ECO)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(A1_DIR)/synth/stages,$(SYNTH_DIR)/libraries.txt)
 
 $(A1_ECO)/stamps/layout.sum: $(A1_ECO)/stamps/splice.sum FORCE
 	$(call content_stamp,$< flow/eco/spare_apply.tcl flow/eco/spare_route.tcl,$(FLOW_VERSION))
@@ -82,9 +82,9 @@ $(A1_ECO)/$(TOP).v $(A1_ECO)/$(TOP).def: $(A1_ECO)/$(TOP).gds ;
 $(A1_ECO)/$(TOP)_named.v: $(A1_ECO)/$(TOP).gds flow/eco/name_flops.py
 	python3 flow/eco/name_flops.py $(A1_ECO)/$(TOP).v --summary $(A1_ECO)/reports/splice.json --out $@
 
-$(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP)_named.v $(A1_DIR)/reserve/reference/$(TOP).v
+$(A1_ECO)/equiv/run.log: $(A1_ECO)/$(TOP)_named.v $(A1_DIR)/reserve/reference/$(TOP).v $(A1_NETLIST)
 	rm -rf $(A1_ECO)/equiv
-	$(call equivalence_from_reset,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence_from_reset_guided,$(A1_ECO)/equiv,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(A1_DIR)/synth/stages,$(SYNTH_DIR)/libraries.txt)
 
 # the files that sign-off reads
 $(A1_FINAL_DEF): $(A1_ECO)/$(TOP).gds $(A1_ECO)/equiv/run.log
@@ -108,9 +108,9 @@ $(A1_DIR)/mutant/eco.v: $(A1_DIR)/mutant/gates.v $(A1_START:.odb=.v) $(A1_START:
 $(A1_DIR)/mutant/eco_named.v: $(A1_DIR)/mutant/eco.v flow/eco/name_flops.py
 	python3 flow/eco/name_flops.py $< --summary $(@D)/splice.json --out $@
 
-$(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v
+$(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v $(A1_NETLIST)
 	rm -rf $(@D)/prove $@
-	{ $(call equivalence_from_reset,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) || true; }
+	{ $(call equivalence_from_reset_guided,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(A1_DIR)/synth/stages,$(SYNTH_DIR)/libraries.txt) || true; }
 	tail -n 1 $(@D)/prove/run.log
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/prove/run.log
 	touch $@
