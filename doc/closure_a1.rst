@@ -31,7 +31,10 @@ with the reset folded in, then because its name differed
 (``runs/a1-eco.rst``). The gate module gives the rule itself with a spare
 inverter after the flop, the sources count no fire in reset as the valid bit
 does, and the proofs read a copy of the netlist with the flop named after
-the register. Both proofs now pass in about a minute.
+the register. Even so the proof before layout passed in about a minute in
+one run and ran out of its budget in the first clean run (clean-14); guided
+by the stages of the A1 sources' synthesis, as the grade's own proofs are,
+it passes in under half a minute.
 
 Spares
 ------

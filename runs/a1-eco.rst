@@ -102,7 +102,12 @@ Timing and proofs
   +16.7).
 * The proof of the rewired netlist before layout: EQUIVALENT in 62 s; after
   routing: EQUIVALENT in 60 s (mode reset, both clocks' resets held four
-  ticks, registers free).
+  ticks, registers free). The same proof before layout, on the same inputs,
+  was still searching after 120 to 1,300 s in three later runs, and ended
+  INCONCLUSIVE after 1,482 s in the first A1 part of run clean-14; guided by
+  the stages of the A1 sources' synthesis (``--stages build/a1/synth/stages``,
+  commit e3e5522) it ended EQUIVALENT in 26 s. The stage now always runs it
+  guided.
 * Proof a1-proof-2 (``make a1-proof`` on the A1 sources loaded from
   ``fire & ~rst``): rule 8 holds at every fire, k-induction passed in 357 s;
   the mutants fire27, fire19 and idle19 fail it (BMC).
