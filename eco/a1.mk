@@ -110,9 +110,11 @@ $(A1_DIR)/mutant/eco_named.v: $(A1_DIR)/mutant/eco.v flow/eco/name_flops.py
 
 $(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/reference/$(TOP).v $(A1_NETLIST)
 	rm -rf $(@D)/prove $@
-	{ $(call equivalence_from_reset_guided,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(A1_DIR)/synth/stages,$(SYNTH_DIR)/libraries.txt) || true; }
-	tail -n 1 $(@D)/prove/run.log
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/prove/run.log
+	( $(call equivalence_from_reset_guided,$(@D)/prove,$(A1_DIR)/reserve/reference/$(TOP).v,$<,$(A1_DIR)/synth/stages,$(SYNTH_DIR)/libraries.txt) ) \
+		|| true
+	test -f $(@D)/prove/run.failed.log || { echo "no failed proof: the spliced threshold one off passed or the proof did not run"; exit 1; }
+	tail -n 1 $(@D)/prove/run.failed.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/prove/run.failed.log
 	touch $@
 
 # sign-off of A1 with its own checks: four-state reset on the netlist of the A1 layout, scan shift through every
