@@ -66,6 +66,14 @@ signoff-a1-1        db32ea8 + tree   sign-off        +27.8     0           +15  
 a1-route-2          db32ea8 + tree   detailed route  --        --          --    --        0          --
 a1-route-3          db32ea8 + tree   detailed route  --        --          --    --        0          --
 a1-route-4          db32ea8 + tree   detailed route  --        --          --    --        0          --
+clean-14 A0         62bfbca          sign-off        +43.0     0           +11   --        0          8,935
+clean-14 B0         62bfbca          sign-off        +30.3     0           +9    --        0          --
+clean-14 grade      0fd4ea4          sign-off        +29.6     0           +15   --        0          9,095
+clean-14 A1         e3e5522          sign-off        +27.8     0           +15   --        0          9,095
+release-a0-14       0415189          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-14       0415189          sign-off        +30.3     0           +9    --        0          --
+release-g1000-14    0415189          sign-off        +29.6     0           +15   --        0          9,095
+release-a1-14       68d80f3          sign-off        +27.8     0           +15   --        0          9,095
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -118,12 +126,14 @@ The runs of the spare cells and revision A1 of the grade are recorded in
 in its row; a1-trial-2, registered), ``signoff-g1000-2.rst`` (the base with
 spares that A1 starts from, and its views, run handoff-g1000-3) and
 ``a1-eco.rst`` (the metal-only stage a1-eco-1, its sign-off signoff-a1-1,
-the three other routes of the touched nets a1-route-2 to a1-route-4, proof
+the three other routes of the touched nets a1-route-2 to a1-route-4, the
+own checks a1-mutant-1, a1-mutant-2 and a1-gates-proof-1, proof
 a1-proof-2 and bench a1-bench-4 on the A1 sources as they now stand, and the
 views of run handoff-a1-1). The trials' setup is the stage's global-route
 estimate at SS, which their build folders no longer hold (the machine was
 replaced); the area column of a sign-off row is the sign-off's cell area
-with the banks.
+with the banks. Run clean-14 and the release runs of release 1.4 are in
+``release-14.rst``.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).

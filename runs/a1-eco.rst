@@ -165,3 +165,9 @@ taken as its Liberty function (``tests/formal/a1_gates_flat.tcl``), in place
 of the sources' expression. With the gates of run a1-eco-1 the proof passes
 by k-induction in 244 s; with the mapped gates of the off-by-one case it
 fails on rule 8's assertion at step 17 (BMC, 227 s).
+
+Run a1-mutant-2 is the same off-by-one proof guided by the stages of the A1
+sources' synthesis (``make GRADE=1000 build/a1/mutant/rejected`` on commit
+e3e5522's tree). It ended INCONCLUSIVE as well, after the whole budget, with
+no trace found; the guidance that settles the real netlist's proof in 26 s
+does not find the thirteen fires that the difference needs.

@@ -58,17 +58,21 @@ db32ea8). The closure notes of [A0](doc/closure_a0.rst),
 
 ## Status
 
-Release 1.3 ships revisions A0 and B0 and the speed grade 1000. Run clean-13
-(`make gds` and then `make signoff` from a clean checkout of commit f568d93
-into an empty build folder) rebuilt all three and signed each off with the
-project's own checks beside it. On the same layouts, `signoff run ...
---release` ended `SIGNOFF PASS ren: 29 passed` (run release-a0-13), `SIGNOFF
-PASS ren_b0: 30 passed` (run release-b0-13) and `SIGNOFF PASS ren_1000: 29
-passed` (run release-g1000-13). The layouts of A0 and B0 are those of release
-1.2 (commit 04ec284), byte for byte, and releases 1.1 (commit 7f5d0ee) and 1.0
-(A0 alone, commit 12c9aa1) came before. The hand-off views of all three were
-read back at SS, TT and FF (runs handoff-a0-6, handoff-b0-5 and
-handoff-g1000-2).
+Release 1.4 ships revisions A0 and B0 and the speed grade 1000 with spare
+cells as signed off, and the grade's revision A1 as not signed off. Run
+clean-14 (`make gds` and `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 62bfbca into an empty build folder, brought to 0fd4ea4 by
+changes to A1's files alone while it ran, and its A1 part again with `make
+signoff-a1` on e3e5522 after its A1 proof ran out of budget) rebuilt all four
+and ended
+`SIGNOFF PASS` for A0, B0 and the grade and `SIGNOFF OPEN ren_1000_a1: 27
+passed; open: goals`, with A0's and B0's figures those of release 1.3. On the
+same layouts, `signoff run ... --release` ended `SIGNOFF PASS ren: 29 passed`
+(run release-a0-14), `SIGNOFF PASS ren_b0: 30 passed` (run release-b0-14),
+RELEASE_G1000 (run release-g1000-14) and RELEASE_A1 (run release-a1-14);
+`runs/release-14.rst` has the verdicts. The views of the grade and of A1
+were read back at SS, TT and FF (runs handoff-g1000-3 and handoff-a1-1);
+A0's and B0's are those of release 1.3 (runs handoff-a0-6 and handoff-b0-5).
 
 Open items:
 
