@@ -67,8 +67,8 @@ a1-route-2          db32ea8 + tree   detailed route  --        --          --   
 a1-route-3          db32ea8 + tree   detailed route  --        --          --    --        0          --
 a1-route-4          db32ea8 + tree   detailed route  --        --          --    --        0          --
 clean-14 A0         62bfbca          sign-off        +43.0     0           +11   --        0          8,935
-clean-14 B0         62bfbca          sign-off        +30.3     0           +9    --        0          --
-clean-14 grade      0fd4ea4          sign-off        +29.6     0           +15   --        0          9,095
+clean-14 B0         1ccb96f          sign-off        +30.3     0           +9    --        0          --
+clean-14 grade      1ccb96f          sign-off        +29.6     0           +15   --        0          9,095
 clean-14 A1         e3e5522          sign-off        +27.8     0           +15   --        0          9,095
 release-a0-14       0415189          sign-off        +43.0     0           +11   --        0          8,935
 release-b0-14       0415189          sign-off        +30.3     0           +9    --        0          --

@@ -7,9 +7,9 @@ on a clean checkout of commit 62bfbca into an empty build folder, with
 sign-off's lock check had nothing to compare and said so; the release runs
 compared it). While it ran, the checkout was brought to commit 1ccb96f and
 then 0fd4ea4, whose changes touch A1's files alone (its sign-off
-configuration, the pending list's A1 row, A1's make rules and proofs); A0,
-B0 and the grade were built and signed off with files equal to those of
-0fd4ea4.
+configuration, the pending list's A1 row, A1's make rules and proofs): A0
+started on 62bfbca, B0 and the grade on 1ccb96f, and each was built and
+signed off with files equal to those of 0fd4ea4.
 
 ``make gds`` took 262 s and ``make signoff`` 6,820 s. It ended::
 
