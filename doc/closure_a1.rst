@@ -97,8 +97,12 @@ throughput, latency            8.0, 4 cycles                 8.0, 4 cycles (ROB 
 =============================  ============================  ============================
 
 A1's worst setup path starts at a register whose output the rule now also
-reads; its new loads cost that path 1.8 ps. The figures of the release run
-are in ``runs/release-14.rst``.
+reads; its new loads cost that path 1.8 ps. Run clean-14 rebuilt A1 from a
+clean checkout with the same final DEF and ended ``SIGNOFF OPEN ren_1000_a1:
+27 passed; open: goals``, and its release run ended ``SIGNOFF FAIL
+ren_1000_a1: 29 passed; failed: goals`` with the same figures (run
+release-a1-14, ``runs/release-14.rst``): A1 ships in release 1.4 as not
+signed off.
 
 Own checks: the four-state reset on A1's netlist, the scan shift through all
 nine chains with the flop in its chain, the target check on A1's final DEF,

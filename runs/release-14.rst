@@ -35,7 +35,9 @@ The A1 part was then run again with ``make signoff-a1 SIGNOFF_FLAGS=--record``
 on the same checkout brought to commit e3e5522, whose proofs from reset are
 guided by the stages of the A1 sources' synthesis. The failed proof's log
 was still in place and make took it as done (fixed in commit 68d80f3: a
-proof that does not pass now leaves ``run.failed.log``), so the layout was
+proof of A1 that does not pass now leaves ``run.failed.log``; B0's ECO
+proofs from reset keep the older handling, where a failed proof's log would
+stand as done on a second make in the same folder), so the layout was
 built after it; the guided proof before layout, on the same inputs byte for
 byte, passed in 26 s in the working tree (``runs/a1-eco.rst``). The proof
 after routing passed guided in 27 s, and the final DEF of A1 is the same,
@@ -60,8 +62,8 @@ run                verdict
 =================  ==========================================================================================
 release-a0-14      SIGNOFF PASS ren: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 release-b0-14      SIGNOFF PASS ren_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
-release-g1000-14   RELEASE_G1000
-release-a1-14      RELEASE_A1
+release-g1000-14   SIGNOFF PASS ren_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release-a1-14      SIGNOFF FAIL ren_1000_a1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
 =================  ==========================================================================================
 
 A0 and B0 give release 1.3's verdicts and figures: A0 setup +43.0 ps, hold
@@ -69,6 +71,10 @@ A0 and B0 give release 1.3's verdicts and figures: A0 setup +43.0 ps, hold
 316 ECO cells. The grade's base with spares: setup +29.6 ps, hold +15.2 ps
 at FF, 72.8 mW, 2.24% drop. A1: setup +27.8 ps, hold +15.2 ps at FF, 72.8 mW,
 2.24% drop, no cell added, removed, resized or moved, 90 nets rerouted.
+
+Under ``--release`` an open item fails, so A1's one open goal fails its
+release run; every other check of A1, lock, frozen and record among them,
+passed.
 
 Release 1.4 ships A0, B0 and the grade's base as signed off, and A1 as not
 signed off, with its open items in ``signoff/pending`` and the README.

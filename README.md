@@ -69,7 +69,9 @@ and ended
 passed; open: goals`, with A0's and B0's figures those of release 1.3. On the
 same layouts, `signoff run ... --release` ended `SIGNOFF PASS ren: 29 passed`
 (run release-a0-14), `SIGNOFF PASS ren_b0: 30 passed` (run release-b0-14),
-RELEASE_G1000 (run release-g1000-14) and RELEASE_A1 (run release-a1-14);
+`SIGNOFF PASS ren_1000: 29 passed` (run release-g1000-14) and `SIGNOFF
+FAIL ren_1000_a1: 29 passed; failed: goals` (run release-a1-14, the open
+goal on rerouted nets);
 `runs/release-14.rst` has the verdicts. The views of the grade and of A1
 were read back at SS, TT and FF (runs handoff-g1000-3 and handoff-a1-1);
 A0's and B0's are those of release 1.3 (runs handoff-a0-6 and handoff-b0-5).
