@@ -86,8 +86,9 @@ Open items:
   `signoff/pending`).
 - A1's own check that the proof of the spliced netlist rejects a threshold
   one off ends INCONCLUSIVE after 1,419 s (run a1-mutant-1), so `make
-  signoff-a1` ends with exit 1; rule 8's proof with the change's mapped gates
-  passes and rejects that threshold (run a1-gates-proof-1).
+  signoff-a1` ends with exit 1 (row `a1_splice_mutant` of `signoff/pending`);
+  rule 8's proof with the change's mapped gates passes and rejects that
+  threshold (run a1-gates-proof-1).
 - A1's proofs pair its spare flop with the sources' register by a name given
   in a copy of the netlist (`flow/eco/name_flops.py`); without it they found
   no relation within their budget. Rule 8's own proof assumes a fact of the
