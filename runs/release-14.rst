@@ -46,7 +46,16 @@ byte for byte, as that of run a1-eco-1. Sign-off ended::
   SIGNOFF OPEN ren_1000_a1 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 with the goal ``a1_nets_rerouted`` (90 against 54) the one open item, as in
-``signoff/pending``, and the frozen check passing. A1_OWN_CHECKS
+``signoff/pending``, and the frozen check passing. The part took 4,624 s and
+ended with exit 2, on one own check alone: the four-state reset (9 runs) and
+the scan shift (9 chains, 6,085 flops) on A1's netlist, the target check (26
+of 26), ``make a1-proof`` (pass in 323 s; 27 for 28, 19 for 20 behind a fire
+and 19 for 20 without fail it) and ``make a1-gates-proof`` (pass in 219 s;
+the off-by-one gates fail it) passed, and the off-by-one proof of the
+spliced netlist ended INCONCLUSIVE after 1,407 s (row ``a1_splice_mutant``
+of ``signoff/pending``). The recipe of commit e3e5522 ended that check with
+the proof's own exit; commit 68d80f3 runs it in a subshell and then finds
+the failed proof's log, with the same outcome for an undecided proof.
 
 Release runs
 ------------
