@@ -137,7 +137,10 @@ Open
 
 * Global route leaves one gcell edge one track over before detailed routing,
   just west of the keep-out at (59.3, 53.6) um (A0's one is at the keep-out
-  too), and detailed routing ends with no violation.
+  too), and detailed routing ends with no violation. The base with spares
+  leaves three edges one track over on M4 at the keep-out's east edge, the
+  tightest area (69.5, 47.9) to (71.8, 50.2) um (run signoff-g1000-2), and
+  its detailed routing ends with no violation too.
 * The bank view has one typical corner, so paths through the banks are
   estimates in sign-off.
 * The two new M7 pairs on each column take about 100 of the 2,497 M7 tracks.

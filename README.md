@@ -85,8 +85,9 @@ Open items:
   a1-route-4, row `ren_1000_a1:goals:a1_nets_rerouted*` of
   `signoff/pending`).
 - A1's own check that the proof of the spliced netlist rejects a threshold
-  one off ends INCONCLUSIVE after 1,419 s (run a1-mutant-1), so `make
-  signoff-a1` ends with exit 1 (row `a1_splice_mutant` of `signoff/pending`);
+  one off ends INCONCLUSIVE after its budget (runs a1-mutant-1, a1-mutant-2
+  and clean-14), so `make signoff-a1` fails (row `a1_splice_mutant` of
+  `signoff/pending`);
   rule 8's proof with the change's mapped gates passes and rejects that
   threshold (run a1-gates-proof-1).
 - A1's proofs pair its spare flop with the sources' register by a name given
@@ -105,9 +106,10 @@ Open items:
   handoff-b0-5) and by 10.2 ps at TT (run handoff-tt-1), because the model
   writer times joint inputs as switching together. The grade's and A1's
   views pass (runs handoff-g1000-3 and handoff-a1-1).
-- Global route leaves one gcell edge one track over, in A0 at the keep-out
-  (run flow-run18) and in the grade just west of it at (59.3, 53.6) um (run
-  g1000-1). Detailed routing ends with no violation.
+- Global route leaves gcell edges one track over: one in A0 at the keep-out
+  (run flow-run18), and three on M4 in the grade's base with spares, at the
+  keep-out's east edge near (70, 49) um (run signoff-g1000-2). Detailed
+  routing ends with no violation.
 - The bank view has one typical corner, so paths through the banks are
   estimates in sign-off.
 - A0 has 18,336 markers of rules that stock blocks also break (run
