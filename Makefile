@@ -3,11 +3,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 # GRADE=1000 builds the speed grade with the rules below, from its own design
-# description, constraints and flow settings in grade1000/, into build/g1000
+# description, constraints and flow settings in grade1000/, into build/g1000;
+# VARIANT=compact builds the compact derivative from compact/ into build/compact
 GRADE ?=
-DESIGN_JSON := $(if $(GRADE),grade$(GRADE)/design.json,design.json)
-SIGNOFF_CONFIG := $(if $(GRADE),signoff/ren_$(GRADE).toml,signoff/ren.toml)
-BUILD := $(if $(GRADE),build/g$(GRADE),build)
+VARIANT ?=
+VARIANT_DIR := $(if $(VARIANT),$(VARIANT),$(if $(GRADE),grade$(GRADE)))
+DESIGN_JSON := $(if $(VARIANT_DIR),$(VARIANT_DIR)/design.json,design.json)
+SIGNOFF_CONFIG := $(if $(VARIANT),signoff/ren_$(VARIANT).toml,$(if $(GRADE),signoff/ren_$(GRADE).toml,signoff/ren.toml))
+BUILD := $(if $(VARIANT),build/$(VARIANT),$(if $(GRADE),build/g$(GRADE),build))
 
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]["$(1)"])' 2>/dev/null || echo $(2))
@@ -31,9 +34,9 @@ STAMPS := $(BUILD)/stamps
 NUM_CKPT ?=
 SYNTH_PARAMETERS := $(if $(NUM_CKPT),NUM_CKPT=$(NUM_CKPT))
 
-ifneq ($(GRADE),)
+ifneq ($(VARIANT_DIR),)
 FLOW_WORK := $(BUILD)/flow
-FLOW_CONFIG := $(CURDIR)/grade$(GRADE)/config.mk
+FLOW_CONFIG := $(CURDIR)/$(VARIANT_DIR)/config.mk
 endif
 include tools/tools.mk
 
@@ -41,7 +44,8 @@ include tools/tools.mk
 FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*' -not -path 'flow/eco/*' \
 	-not -path 'flow/handoff*' -not -name 'picture*' -not -name check_targets.py -not -name eco_room.tcl \
 	2>/dev/null | sort) tools/tools.mk \
-	$(if $(GRADE),$(shell find grade$(GRADE) -type f -not -name grade.mk -not -name design.json | sort))
+	$(if $(VARIANT_DIR),$(shell find $(VARIANT_DIR) -type f -not -name grade.mk -not -name compact.mk \
+	-not -name design.json | sort))
 
 # content stamps
 # a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date
@@ -60,6 +64,11 @@ FORCE:
 .PHONY: synth
 synth: $(NETLIST)
 
+ifeq ($(VARIANT),compact)
+# the derivative is A0's netlist: its sign-off configuration names A0's synthesis, which A0's rules make
+$(NETLIST): FORCE
+	$(MAKE) --no-print-directory VARIANT= synth
+else
 $(STAMPS)/synth.sum: FORCE
 	$(call content_stamp,$(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
 
@@ -69,6 +78,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(SDC),$(TOP),$(SYNTH_PARAMETERS),$(RTL)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(if $(filter-out $(SYNTH_DIR)/$(TOP).v,$(NETLIST)),cp $(SYNTH_DIR)/$(TOP).v $(NETLIST))
 	$(call synthesis_summary,$(SYNTH_DIR))
+endif
 
 # place and route
 .PHONY: floorplan gplace place cts route final gds
@@ -107,6 +117,11 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(FLOW_RESULTS)/3_place.odb
 	$(call flow_stage,cts)
 
+# global route alone, a trial on the tree's database that the route stage redoes
+.PHONY: grt
+grt: $(FLOW_RESULTS)/4_cts.odb
+	$(call flow_stage,5_1_grt)
+
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$< $(FLOW_INPUTS))
 
@@ -142,6 +157,8 @@ $(FLOW_RESULTS)/3_3_place_gp.v: $(FLOW_RESULTS)/3_3_place_gp.odb
 # equivalence
 REFERENCE := $(SYNTH_DIR)/reference/$(TOP).v
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
+# a variant that shares A0's synthesis keeps its own proofs in its build folder
+EQUIV_DIR := $(if $(VARIANT),$(BUILD)/equiv,$(SYNTH_DIR)/equiv)
 
 $(REFERENCE): $(NETLIST)
 	mkdir -p $(@D)
@@ -149,7 +166,7 @@ $(REFERENCE): $(NETLIST)
 
 .PHONY: equiv equiv-synth equiv-mutant
 equiv: $(REFERENCE) $(EQUIV_NETLIST)
-	$(call equivalence,$(SYNTH_DIR)/equiv,$(REFERENCE),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence,$(EQUIV_DIR),$(REFERENCE),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 equiv-synth: $(REFERENCE) $(NETLIST)
 	$(call equivalence,$(SYNTH_DIR)/equiv-synth,$(REFERENCE),$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
@@ -174,18 +191,37 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off of both revisions, the speed grade and its revision A1, each with the own checks beside it
+# sign-off of both revisions, the speed grade, its revision A1 and the compact derivative, each with the own
+# checks beside it; the three parts that share no build run side by side, each logged in build/signoff/parts,
+# after A0's synthesis, which A0, B0 and the derivative read
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-a0 signoff-b0 checks checks-b0
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARTS := a0-b0 grade compact
+PARTS_DIR := build/signoff/parts
+.PHONY: signoff signoff-a0 signoff-b0 checks checks-b0 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
-	a0=0; $(MAKE) --no-print-directory signoff-a0 || a0=$$?; \
-	b0=0; $(MAKE) --no-print-directory signoff-b0 || b0=$$?; \
-	g1000=0; $(MAKE) --no-print-directory signoff-1000 || g1000=$$?; \
-	a1=0; $(MAKE) --no-print-directory signoff-a1 || a1=$$?; \
-	echo "sign-off and own checks: A0 exit $$a0, B0 exit $$b0, grade 1000 exit $$g1000, grade 1000 A1 exit $$a1"; \
-	[ $$a0 -eq 0 ] && [ $$b0 -eq 0 ] && [ $$g1000 -eq 0 ] && [ $$a1 -eq 0 ]
+	$(MAKE) --no-print-directory synth
+	rm -rf $(PARTS_DIR)
+	mkdir -p $(PARTS_DIR)
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-part-,$(SIGNOFF_PARTS)) || true
+	@for config in a0 b0 g1000 a1 compact; do \
+		echo "$$config: $$(grep -h '^SIGNOFF ' $(PARTS_DIR)/$$config.log | tail -n 1), exit $$(cat $(PARTS_DIR)/$$config.exit 2>/dev/null || echo none)"; \
+	done
+	@for config in a0 b0 g1000 a1 compact; do [ "$$(cat $(PARTS_DIR)/$$config.exit 2>/dev/null)" = 0 ] || exit 1; done
+
+# $(1) configuration, $(2) target
+signoff_part = status=0; $(MAKE) --no-print-directory $(2) > $(PARTS_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(PARTS_DIR)/$(1).exit; echo "$(1): exit $$status"
+
+signoff-part-a0-b0:
+	@$(call signoff_part,a0,signoff-a0); $(call signoff_part,b0,signoff-b0)
+
+signoff-part-grade:
+	@$(call signoff_part,g1000,signoff-1000); $(call signoff_part,a1,signoff-a1)
+
+signoff-part-compact:
+	@$(call signoff_part,compact,signoff-compact)
 
 signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
@@ -199,7 +235,7 @@ checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	python3 scripts/xprop.py --netlist $(NETLIST)
 
 # worst path of each class at SS, on the layout and parasitics of a sign-off run
-PATHS_SIGNOFF ?= build/signoff/$(if $(GRADE),g$(GRADE),full)
+PATHS_SIGNOFF ?= build/signoff/$(if $(VARIANT),$(VARIANT),$(if $(GRADE),g$(GRADE),full))
 .PHONY: paths
 paths:
 	test -s $(PATHS_SIGNOFF)/layout/final.odb && test -s $(PATHS_SIGNOFF)/parasitics/SS.spef && test -s $(SYNTH_DIR)/libraries.txt
@@ -215,7 +251,8 @@ paths:
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci
 CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets \
-	signoff-1000-design gplace-1000 early-1000 targets-1000 signoff-a1-bench
+	signoff-1000-design gplace-1000 early-1000 targets-1000 signoff-a1-bench \
+	signoff-compact-design gplace-compact early-compact targets-compact
 run_step = start=$$SECONDS; \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
 	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
@@ -282,6 +319,21 @@ ci-signoff-a1-bench:
 	@$(call run_step,signoff-a1-bench,$(MAKE) --no-print-directory a1-source && \
 		signoff run signoff/ren_1000_a1.toml -j $(THREADS) --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff-a1)
 
+# the compact derivative: its lock and design description, placement, early sign-off and targets
+COMPACT_PLACED := build/compact/flow/results/asap7/ren/base/3_3_place_gp.def
+
+ci-signoff-compact-design:
+	@$(call run_step,signoff-compact-design,signoff run signoff/ren_compact.toml -j $(THREADS) --only lock$(,)design --out $(CI_DIR)/signoff-compact)
+
+ci-gplace-compact: ci-synth
+	@$(call run_step,gplace-compact,$(MAKE) --no-print-directory VARIANT=compact gplace $(COMPACT_PLACED))
+
+ci-early-compact: ci-gplace-compact
+	@$(call run_step,early-compact,signoff run signoff/ren_compact.toml -j $(THREADS) --early $(COMPACT_PLACED) --out $(CI_DIR)/early-compact)
+
+ci-targets-compact: ci-gplace-compact
+	@$(call run_step,targets-compact,$(MAKE) --no-print-directory VARIANT=compact targets-variant)
+
 , := ,
 include eco/source.mk
 include eco/a1-source.mk
@@ -291,4 +343,5 @@ include eco/trials.mk
 include flow/handoff.mk
 include flow/picture.mk
 include grade1000/grade.mk
+include compact/compact.mk
 include eco/a1.mk

@@ -532,3 +532,79 @@ the mean place of those loads, FIRM, before legalization. The placed netlist
 is proved equal to the A0 RTL (``make GRADE=1000 equiv``), and the gate is
 timed with the base. Revision A1 moves the tie-high input onto the output of
 a spare flop of the ``fire_entry`` cluster.
+
+Compact derivative
+------------------
+
+The compact derivative ``ren_compact`` lays out revision A0's netlist in the
+core's compact slot, with its settings in ``compact/config.mk``
+(architecture, section Compact derivative). Everything that this section
+does not name is A0's flow.
+
+Outline. It is derived as A0's was, from the areas of synthesis run
+synth-ckpt3 (6,527.1 um2 of cells and 817.2 um2 of banks), at 55% starting
+utilization and 1.6:1: (6,527.1 + 817.2) / 0.55 = 13,353.3 um2, a height of
+sqrt(13,353.3 / 1.6) = 91.36 um rounded up to 339 rows (91.53 um), and a width
+of 13,353.3 / 91.53 = 145.89 um rounded up to 2,702 sites (145.908 um). The
+die adds A0's margin of 2.16 um on each side.
+
+==========  ===============================================  ==========
+item        box (um)                                         area (um2)
+==========  ===============================================  ==========
+die         0, 0 to 150.228, 95.850                          14,399.4
+core        2.16, 2.16 to 148.068, 93.690                    13,355.0
+keep-out    54.486, 41.850 to 66.528, 54.000                 146.3
+==========  ===============================================  ==========
+
+The keep-out is 12 um square around 40% of the core width and half its
+height, (60.523, 47.925) um, with its edges moved outward to the site and row
+grid, 12.042 x 12.150 um, and A0's rules. The specification's die-area goal
+holds the die between 14,399 and 14,400 um2, and the target check holds die,
+core and keep-out to these boxes (and fails on ``tests/cases/bad_compact_outline.mk``
+and ``bad_compact_keepout.mk``). At the floorplan the netlist fills 54.83% of
+the core (cells 6,505.8 um2 and banks 817.2 um2 of the netlist now in use).
+
+Bank columns. Four banks a column on the west and east core edges, placed by
+``flow/macros.tcl`` on whole M4 tracks, 73.248 um of the 91.53 um height:
+x 2.16 and 141.988 um, y 11.088, 29.904, 48.72 and 67.536 um. That leaves
+11.09 um below and 15.1 um above the columns.
+
+Regions. The same query of ``flow/floorplan.py`` and ``flow/regions.tcl``
+places A0's regions again with the compact figures, with one change of rule:
+A0's rule stretches the lo map's slice over the keep-out, which in the
+compact core would leave the free list, the hi map and the hi commit half
+70 um of the 99 um they need. Here the five middle slices share the width
+beside the keep-out, and the slice that holds its centre, the free list's, is
+widened by the box and its clearance (``--keepout-joins-slice``); the free
+list takes 65% like the other regions (``--density free=0.65``), since the
+derivative carries no later functional change, and no region keeps sparse
+corners. The regions' densities are 0.65 to 0.69, against up to 0.754 in
+A0, and 1,728 um2 of the core stays outside the regions for the cells of no
+region (A0 1,420 um2). The trials are in ``runs/compact.rst``.
+
+Pins. A0's edges and order, spread by ``flow/pins.tcl`` on the compact die:
+460 pins on the south edge over 146 um (3.2 per um, A0 2.9), 197 decode pins
+on the north edge, the ROB's pins on the east edge beside the column, 88
+AHB-Lite pins on M6 over the north part of the west edge beside the column,
+and the 23 clock, reset and scan pins on M4 below the west column, in the
+8.93 um from the core's edge to the column (about 2.3 um needed; the pin
+script stops if they do not fit).
+
+Grid. The grade's grid, with three M7 pairs over each bank column, and the M9
+pairs, which are the block's supply pins, placed by query over the bank
+columns: one pair centred over each column (5.200 and 145.028 um) and the
+rest evenly between at 19.975 um, no further apart than A0's 21.6 um
+(``PDN_M9_OVER_COLUMNS``). No M5 or M6 strap is added. The taps that the
+tap column puts under the keep-out's span in the rows beside it, whose rail
+stops at the box, move to the nearer side of the span, and those two row
+strips hold no cell (``KEEPOUT_RAIL_ROWS``).
+
+Routing budget. The core gives about 128 um of M2 to M7 track per um2. The
+derivative's global route of run compact-grt-1 used M2 52%, M3 48%, M4 64%,
+M5 37%, M6 64% and M7 32% (A0 47, 43, 59, 32, 59 and 28%) for 821 mm of wire,
+with three gcell edges one track over at the keep-out's east corners. The
+maps' halves around the keep-out are where the layers' use peaks, as in A0.
+
+Utilization. On the 55% basis (cells and banks over the core), the target
+check reports 63.17% at placement and 66.53% on the final layout of run
+compact-flow-4, against the plan's figure of about 67% (design review C3).

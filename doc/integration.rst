@@ -283,6 +283,53 @@ changes no pin. Its views come from its own layout under
 ``build/handoff/g1000`` and must be used in place of A0's, since its clock
 tree and timing arcs differ.
 
+Revision A1 of the speed grade
+------------------------------
+
+Revision A1 is the speed grade 1000 with fire rule 8 of revision B0 (the
+allocation reserve, without the zero idiom and with all 128 tags), made in
+metal alone on the grade's base with spare cells (Argali-REN specification,
+section Revision A1). Its die, core, keep-out, pins, pin order, bank columns,
+clock tree, supply grid and the layers V7 to M9 are the base's, so the chip
+joins it as it joins the grade. Its views come from its own layout under
+``build/handoff/a1`` and replace the grade's: the rewired nets change the
+arcs and the loads behind the pins, although no pin moves.
+
+Rule 8 takes a registered form in A1, and that costs a cycle of the ROB's
+bound. A1 keeps eight half micro-ops per cycle only when the ROB retires each
+micro-op within six ``clk`` cycles of sampling it at the dispatch port,
+against eight in revision A0 and seven in revision B0. A tag comes back six
+edges plus the ROB's retire time after its fire; with eight tags taken at
+every edge the registered rule wants 28 free tags behind two fires, so the
+retire time plus six must be at most (128 - 28) / 8 = 12.5, that is 12
+edges (same section). A slower ROB lowers the rate and does not stall the
+block. The rename latency stays four cycles. Decode keeps the reserved op bit
+47 clear, since A1 has no zero idiom; a set bit passes to payload bit 15 with
+no other effect, as in revision A0.
+
+A1 is released as not signed off: its sign-off misses the goal on rerouted
+nets, and its proof of a threshold one off ends undecided (README, section
+Status). Neither concerns its function at the pins.
+
+Compact derivative
+------------------
+
+``ren_compact`` is revision A0's RTL and netlist for the core's compact slot:
+die 150.228 x 95.85 um (14,399.4 um2, against A0's 17,108.8 um2), core
+145.908 x 91.53 um with the 2.16 um margin, and the keep-out of 12 um around
+(60.523, 47.925) um, moved outward to the site and row grid to 54.486 to
+66.528 um by 41.850 to 54.000 um (floorplan and budgets, section Compact
+derivative). Function, clocks, port names, pin edges and pin order are A0's;
+the pins lie on the same edges at the compact die's spacing, so the chip's
+wires to them are shorter on the north and south edges. The bank columns
+stand on the west and east core edges, and the M9 supply straps, which are the
+block's supply pins, stand over the bank columns and evenly between them, at
+a pitch of 19.975 um in place of A0's 21.6 um; the chip's bumps or straps
+must land on those. Everything that this document gives for revision A0 at
+the pins holds for the derivative, including the ROB's bound of eight cycles.
+Its views come from its own layout under ``build/handoff/compact`` and
+replace A0's in the compact slot.
+
 Revision B0
 -----------
 

@@ -64,9 +64,11 @@ $(1)/eco.v $(1)/patch.tcl &: $(1)/stamps/splice.sum
 		--liberty $$$$(cat $(SYNTH_DIR)/libraries.txt) $(ECO_SEQ_LIBERTY) --netlist $(1)/eco.v --tcl $(1)/patch.tcl \
 		--summary $(1)/reports/splice.json
 
+# a proof that does not pass leaves run.failed.log in place of run.log, so that a later make proves again
 $(1)/prove/run.log: $(1)/eco.v $(6)
 	rm -rf $(1)/prove
-	$$(call $(7),$(1)/prove,$(6),$(1)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	( $$(call $(7),$(1)/prove,$(6),$(1)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) ) \
+		|| { [ ! -e $$@ ] || mv $$@ $(1)/prove/run.failed.log; exit 1; }
 
 $(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb \
 $(1)/$(TOP).gds: private FLOW_WORK = $(1)/flow
@@ -97,7 +99,8 @@ $(1)/$(TOP).gds: $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb
 
 $(1)/equiv/run.log: $(1)/$(TOP).gds $(6)
 	rm -rf $(1)/equiv
-	$$(call $(7),$(1)/equiv,$(6),$(1)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	( $$(call $(7),$(1)/equiv,$(6),$(1)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) ) \
+		|| { [ ! -e $$@ ] || mv $$@ $(1)/equiv/run.failed.log; exit 1; }
 endef
 
 # the views of each start database come with it

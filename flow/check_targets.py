@@ -266,7 +266,7 @@ def core_box(design):
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + row_height)
 
 
-def check_outline(design, figures, report, core, fixed_outline):
+def check_outline(design, figures, report, core, fixed_outline, target=UTILIZATION):
     width, height = core[2] - core[0], core[3] - core[1]
     utilization = 100 * (figures["cell_area"] + figures["macro_area"]) / (width * height)
     if fixed_outline:
@@ -277,11 +277,26 @@ def check_outline(design, figures, report, core, fixed_outline):
                      f"{utilization:.2f}% of the frozen A0 core at the floorplan, this design's own figure "
                      f"(A0's outline was sized at {UTILIZATION[0]}%; {fixed_outline})")
     else:
-        report.check("utilization", abs(utilization - UTILIZATION[0]) <= UTILIZATION[1],
-                     f"{utilization:.2f}% of the core at the floorplan (target {UTILIZATION[0]} +- {UTILIZATION[1]})")
+        report.check("utilization", abs(utilization - target[0]) <= target[1],
+                     f"{utilization:.2f}% of the core at the floorplan (target {target[0]} +- {target[1]})")
     aspect = width / height
     report.check("aspect", abs(aspect - ASPECT[0]) <= ASPECT[1],
                  f"core {width:.3f} x {height:.3f} um, {aspect:.3f} (target {ASPECT[0]})")
+
+
+def check_layout_utilization(design, report, core, sizes):
+    """Cells and banks of this DEF, fill and decap cells left out, on the same basis as the starting figure."""
+    area = 0.0
+    for name, (master, place) in design.components.items():
+        if PHYSICAL_CELLS.match(master) and not master.startswith("TAPCELL"):
+            continue
+        if master not in sizes:
+            raise ValueError(f"no size for {master}")
+        area += sizes[master][0] * sizes[master][1]
+    utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    report.check("layout utilization", 0 < utilization < 100,
+                 f"{utilization:.2f}% of the core in this layout ({area:.1f} um2 of cells, taps and banks; "
+                 "fill and decap left out)")
 
 
 def check_frozen(design, settings, report, core):
@@ -641,6 +656,9 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files with cell sizes")
     parser.add_argument("--fixed-outline", metavar="REASON", default="",
                         help="report the utilization in the frozen outline instead of holding it to the target")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION[0],
+                        help=f"starting utilization in percent that sized the outline (default {UTILIZATION[0]}, "
+                             f"held within {UTILIZATION[1]})")
     args = parser.parse_args()
 
     report = Report()
@@ -655,7 +673,7 @@ def main():
             [os.path.join(platform, BANK + ".lef")]
         sizes = lef_sizes(lefs)
         core = core_box(design)
-        check_outline(design, figures, report, core, args.fixed_outline)
+        check_outline(design, figures, report, core, args.fixed_outline, (args.utilization, UTILIZATION[1]))
         check_frozen(design, settings, report, core)
         check_keepout(design, report, core, sizes)
         check_pins(design, report)
@@ -664,6 +682,7 @@ def main():
         check_settings(settings, report)
         check_layers(design, settings, report)
         design.sizes = sizes
+        check_layout_utilization(design, report, core, sizes)
         check_spares(design, settings, report)
         check_flavours(design, report)
     except (OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:

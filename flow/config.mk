@@ -46,7 +46,7 @@ ifneq ($(wildcard $(SYNTH_NETLIST_FILES)),)
 FLOORPLAN_STATUS := $(shell python3 $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST_FILES) \
   --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --lef $(BANK_LEF) --out $(FLOORPLAN_OUT) \
   --die "$(DIE_AREA)" --core "$(CORE_AREA)" \
-  --keepout-x $(KEEPOUT_X) --keepout-size $(KEEPOUT_SIZE) --print areas >/dev/null && echo ok)
+  --keepout-x $(KEEPOUT_X) --keepout-size $(KEEPOUT_SIZE) $(FLOORPLAN_ARGS) --print areas >/dev/null && echo ok)
 ifneq ($(FLOORPLAN_STATUS),ok)
 $(error flow/floorplan.py gave no regions for $(SYNTH_NETLIST_FILES))
 endif

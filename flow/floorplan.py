@@ -209,18 +209,25 @@ def plan(args):
         die = (0.0, 0.0, snap(width + 2 * margin, SITE_WIDTH), snap(height + 2 * margin, ROW_HEIGHT))
         core = (margin, margin, margin + width, margin + height)
 
+    densities = {name: density for name, _, _, density in REGIONS}
+    for item in args.density or []:
+        name, _, value = item.partition("=")
+        if name not in densities or not value:
+            sys.exit(f"floorplan: --density {item} names no region")
+        densities[name] = float(value)
+    north_min, south_min = args.band_min
     compiled = [(name, [re.compile(p) for p in patterns]) for name, patterns, _, _ in REGIONS]
     owner = assign_regions(instances, compiled, sequential | set(sizes))
     need = {}
     members = {}
-    for name, patterns, band, density in REGIONS:
+    for name, patterns, band, _ in REGIONS:
         cells = [instances[i] for i, region in owner.items() if region == name and instances[i][1] in areas]
         members[name] = cells
-        need[name] = sum(areas[c] for _, c, _ in cells) / density
+        need[name] = sum(areas[c] for _, c, _ in cells) / densities[name]
 
     # bands
-    north = max(NORTH_MIN * height, sum(need[n] for n in NORTH_ORDER) / width)
-    south = max(SOUTH_MIN * height, need["dispatch"] / width)
+    north = max(north_min * height, MIN_DEPTH, sum(need[n] for n in NORTH_ORDER) / width)
+    south = max(south_min * height, MIN_DEPTH, need["dispatch"] / width)
     middle = height - north - south
     boxes = {"dispatch": (0.0, 0.0, width, south)}
     x = 0.0
@@ -230,17 +237,28 @@ def plan(args):
 
     # middle: the lo map spans the keep-out, the rest share what is left
     inner = width - 2 * BANK_COLUMN
-    shares = slice_widths([need[n] for n in MIDDLE_ORDER], inner)
-    edges = [0.0, BANK_COLUMN + shares[0]]
     keepout = (args.keepout_x * width, args.keepout_size)
     keepout_east = keepout[0] + keepout[1] / 2 + 1.5
     keepout_west = keepout[0] - keepout[1] / 2 - 1.5
-    edges[1] = min(edges[1], keepout_west)
-    edges.append(max(edges[1] + shares[1], keepout_east))
-    rest = slice_widths([need[n] for n in MIDDLE_ORDER[2:]], width - BANK_COLUMN - edges[2])
-    for share in rest:
-        edges.append(edges[-1] + share)
-    edges[-1] += BANK_COLUMN
+    if args.keepout_joins_slice:
+        # the slices share the width beside the keep-out, and the slice that
+        # holds the keep-out's centre is widened by it and its clearance
+        shares = slice_widths([need[n] for n in MIDDLE_ORDER], inner - (keepout_east - keepout_west))
+        edges = [0.0]
+        for index, share in enumerate(shares):
+            edge = edges[-1] + share + (BANK_COLUMN if index in (0, len(shares) - 1) else 0.0)
+            if edges[-1] <= keepout[0] < edge + (keepout_east - keepout_west):
+                edge += keepout_east - keepout_west
+            edges.append(edge)
+    else:
+        shares = slice_widths([need[n] for n in MIDDLE_ORDER], inner)
+        edges = [0.0, BANK_COLUMN + shares[0]]
+        edges[1] = min(edges[1], keepout_west)
+        edges.append(max(edges[1] + shares[1], keepout_east))
+        rest = slice_widths([need[n] for n in MIDDLE_ORDER[2:]], width - BANK_COLUMN - edges[2])
+        for share in rest:
+            edges.append(edges[-1] + share)
+        edges[-1] += BANK_COLUMN
     for index, name in enumerate(MIDDLE_ORDER):
         boxes[name] = (edges[index], south, edges[index + 1], height - north)
 
@@ -310,6 +328,14 @@ def main():
     parser.add_argument("--core", help="frozen core box in um (x0 y0 x1 y1); derived from the netlist without it")
     parser.add_argument("--out", required=True, help="folder for floorplan.json and regions.tcl")
     parser.add_argument("--print", dest="show", choices=["areas", "summary"], default="summary")
+    parser.add_argument("--band-min", nargs=2, type=float, metavar=("NORTH", "SOUTH"), default=[NORTH_MIN, SOUTH_MIN],
+                        help=f"least heights of the north and south bands as shares of the core "
+                             f"(default {NORTH_MIN} {SOUTH_MIN}); a band is never lower than its regions need")
+    parser.add_argument("--density", action="append", metavar="REGION=VALUE",
+                        help="target density of a region in place of the table's")
+    parser.add_argument("--keepout-joins-slice", action="store_true",
+                        help="widen the middle slice that holds the keep-out's centre by the keep-out, in place of "
+                             "stretching the lo map's slice over it")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -317,6 +343,8 @@ def main():
     if bool(args.die) != bool(args.core):
         sys.exit("floorplan: --die and --core go together")
     key = digest(inputs) + f"-{args.keepout_x}-{args.keepout_size}-{args.die}-{args.core}"
+    if args.band_min != [NORTH_MIN, SOUTH_MIN] or args.density or args.keepout_joins_slice:
+        key += f"-{args.band_min}-{sorted(args.density or [])}-{args.keepout_joins_slice}"
     cache = os.path.join(args.out, "floorplan.json")
     result = None
     if os.path.exists(cache):

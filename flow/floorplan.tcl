@@ -45,6 +45,19 @@ foreach row [$block getRows] {
 }
 
 create_blockage -region $keepout_um
+# The rows beside the keep-out lose the rail on its edge over its span, since
+# no M1 wire may enter it. With KEEPOUT_RAIL_ROWS = 1 those two row strips are
+# kept free of cells as well: in the compact outline the placement put clock,
+# hold and logic cells there, cut off from their supply until a later
+# legalization moved them (run compact-drop-1). Unset, as in A0, where those
+# strips held only fill, nothing changes.
+if {[info exists ::env(KEEPOUT_RAIL_ROWS)] && $::env(KEEPOUT_RAIL_ROWS)} {
+  set row_um [expr {double($row_height) / $dbu}]
+  lassign $keepout_um klx kly kux kuy
+  create_blockage -region [list $klx [expr {$kly - $row_um}] $kux $kly]
+  create_blockage -region [list $klx $kuy $kux [expr {$kuy + $row_um}]]
+  puts "rows beside the keep-out blocked over its span"
+}
 foreach layer {M1 M2 M3 M4} {
   create_obstruction -region $keepout_um -layer $layer
 }

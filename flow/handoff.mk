@@ -9,6 +9,8 @@ HANDOFF_G1000_DB ?= build/g1000/flow/results/asap7/ren/base/6_final.odb
 HANDOFF_G1000_GDS ?= build/g1000/flow/ren.gds
 HANDOFF_A1_DB ?= build/a1/eco/ren.odb
 HANDOFF_A1_GDS ?= build/a1/flow/ren.gds
+HANDOFF_COMPACT_DB ?= build/compact/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_COMPACT_GDS ?= build/compact/flow/ren.gds
 
 # constraints of each revision and mode
 HANDOFF_A0_SDC_func ?= constraints/func.sdc
@@ -19,6 +21,10 @@ HANDOFF_G1000_SDC_func ?= grade1000/constraints/func.sdc
 HANDOFF_G1000_SDC_shift ?= grade1000/constraints/shift.sdc
 HANDOFF_A1_SDC_func ?= grade1000/constraints/func.sdc
 HANDOFF_A1_SDC_shift ?= grade1000/constraints/shift.sdc
+# the derivative's constraints read A0's files, which the hand-off edits line by line, so its views are
+# written from those files themselves
+HANDOFF_COMPACT_SDC_func ?= constraints/func.sdc
+HANDOFF_COMPACT_SDC_shift ?= constraints/shift.sdc
 
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
@@ -37,7 +43,7 @@ handoff_command = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DI
 	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
 	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1
 handoff_session = $(call handoff_command,$(1),$(2),$(3),$(4)) || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
-upper = $(subst a,A,$(subst b,B,$(subst g,G,$(1))))
+upper = $(if $(filter compact,$(1)),COMPACT,$(subst a,A,$(subst b,B,$(subst g,G,$(1)))))
 handoff_sdc = $(HANDOFF_$(call upper,$(1))_SDC_$(2))
 
 # The constraints are prerequisites by wildcard, so that a revision whose files are still to come can be
@@ -129,6 +135,14 @@ $(eval $(call handoff_revision,a0))
 $(eval $(call handoff_revision,b0))
 $(eval $(call handoff_revision,g1000))
 $(eval $(call handoff_revision,a1))
+# the derivative's views need its own flow settings (its keep-out above all), so they are made with VARIANT=compact
+ifeq ($(VARIANT),compact)
+$(eval $(call handoff_revision,compact))
+else
+.PHONY: handoff-compact
+handoff-compact:
+	$(MAKE) --no-print-directory VARIANT=compact $@
+endif
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0 handoff-g1000 handoff-a1
+handoff: handoff-a0 handoff-b0 handoff-g1000 handoff-a1 handoff-compact

@@ -19,6 +19,32 @@ if {$keepout eq ""} {
   error "no keep-out obstruction on M1"
 }
 
+# The rows that touch the keep-out lose the rail on its edge over its span, since
+# no M1 wire may enter it. A tap cell there would hang off its supply (run
+# compact-cts-3, where the tap column at 59.29 um fell in the compact keep-out's
+# span), so such a tap moves to the nearer side of the span. In A0's outline no
+# tap stands there.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box yMax] != [$keepout yMin] && [$box yMin] != [$keepout yMax])
+      || [$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]} {
+    continue
+  }
+  set west_x [expr {[$keepout xMin] - [$box dx]}]
+  set east_x [$keepout xMax]
+  set x [expr {[$box xMin] - $west_x <= $east_x - [$box xMin] ? $west_x : $east_x}]
+  set old_x [$box xMin]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus $status
+  puts "tap [$inst getName] moved from [expr {double($old_x) / $dbu}] to [expr {double($x) / $dbu}] um, off the keep-out's span"
+}
+
 # M6 and M7 straps run clear of the keep-out, so that no via below M8 lands in
 # it: the keep-out sits in the middle of the gap between two strap pairs
 proc clear_offset {low high edge pitch pair} {
@@ -63,7 +89,32 @@ for {set pair 0} {$pair < $bank_pairs} {incr pair} {
 # PDN_M8 gives width, spacing and pitch of the pairs in place of 1.6, 1.0 and 5.4 um
 lassign [expr {[info exists ::env(PDN_M8)] ? $::env(PDN_M8) : {1.6 1.0 5.4}}] m8_width m8_spacing m8_pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
+# M9 pairs are the block's supply pins. They stand every 21.6 um from the core's
+# edge unless PDN_M9_OVER_COLUMNS is 1, which places them by query against the
+# placed bank columns: one pair centred over each column and the rest evenly
+# between, no further apart than 21.6 um (architecture, section Compact
+# derivative, where the east banks' pins lay 13 to 19 um from the last pair).
+set m9_pitch 21.6
+set m9_offset 10.8
+if {[info exists ::env(PDN_M9_OVER_COLUMNS)] && $::env(PDN_M9_OVER_COLUMNS)} {
+  set column_centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+      set box [$inst getBBox]
+      lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {[llength [lsort -unique $column_centres]] != 2} {
+    error "expected two bank columns, found centres [lsort -unique $column_centres]"
+  }
+  lassign [lsort -real -unique $column_centres] west_centre east_centre
+  set m9_pair [expr {2 * 1.6 + 1.0}]
+  set m9_gaps [expr {int(ceil(($east_centre - $west_centre) / 21.6))}]
+  set m9_pitch [expr {($east_centre - $west_centre) / $m9_gaps}]
+  set m9_offset [expr {$west_centre - double([$core xMin]) / $dbu - $m9_pair / 2}]
+  puts [format "M9 pairs over the bank columns at %.3f and %.3f um, pitch %.4f um" $west_centre $east_centre $m9_pitch]
+}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

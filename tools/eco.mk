@@ -10,12 +10,14 @@ eco_spare_gates = PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/eco_spare_gates.tcl
 # equivalence from the reset of both clock domains on, for an ECO whose logic agrees with the patched sources
 # only in states that the reset reaches; the hints of the frozen netlist's synthesis describe other logic
 # there and kept the search from finding the relation between the registers within its budget
-# $(1) working folder, $(2) reference, $(3) netlist, $(5) file that lists the libraries
+# $(1) working folder, $(2) reference, $(3) netlist, $(5) file that lists the libraries; a proof that does not
+# pass leaves run.failed.log, so that its run.log never stands as done on a later make
 equivalence_from_reset = python3 tools/eqcheck_job.py --work $(1) --reference $(2) --netlist $(3) --top $(TOP) \
 	$(addprefix --clock ,$(CLOCKS)) --constant scan_en=0 --remove-port scan_out --threads $(THREADS) \
 	--reset rst_n=0 --reset hresetn=0 --liberty $$(cat $(5)) \
 	$(foreach flavour,RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
-	&& (cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1) || { tail -n 5 $(1)/run.log; exit 1; }; \
+	&& (cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1) \
+	|| { tail -n 5 $(1)/run.log; mv $(1)/run.log $(1)/run.failed.log; exit 1; }; \
 	tail -n 1 $(1)/run.log
 
 # the same guided by the stages of a synthesis of the patched sources, whose register names lead the search to
