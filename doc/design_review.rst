@@ -497,3 +497,57 @@ document's section on spare cells and the fire entry.
        base's final layout.
      - The grade's sign-off with ``--record`` in the release run, and the
        frozen check of ``ren_1000_a1``.
+
+Compact derivative
+------------------
+
+Findings C1 to C3 were raised against the plan of the compact derivative
+(the architecture's section Compact derivative) before any of it was built.
+Each fix is part of that plan and of the floorplan and budgets document's
+section Compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 8 30 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The static drop of A0's grid is not assured in the compact outline.
+     - The M9 straps are the supply pins across the block, the standard
+       cells' power is about 20% denser in the smaller core, and A0's worst
+       drop sits at the east banks' supply pins 13 to 19 um from the last M9
+       strap, a distance that the new outline changes; by 0.29 mV per mW the
+       density alone puts the drop near 3.0%.
+     - serious
+     - The derivative takes the grade's grid (three M7 pairs over each bank
+       column), places the M9 pairs by query over the bank columns and
+       evenly between them (``PDN_M9_OVER_COLUMNS``), adds no M5 or M6
+       strap, and measures the drop on the placed design before routing.
+     - ``make placed-drop-compact`` on the tree's database before routing,
+       and the ir check of the derivative's sign-off (``runs/compact.rst``).
+   * - C2
+     - The west edge's pins were counted on the north edge.
+     - The 88 AHB-Lite pins lie on the west edge (M6, north part), and the
+       23 clock, reset and scan pins on M4 below the bank column, where the
+       compact core leaves 8.93 um from the core's edge to the column.
+     - minor
+     - The plan counts them on the west edge; 23 pins need about 2.3 um
+       below the column.
+     - The pin script's own room check, which stops the floorplan if they do
+       not fit, and the target check's pin sides on the placed and final
+       DEF.
+   * - C3
+     - The final utilization was understated.
+     - The plan gave 61% by dividing the standard-cell area alone by the
+       core, while the 55% counts the banks too.
+     - minor
+     - The plan quotes about 67% on the same basis, and the map region's
+       density is set against it; the target check reports the layout's
+       utilization on that basis.
+     - The target check's layout utilization on the placed and final DEF
+       (``make checks-compact``).
