@@ -194,9 +194,12 @@ sim:
 # sign-off of both revisions, the speed grade, its revision A1 and the compact derivative, each with the own
 # checks beside it; the three parts that share no build run side by side, each logged in build/signoff/parts,
 # after A0's synthesis, which A0, B0 and the derivative read
+# Their layouts, ECOs and own checks overlap, but one sign-off runs at a time: three at once took more than
+# the machine's 47 GB, and the kernel ended one (run clean-15a)
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN = mkdir -p build/signoff && flock build/signoff/.run.lock signoff run
 SIGNOFF_PARTS := a0-b0 grade compact
 PARTS_DIR := build/signoff/parts
 .PHONY: signoff signoff-a0 signoff-b0 checks checks-b0 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
@@ -224,7 +227,7 @@ signoff-part-compact:
 	@$(call signoff_part,compact,signoff-compact)
 
 signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
+	status=0; $(SIGNOFF_RUN) signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)

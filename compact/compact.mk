@@ -28,7 +28,7 @@ variant_targets = python3 flow/check_targets.py $(1) --floorplan $(FLOW_WORK)/fl
 
 .PHONY: signoff-variant checks-variant early-variant targets-variant placed-drop-variant
 signoff-variant: $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/compact || status=$$?; \
+	status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/compact || status=$$?; \
 	$(MAKE) --no-print-directory -k VARIANT=compact checks-variant || status=1; exit $$status
 
 # four-state reset on the netlist of the layout (the netlist of synthesis is A0's, checked by A0's rules), scan

@@ -124,7 +124,7 @@ $(A1_DIR)/mutant/rejected: $(A1_DIR)/mutant/eco_named.v $(A1_DIR)/reserve/refere
 # rejected (a1-mutant); each check runs whatever another gives
 .PHONY: signoff-a1-grade checks-a1-grade a1-check-xprop a1-check-scan a1-check-targets a1-mutant
 signoff-a1-grade: $(A1_SRC)/.applied $(A1_NETLIST) $(A1_FINAL_DEF) $(A1_FINAL_GDS)
-	status=0; signoff run signoff/ren_1000_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/a1 || status=$$?; \
+	status=0; $(SIGNOFF_RUN) signoff/ren_1000_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/a1 || status=$$?; \
 	$(MAKE) --no-print-directory -k GRADE=1000 checks-a1-grade || status=1; exit $$status
 
 checks-a1-grade: a1-check-xprop a1-check-scan a1-check-targets a1-proof a1-gates-proof a1-mutant

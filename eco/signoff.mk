@@ -15,7 +15,7 @@ $(B0_FINAL_GDS): $(B0_DIR)/eco2/$(TOP).gds
 $(B0_ECO_NETLIST): $(B0_DIR)/eco2/$(TOP).gds ;
 
 signoff-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_GDS)
-	status=0; signoff run signoff/ren_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/b0 || status=$$?; \
+	status=0; $(SIGNOFF_RUN) signoff/ren_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/b0 || status=$$?; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; exit $$status
 
 # the reset check runs on the netlist of the ECO layout, which goes to GDS, and on the resynthesized one beside it

@@ -21,7 +21,7 @@ grade_targets = python3 flow/check_targets.py $(1) --floorplan $(FLOW_WORK)/floo
 
 .PHONY: signoff-grade checks-grade early-grade
 signoff-grade: $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/g$(GRADE) || status=$$?; \
+	status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/g$(GRADE) || status=$$?; \
 	$(MAKE) --no-print-directory -k GRADE=$(GRADE) checks-grade || status=1; exit $$status
 
 # four-state reset on the netlists of the layout and of synthesis (the RTL is A0's), scan shift through

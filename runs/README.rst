@@ -74,6 +74,16 @@ release-a0-14       0415189          sign-off        +43.0     0           +11  
 release-b0-14       0415189          sign-off        +30.3     0           +9    --        0          --
 release-g1000-14    0415189          sign-off        +29.6     0           +15   --        0          9,095
 release-a1-14       68d80f3          sign-off        +27.8     0           +15   --        0          9,095
+compact-cts-1       2abc787 + tree   placement       --        --          --    --        --         --
+compact-cts-2       2abc787 + tree   placement       --        --          --    --        --         --
+compact-cts-3       2abc787 + tree   placement       --        --          --    --        --         --
+compact-cts-4       2abc787 + tree   clock tree      -78.4     -6,461      --    --        --         --
+compact-grt-1       2abc787 + tree   global route    +12.3     0           --    3         --         --
+compact-grt-2       2abc787 + tree   global route    +17.1     0           --    9         --         --
+compact-grt-3       2abc787 + tree   global route    +29.0     0           --    96        --         --
+compact-flow-4      2abc787 + tree   GDS             +18.2     0           --    3         0          8,021
+signoff-compact-2   2abc787 + tree   sign-off        +31.7     0           +14   --        0          8,021
+compact-flow-5      9098f4a          GDS             +40.8     0           --    1         0          --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
