@@ -70,7 +70,7 @@ check shows (0 cells added, removed, resized or moved; base layers, ports,
 pins, pin order, outline, clock tree and V7 to V9 with M8 and M9 unchanged).
 The frozen check counts 90 rerouted nets: the detailed router added short
 patches beside the new wires to 36 untouched signal nets, none of them a
-clock net. That misses the goal of 54 and stands in ``signoff/pending``; the
+clock net. That misses the goal of 54 and stands in ``tb/pending``; the
 three other routes tried are in ``runs/a1-eco.rst``.
 
 Sign-off

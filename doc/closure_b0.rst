@@ -166,7 +166,7 @@ Open
 ----
 
 * The readback of the Liberty views fails on one figure, as in revision A0
-  (``signoff/pending``, runs handoff-b0-4 and handoff-joint):
+  (``tb/pending``, runs handoff-b0-4 and handoff-joint):
   ``ahb_hreadyout`` hold 16.5 ps pessimistic, where the model writer times
   inputs that carry one signal as switching together. A margin step of the
   view build leaves no figure optimistic, so ``dsp_credit[0..3]`` now agree
@@ -177,7 +177,7 @@ Open
 * The zero idiom is honoured only on the last op of a group, which misses
   the requirements. The cheapest of three methods for every op needs 450
   cells against 300 per ECO (run eco2-trials, design review finding B9, row
-  ``zero_idiom`` of ``signoff/pending``).
+  ``zero_idiom`` of ``tb/pending``).
 * The reset testbench marks only the last op of its second group as a zero
   idiom (run xprop-zero-1), so the four-state run checks the zero-idiom gates
   for unknowns on that one op's path alone.

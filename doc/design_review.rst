@@ -316,7 +316,7 @@ be run alone with its own ``+test=``.
        free list takes the tags of a fire and marks them in flight from the
        same gates, so no cheaper form was found.
      - high
-     - Not met. The limit stands in ``signoff/pending`` (row ``zero_idiom``)
+     - Not met. The limit stands in ``tb/pending`` (row ``zero_idiom``)
        and in the specification, interface specification and integration
        notes, section Revision B0. Decode gets the zero idiom's tag saving
        only by ending a group after a zero idiom, at the cost of decode

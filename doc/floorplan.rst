@@ -600,11 +600,15 @@ stops at the box, move to the nearer side of the span, and those two row
 strips hold no cell (``KEEPOUT_RAIL_ROWS``).
 
 Routing budget. The core gives about 128 um of M2 to M7 track per um2. The
-derivative's global route of run compact-grt-1 used M2 52%, M3 48%, M4 64%,
-M5 37%, M6 64% and M7 32% (A0 47, 43, 59, 32, 59 and 28%) for 821 mm of wire,
-with three gcell edges one track over at the keep-out's east corners. The
-maps' halves around the keep-out are where the layers' use peaks, as in A0.
+derivative's global route of its final layout (run compact-flow-5, the
+layout of run clean-15) used M2 52%, M3 47%, M4 64%, M5 37%, M6 64% and M7
+31% (A0 47, 43, 59, 32, 59 and 28%) for 814 mm of wire, with one gcell edge
+one track over at the keep-out, as A0. The maps' halves and the free list
+around the keep-out are where the layers' use peaks, as in A0, and 31.9% of
+the die is above 100% of what detailed routing can fill (A0 13.8%); the
+routed wire is 676 mm at sign-off (A0 735 mm).
 
 Utilization. On the 55% basis (cells and banks over the core), the target
-check reports 63.17% at placement and 66.53% on the final layout of run
-compact-flow-4, against the plan's figure of about 67% (design review C3).
+check reports 63.14% at placement and 66.28% on the final layout of run
+clean-15, against the plan's figure of about 67% (design review C3); A0's
+layout gives 53.34% and 56.29% on its own core.

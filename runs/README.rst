@@ -84,6 +84,8 @@ compact-grt-3       2abc787 + tree   global route    +29.0     0           --   
 compact-flow-4      2abc787 + tree   GDS             +18.2     0           --    3         0          8,021
 signoff-compact-2   2abc787 + tree   sign-off        +31.7     0           +14   --        0          8,021
 compact-flow-5      9098f4a          GDS             +40.8     0           --    1         0          --
+b0-proof-rerun      9098f4a          proof           --        --          --    --        --         --
+clean-15a           e838a27          sign-off        --        --          --    --        --         --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``

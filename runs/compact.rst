@@ -23,6 +23,10 @@ compact-grt-3      global route      no layer hold-back in the keep-out's edge g
 compact-flow-4     GDS               compact-grt-1's settings, routed                   0 violations, +18.2 ps, drop 1.99%
 signoff-compact-2  sign-off          none                                               see below
 compact-drop-1     drop at the tree  drop analysis of the placed design                PSM-0069: 3 cells beside the keep-out cut off
+compact-flow-5     GDS               the rows beside the keep-out hold no cell over    1 edge over by 1 track, +18.1 ps at global
+                                     its span (commit 9098f4a)                         route; 0 violations, +40.8 ps, drop 1.97%
+compact-drop-2     drop at the tree  none (compact-flow-5's tree database)             1.94% VDD, 1.96% VSS at 61.2 mW
+clean-15           sign-off          the release run, commit 4c04cf1                   SIGNOFF PASS, 28 passed; +51.2 ps at SS
 =================  ================  ================================================  ===========================================
 
 Floorplan
@@ -90,3 +94,14 @@ stood in the row below the keep-out under its span, where the rail stops at
 the box. A later legalization moved them, and the final layout's grid is in
 one piece (sign-off's grid check), but the rows beside the box are now kept
 free of cells over its span (``KEEPOUT_RAIL_ROWS``).
+
+Runs compact-flow-5 and compact-drop-2 (commit 9098f4a, in a clean checkout
+of its own) laid the derivative out with those strips free. Global route
+ended with one gcell edge one track over, with free tracks (the three of
+compact-grt-1 less two), and +18.1 ps of setup; detailed routing ended with
+0 violations, and the flow's final report gave +40.8 ps and 1.97% / 2.00%
+of drop. ``make placed-drop-compact`` on its tree's database, before
+routing, gave 1.94% on VDD and 1.96% on VSS at 61.2 mW, against the
+sign-off's limit of 3% (design review C1). Run clean-15 built the same
+layout again from commit 4c04cf1 (its final DEF is equal to that of
+compact-flow-5), and its sign-off is in ``doc/closure_compact.rst``.
