@@ -81,11 +81,22 @@ compact-cts-4       2abc787 + tree   clock tree      -78.4     -6,461      --   
 compact-grt-1       2abc787 + tree   global route    +12.3     0           --    3         --         --
 compact-grt-2       2abc787 + tree   global route    +17.1     0           --    9         --         --
 compact-grt-3       2abc787 + tree   global route    +29.0     0           --    96        --         --
-compact-flow-4      2abc787 + tree   GDS             +18.2     0           --    3         0          8,021
-signoff-compact-2   2abc787 + tree   sign-off        +31.7     0           +14   --        0          8,021
+compact-flow-4      2abc787 + tree   GDS             +18.2     0           --    3         0          --
+signoff-compact-2   2abc787 + tree   sign-off        +31.7     0           +14   --        0          8,838
 compact-flow-5      9098f4a          GDS             +40.8     0           --    1         0          --
 b0-proof-rerun      9098f4a          proof           --        --          --    --        --         --
 clean-15a           e838a27          sign-off        --        --          --    --        --         --
+clean-15 A0         4c04cf1          sign-off        +43.0     0           +11   --        0          8,935
+clean-15 B0         4c04cf1          sign-off        +30.3     0           +9    --        0          --
+clean-15 grade      4c04cf1          sign-off        +29.6     0           +15   --        0          9,095
+clean-15 A1         4c04cf1          sign-off        +27.8     0           +15   --        0          9,095
+clean-15 compact    4c04cf1          sign-off        +51.2     0           +9    1         0          8,805
+release-a0-15       4c04cf1          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-15       4c04cf1          sign-off        +30.3     0           +9    --        0          --
+release-g1000-15    4c04cf1          sign-off        +29.6     0           +15   --        0          9,095
+release-a1-15       4c04cf1          sign-off        +27.8     0           +15   --        0          9,095
+release-compact-15  4c04cf1          sign-off        +51.2     0           +9    --        0          8,805
+handoff-compact-15  4c04cf1          views           --        --          --    --        --         --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -146,6 +157,12 @@ estimate at SS, which their build folders no longer hold (the machine was
 replaced); the area column of a sign-off row is the sign-off's cell area
 with the banks. Run clean-14 and the release runs of release 1.4 are in
 ``release-14.rst``.
+
+The compact derivative's runs compact-cts-1 to compact-drop-2 are in
+``compact.rst``, the proof rerun of B0 in ``b0-proof-rerun.rst``, and run
+clean-15 with the release runs and the views of release 1.5 in
+``release-15.rst``. The overflow column of the compact row of clean-15 is
+that of the same layout's run compact-flow-5.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).

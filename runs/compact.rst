@@ -21,7 +21,7 @@ compact-grt-1      global route      none (global route of compact-cts-4)       
 compact-grt-2      global route      ring of 2 um at 50% density round the keep-out     9 edges over, +17.1 ps; dropped
 compact-grt-3      global route      no layer hold-back in the keep-out's edge gcells   96 edges over by 158 tracks; dropped
 compact-flow-4     GDS               compact-grt-1's settings, routed                   0 violations, +18.2 ps, drop 1.99%
-signoff-compact-2  sign-off          none                                               see below
+signoff-compact-2  sign-off          none (compact-flow-4's layout)                     28 passed; record failed: no row yet
 compact-drop-1     drop at the tree  drop analysis of the placed design                PSM-0069: 3 cells beside the keep-out cut off
 compact-flow-5     GDS               the rows beside the keep-out hold no cell over    1 edge over by 1 track, +18.1 ps at global
                                      its span (commit 9098f4a)                         route; 0 violations, +40.8 ps, drop 1.97%
@@ -105,3 +105,11 @@ routing, gave 1.94% on VDD and 1.96% on VSS at 61.2 mW, against the
 sign-off's limit of 3% (design review C1). Run clean-15 built the same
 layout again from commit 4c04cf1 (its final DEF is equal to that of
 compact-flow-5), and its sign-off is in ``doc/closure_compact.rst``.
+
+Run signoff-compact-2, the first sign-off, on compact-flow-4's layout, passed
+28 checks, with +31.7 ps of setup at SS, +13.5 ps of hold and 62.09 mW, and
+failed the record check alone, since ``runs/signoff.csv`` had no row for the
+derivative yet; the release run writes it with ``--record``. Its first try
+stopped at once: the locked pending list now lies in ``tb/``, and sign-off
+takes one list only, so the project's rows moved from ``signoff/pending`` to
+``tb/pending``, narrowing the locked row ``*`` to them.

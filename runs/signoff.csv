@@ -69,3 +69,20 @@ ren_b0,setup_slack_ns,0.030304
 ren_b0,synth_cells,50675
 ren_b0,timed_endpoints,32132
 ren_b0,wire_length_um,744071
+ren_compact,bench_half_uops_per_cycle,8
+ren_compact,bench_rename_latency_cycles,4
+ren_compact,bench_workload_end_ns,3663.8
+ren_compact,bench_workload_start_ns,135.8
+ren_compact,cell_area_um2,7987.92
+ren_compact,core_area_um2,13355
+ren_compact,die_area_um2,14399.4
+ren_compact,excepted_endpoints,440
+ren_compact,exceptions,13
+ren_compact,hold_slack_ns,0.008534
+ren_compact,max_delays_ns,1.176
+ren_compact,period_ns,1.176
+ren_compact,power_mw,61.9375
+ren_compact,setup_slack_ns,0.051187
+ren_compact,synth_cells,50497
+ren_compact,timed_endpoints,32134
+ren_compact,wire_length_um,676442

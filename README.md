@@ -69,9 +69,9 @@ ran three sign-offs at once and ran out of memory; `make signoff` now runs one
 sign-off at a time.
 
 - A0 (`ren`): SIGNOFF PASS, 29 passed (run release-a0-15, commit 4c04cf1), its layout equal to release 1.4's.
-- B0 (`ren_b0`): @B0@
+- B0 (`ren_b0`): SIGNOFF PASS, 30 passed (run release-b0-15, commit 4c04cf1), its layout equal to release 1.4's.
 - Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 29 passed (run release-g1000-15, commit 4c04cf1), its layout equal to release 1.4's.
-- Grade A1 (`ren_1000_a1`): @A1@
+- Grade A1 (`ren_1000_a1`): SIGNOFF FAIL, 29 passed, failed: goals (run release-a1-15, commit 4c04cf1), not signed off, with its two listed misses below; its layout equal to release 1.4's.
 - Compact derivative (`ren_compact`): SIGNOFF PASS, 29 passed (run release-compact-15, commit 4c04cf1), with its own checks; views read back at SS, TT and FF (run handoff-compact-15).
 
 Open items, each with its detail in the closure note named:
