@@ -143,6 +143,20 @@ Open
 * Global route leaves one gcell edge one track over at the keep-out; the
   router's model of the gcells that the box cuts is the cause, and detailed
   routing ends clean.
+* The plan kept the keep-out's neighbours for the lo map's read logic; in
+  the compact core the lo map's slice ends west of the box, and the free
+  list's region holds it, since A0's rule starved the east half (run
+  compact-cts-1). The map loop kept +104.2 ps, so timing did not suffer,
+  but the plan's placement around the box is not what was built.
+* Hold at FF is the smallest margin of the five configurations, +8.5 ps on
+  ``dec_op[0]`` (A0 +11.1 ps).
+* The derivative's constraints read A0's files (by the flow's project root or
+  their own place), and its views are written from A0's files directly; a
+  change to A0's constraints reaches the derivative without a change in
+  ``compact/``.
+* The drop before routing is measured on the tree's database, since the
+  legalized placement before the tree still had cells in the rail strips
+  beside the keep-out (run compact-drop-1).
 * The bank view has one typical corner, so paths through the banks are
   estimates in sign-off.
 * The tightest area of the global route is 121% of what detailed routing

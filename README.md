@@ -83,6 +83,7 @@ Open items, each with its detail in the closure note named:
 - A0's and B0's Liberty views read `ahb_hreadyout` hold 16.5 ps short at SS, on the safe side (tb/pending `handoff_liberty`; [B0](doc/closure_b0.rst)).
 - Global route leaves one to three gcell edges one track over at the keep-out in A0, the grade and the derivative; detailed routing ends clean ([compact](doc/closure_compact.rst)).
 - The derivative's global route is the most crowded: 31.9% of the die above 100% of what detailed routing fills, against 13.8% in A0 ([compact](doc/closure_compact.rst)).
+- In the derivative the free list's region, not the lo map's, holds the keep-out's neighbours, unlike the plan, and its hold at FF is +8.5 ps, the smallest margin ([compact](doc/closure_compact.rst)).
 - The bank view has one typical corner, so paths through the banks are estimates ([A0](doc/closure_a0.rst)).
 - DRC markers of rules that stock blocks also break: 18,336 in A0, 21,919 in the derivative ([A0](doc/closure_a0.rst)).
 - B0's rtl check rests 7 of 19,456 compare points on random cycles; the ECO's own proof from reset decides them ([B0](doc/closure_b0.rst)).
