@@ -93,3 +93,5 @@ CI (``.ci/run`` with an empty environment and HOME) on a clean clone of
 commit 3ee9f8e, whose code is that of 4c04cf1 (later commits change records
 and docs alone), ended with 17 passed and 0
 failed in 984 s while the release runs were going on beside it.
+A second CI run on a clean clone of commit 3ed66dd, the release record,
+ended with 17 passed and 0 failed in 765 s.
