@@ -187,3 +187,30 @@ below 12, whatever the group's ``need``, and each such cycle counts in
 ``STALLS``. That count is the ``STATUS`` free count of the cycle before, less
 eight after a fire, so tags that return at an edge count for the reserve from
 the second edge after it.
+
+Revision C0
+-----------
+
+Revision C0 has the ports, the register map and the behaviour of revision B0,
+except that decode may mark any op of a group as a zero idiom (Argali-REN
+specification, section Revision C0). In revision B0 only the last valid op of
+a group is renamed as a zero idiom, so a decode that serves both revisions
+ends a group after a marked op to get the zero idiom from each.
+
+==========================  ===============================  ===========================
+item                        revision B0                      revision C0
+==========================  ===============================  ===========================
+marked op with ``dst_en``   zero idiom when it is the last   zero idiom in every slot
+                            valid op of its group
+source of a later op of     the tag that the marked op       191
+the group that reads the    took as an ordinary op
+marked op's destination
+==========================  ===============================  ===========================
+
+Each micro-op of a zero-idiom op is presented with ``dst_tag`` = 191 and
+payload bit 15 set, and takes one credit, as in revision B0. A later op of the
+same group that reads the destination half gets source tag 191, straight or
+crossed. A later op of the group that writes the half again gets a new tag
+as usual, and ``DBG_LOG`` shows its record with old tag 191. The free count,
+fire rule 8, the ROB's retire bound of seven cycles and the returns of tag 191
+are those of revision B0 (Argali-REN specification, section Revision B0).

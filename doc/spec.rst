@@ -81,8 +81,8 @@ bits       field       value
 =========  ==========  ==========================================================
 
 The reserved bit is payload bit 15. In revision A0 it passes through and has
-no other effect. Revision B0 uses it to mark a zero-idiom op, see section
-Revision B0.
+no other effect. Revisions B0 and C0 use it to mark zero-idiom ops, see
+sections Revision B0 and Revision C0.
 
 A record in the history log holds 24 of the 46 bits of a bank word. Bits 45:24
 are written as zero.
@@ -141,7 +141,7 @@ The group in C fires when every condition holds. Each comes from a register.
 6. No earlier group with ``block`` set is still in flight.
 7. The ``hold`` bit of ``CTRL`` is clear.
 
-Revision B0 adds an eighth condition, given in section Revision B0.
+Revisions B0 and C0 add an eighth condition, given in section Revision B0.
 
 Renaming
 --------
@@ -486,7 +486,8 @@ a zero idiom. Giving 191 to later ops of the same group forces the tag into
 the overrides of later ops and moves the pick positions of later lanes, and
 the cheapest way of doing it in the frozen netlist needs 450 cells, more than
 one ECO may add (Argali-REN design review, finding B9). Decode gets the full
-benefit by ending a group after a zero idiom.
+benefit by ending a group after a zero idiom. Revision C0 meets the
+requirement (section Revision C0).
 
 Fire rule 8. At each edge the group in C fires only if, in addition to fire
 rules 1 to 7, one of the following holds:
@@ -620,6 +621,85 @@ full rate the count of rule 8 is 127 - 8R - 8, which must be at least 12, so
 rule 8 also allows 13 edges. The reserve does not bind at the full rate, and
 the cycle is lost to tag 191. The rename
 latency stays four cycles, under the specification's limit of five.
+
+Revision C0
+-----------
+
+Revision C0 is revision B0 with one change: every op with ``dst_en`` and the
+reserved bit set is a zero-idiom op, wherever it stands in its group. It is
+synthesized, placed and routed anew in the outline of revision A0, with spare
+cells, and ``NUM_CKPT`` is 3.
+
+=============================  ==============================  ==============================
+item                           revision B0                     revision C0
+=============================  ==============================  ==============================
+marked op with ``dst_en``      zero idiom when it is the last  zero idiom in every slot
+                               valid op, ordinary otherwise
+``need``                       lanes with ``dst_en``, less     lanes with ``dst_en`` and the
+                               those of a final zero idiom     reserved bit clear
+pick positions                 as in revision A0               count only the lanes that
+                                                               take a tag
+intra-group overrides          never meet tag 191              read 191 from a zero lane
+=============================  ==============================  ==============================
+
+Lanes that take a tag. In stage C a lane takes a tag from the pick register
+when its op has ``dst_en`` set and the reserved bit clear. ``need`` is the
+number of these lanes, and the pick position of a lane is the number of such
+lanes before it in lane order. A lane after a zero idiom therefore takes the
+next tag in order, and the pick register is used from its front without a gap.
+For example, a group with a wide zero idiom in slot 0, a wide op in slot 1, a
+narrow lo zero idiom in slot 2 and a wide op in slot 3 has ``need`` = 4:
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+lane   0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+tag    191   191   P0    P1    191   none  P2    P3
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+``Pn`` is the tag at position ``n`` of the pick register.
+
+Crack register. Beside each pick position the crack register holds a zero
+mark, which is set when the lane that owns the position belongs to a zero
+idiom:
+
+=====================  ==============  ==============================================
+field                  one for each    holds
+=====================  ==============  ==============================================
+``c_pidx``             lane            pick position of the lane
+``c_zero``             lane            the lane's op is a zero idiom
+``c_ovr_pidx``         source of a     pick position of the older lane whose new tag
+                       lane            the source reads (``c_ovr`` set)
+``c_ovr_zero``         source of a     that older lane belongs to a zero idiom
+                       lane
+``c_ovr_old_pidx``     lane            pick position of the older writer of the same
+                                       half whose new tag is the old tag
+                                       (``c_ovr_old`` set)
+``c_ovr_old_zero``     lane            that older writer is a zero idiom
+=====================  ==============  ==============================================
+
+Stage R. Every tag read from the pick register through one of these positions
+is replaced by 191 when its zero mark is set. The zero mark comes from a
+register, so the replacement is one gate level after the pick register's
+select. Every consumer of the new tag of a zero-idiom lane therefore reads 191:
+
+- the source of a younger lane of the group that reads the half, straight or
+  crossed,
+- the old tag of a younger lane of the group that writes the same half again,
+- the map write of the half when the lane is its youngest writer in the group,
+- the checkpoint copy taken at the fire of the group,
+- the record, whose old tag is found as for any lane, and
+- the micro-op, which shows ``dst_tag`` = 191 and payload bit 15 set.
+
+A younger writer of the same half therefore has old tag 191, which its commit
+never frees and which a walk puts back into the map. An op with the reserved
+bit set and ``dst_en`` clear is an ordinary op without a destination.
+
+Everything else is as in section Revision B0: the zero tag and the free count
+of 127 after reset, fire rule 8 with its count, the bound of 4 free tags that
+a testbench asserts at every edge, the returns of tag 191 in commit, the walk,
+a restore and a flush-all, the in-flight and allocation-since vectors set only
+from the tags that leave the pick register, and the ROB's retire bound of
+seven cycles.
 
 Revision A1 of the speed grade
 ------------------------------

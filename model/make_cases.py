@@ -845,6 +845,220 @@ def a1_reserve_flush(t, bad):
     t.retire(51, 0x47)
 
 
+# revision C0: every marked op with a destination is a zero idiom, wherever it stands in its group
+
+def c0_zero_position(t, bad):
+    t.reset(0)
+
+    # wide in slot 0 and narrow lo in slot 2, each read straight and crossed by the op after it
+    g1 = t.accept(10,
+                  op(dst=1, srcs=(1,), wide=True, zero=True, payload=0x0101),
+                  op(dst=2, srcs=(1, 1), wide=True, cross=(0, 1, 0), payload=0x0102),
+                  op(dst=3, srcs=(2,), zero=True, payload=0x0103),
+                  op(dst=4, srcs=(3, 3), wide=True, cross=(0, 1, 0), payload=0x0104))
+    first = [(191, 1), (191, 33), (64, 191, 191), (65, 191, 191), (191, 64), (66, 191, 35), (67, 35, 191)]
+    if bad == "last":
+        t.fail_next("lane 0 of a zero-idiom op has new tag 64, not the zero tag 191")
+        first = [(64, 1), (65, 33), (66, 64, 65), (67, 65, 64), (68, 66), (69, 68, 35), (70, 35, 68)]
+    if bad == "source":
+        t.fail_next("lane 2 src0 tag 64 differs from the model's 191", skip=2)
+        first[2:4] = [(64, 64, 64), (65, 64, 64)]
+        first[5:] = [(66, 66, 35), (67, 35, 66)]
+    if bad == "position":
+        first = [(191, 1), (191, 33), (66, 191, 191), (67, 191, 191), (191, 66), (69, 191, 35), (70, 35, 191)]
+    t.dispatch(14, g1, 0, first)
+
+    # narrow hi in slot 0, wide in slot 1 and narrow lo in slot 3
+    g2 = t.accept(11,
+                  op(dst=5, srcs=(4,), hi=1, zero=True, payload=0x0201),
+                  op(dst=6, srcs=(5, 5), wide=True, cross=(0, 1, 0), zero=True, payload=0x0202),
+                  op(dst=7, srcs=(6, 5), wide=True, payload=0x0203),
+                  op(dst=8, srcs=(7,), zero=True, payload=0x0204))
+    second = [(191, 67), (191, 5, 191), (191, 191, 5), (68, 191, 5), (69, 191, 191), (191, 68)]
+    if bad == "hi":
+        t.fail_next("lane 3 of a zero-idiom op has new tag 68, not the zero tag 191", skip=2)
+        second[2] = (68, 191, 5)
+    if bad == "position":
+        second = [(191, 70), (191, 5, 191), (191, 191, 5), (71, 191, 5), (72, 191, 191), (191, 71)]
+    t.dispatch(15, g2, 1, second)
+
+    # narrow lo in slot 0, narrow hi in slot 1 and wide in slot 2, crossed reads between them
+    g3 = t.accept(12,
+                  op(dst=9, srcs=(8,), zero=True, payload=0x0301),
+                  op(dst=10, srcs=(9,), hi=1, cross=(1, 0, 0), zero=True, payload=0x0302),
+                  op(dst=11, srcs=(10,), wide=True, zero=True, payload=0x0303),
+                  op(dst=12, srcs=(11, 9), hi=1, cross=(1, 1, 0), payload=0x0304))
+    third = [(191, 191), (191, 191), (191, 10), (191, 191), (70, 191, 191)]
+    if bad == "cross":
+        t.fail_next("lane 3 src0 tag 70 differs from the model's 191", skip=1)
+        third[1] = (191, 70)
+        third[4] = (70, 70, 70)
+    if bad == "position":
+        third[4] = (74, 191, 191)
+    t.dispatch(16, g3, 2, third)
+
+    # narrow lo in slot 1, narrow hi in slot 2 and wide in slot 3
+    g4 = t.accept(13,
+                  op(dst=13, srcs=(12,), wide=True, payload=0x0401),
+                  op(dst=14, srcs=(13,), zero=True, payload=0x0402),
+                  op(dst=15, srcs=(14,), hi=1, cross=(1, 0, 0), zero=True, payload=0x0403),
+                  op(dst=16, srcs=(15, 14), wide=True, zero=True, payload=0x0404))
+    fourth = [(71, 12), (72, 70), (191, 71), (191, 191), (191, 15, 191), (191, 191, 46)]
+    if bad == "position":
+        t.fail_next("lane 0 new tag 71 is not free: mapped to v7.lo")
+        fourth[1] = (72, 74)
+    t.dispatch(17, g4, 3, fourth)
+
+    # narrow hi in slot 3 after an empty slot, writing a half that an older op of the group reads
+    g5 = t.accept(14,
+                  op(dst=17, srcs=(16,), payload=0x0501),
+                  op(dst=18, srcs=(17,), wide=True, cross=(1, 0, 0), payload=0x0502),
+                  None,
+                  op(dst=17, srcs=(18,), hi=1, zero=True, payload=0x0504))
+    t.dispatch(18, g5, 4, [(73, 191), (74, 49), (75, 73), (191, 75)])
+
+    # the next group reads the zero tag from the map
+    g6 = t.accept(15,
+                  op(dst=19, srcs=(1, 3, 16), wide=True, payload=0x0601),
+                  op(dst=20, srcs=(5, 8, 17), hi=1, cross=(0, 1, 0), payload=0x0602))
+    t.dispatch(19, g6, 5, [(76, 191, 191, 191), (77, 191, 35, 191), (78, 191, 191, 191)])
+    t.retire(24, 0x2B)
+
+
+def c0_zero_writer(t, bad):
+    t.reset(0)
+
+    # v1.lo is read, written again and read once more after the zero idiom
+    g1 = t.accept(10,
+                  op(dst=1, srcs=(1,), wide=True, zero=True, payload=0x0101),
+                  op(dst=2, srcs=(1, 1), cross=(0, 1, 0), payload=0x0102),
+                  op(dst=1, srcs=(1,), payload=0x0103),
+                  op(dst=3, srcs=(1, 1), wide=True, cross=(0, 1, 0), payload=0x0104))
+    first = [(191, 1), (191, 33), (64, 191, 191), (65, 191), (66, 65, 191), (67, 191, 65)]
+    if bad == "youngest":
+        t.fail_next("lane 6 src0 tag 191 differs from the model's 65", skip=4)
+        first[4] = (66, 191, 191)
+    t.dispatch(14, g1, 0, first)
+    g2 = t.accept(11, op(dst=4, srcs=(1,), wide=True, payload=0x0201))
+    t.dispatch(15, g2, 1, [(68, 65), (69, 191)])
+
+    # the walk gives v1.lo back its old tag 191, the zero idiom survives
+    t.flush(18, 0x01)
+    g3 = t.accept(20,
+                  op(dst=5, srcs=(1, 1), wide=True, cross=(0, 1, 0), payload=0x0301),
+                  op(dst=6, srcs=(5,), zero=True, payload=0x0302),
+                  op(dst=6, srcs=(6,), payload=0x0303))
+    third = [(70, 191, 191), (71, 191, 191), (191, 70), (72, 191)]
+    if bad == "old":
+        t.fail_next("lane 0 src0 tag 64 differs from the model's 191")
+        third[:2] = [(70, 64, 191), (71, 191, 64)]
+    t.dispatch(24, g3, 1, third)
+
+    # commit frees the old tags of the zero idioms and nothing for old tag 191
+    t.retire(28, 0x0C)
+    g4 = t.accept(29, *[op(dst=20 + k, wide=True, payload=0x0401 + k) for k in range(4)])
+    g5 = t.accept(30, *[op(dst=24 + k, wide=True, payload=0x0501 + k) for k in range(4)])
+    g6 = t.accept(31, op(dst=28, srcs=(6,), wide=True, payload=0x0601))
+    t.dispatch(33, g4, 2, [(tag,) for tag in (73, 74, 75, 76, 77, 64, 65, 66)])
+    t.dispatch(34, g5, 3, [(tag,) for tag in (1, 5, 6, 33, 37, 67, 68, 69)])
+    last = [(78, 72), (79, 38)]
+    if bad == "freed":
+        t.fail_next("lane 0 new tag 72 is not free: mapped to v6.lo")
+        last = [(72, 72), (78, 38)]
+    t.dispatch(35, g6, 4, last)
+    t.retire(40, 0x21)
+
+
+def c0_zero_only(t, bad):
+    t.reset(0)
+    drain(t, 13)
+
+    # 23 tags free: groups of three, eight and eight back to back leave exactly the reserve
+    g13 = t.accept(23, op(dst=20, wide=True, payload=0x0E01), op(dst=21, payload=0x0E02))
+    g14 = t.accept(24, *[op(dst=24 + k, wide=True, payload=0x0F01 + k) for k in range(4)])
+    g15 = t.accept(25, *[op(dst=28 + k, wide=True, payload=0x1001 + k) for k in range(4)])
+    t.dispatch(27, g13, 13, [(168,), (169,), (170,)])
+    t.dispatch(28, g14, 14, [(171 + i,) for i in range(8)])
+    t.dispatch(29, g15, 15, [(179 + i,) for i in range(8)])
+
+    # 4 tags free: a group of zero idioms only needs no tag and still waits until row 0 retires
+    g16 = t.accept(26,
+                   op(dst=9, wide=True, zero=True, payload=0x1101),
+                   op(dst=10, srcs=(9,), zero=True, payload=0x1102),
+                   op(dst=11, srcs=(10,), hi=1, cross=(1, 0, 0), zero=True, payload=0x1103),
+                   op(dst=12, srcs=(9,), wide=True, zero=True, payload=0x1104))
+    zeros = [(191,), (191,), (191, 191), (191, 191), (191, 191), (191, 191)]
+    if bad == "reserve":
+        t.fail_next("fire rule 8: 4 tags free with rows in flight, the count of rule 8 needs 20 less the 8 tags")
+        t.dispatch(30, g16, 16, zeros)
+    t.retire(30, 0x07)
+    if bad == "newtag":
+        t.fail_next("lane 2 of a zero-idiom op has new tag 187, not the zero tag 191", skip=2)
+        zeros[2] = (187, 191)
+    if bad != "reserve":
+        t.dispatch(33, g16, 16, zeros)
+
+    # 12 tags free: the next group waits in the cycle after the zero idioms, whose fire counts as eight
+    g17 = t.accept(27, op(dst=13, srcs=(9, 12), wide=True, payload=0x1201))
+    if bad == "behind":
+        t.fail_next("fire rule 8: 12 tags free with rows in flight, the count of rule 8 needs 20 less the 0 tags")
+        t.dispatch(34, g17, 17, [(187, 191, 191), (188, 191, 191)])
+    else:
+        t.dispatch(35, g17, 17, [(187, 191, 191), (188, 191, 191)])
+    t.retire(40, 0x89)
+
+
+def c0_zero_recover(t, bad):
+    t.reset(0)
+
+    # the group of row 0 takes a checkpoint and holds two zero idioms
+    g1 = t.accept(10,
+                  op(dst=1, wide=True, ckpt=True, zero=True, payload=0x0101),
+                  op(dst=2, srcs=(1,), wide=True, payload=0x0102),
+                  op(dst=2, srcs=(2,), hi=1, zero=True, payload=0x0103),
+                  op(dst=3, srcs=(2,), cross=(1, 0, 0), payload=0x0104))
+    g2 = t.accept(11,
+                  op(dst=4, srcs=(2,), wide=True, payload=0x0201),
+                  op(dst=3, srcs=(4,), wide=True, zero=True, payload=0x0202),
+                  op(dst=3, srcs=(3,), hi=1, payload=0x0203),
+                  op(dst=5, srcs=(3,), zero=True, payload=0x0204))
+    g3 = t.accept(12, op(dst=6, srcs=(3, 5), wide=True, payload=0x0301))
+    t.dispatch(14, g1, 0, [(191,), (191,), (64, 191), (65, 191), (191, 65), (66, 191)])
+    t.dispatch(15, g2, 1, [(67, 64), (68, 191), (191, 67), (191, 68), (69, 191), (191, 191)])
+    t.dispatch(16, g3, 2, [(70, 191, 191), (71, 69, 37)])
+
+    # walk over row 2 and the end of row 1: v3.hi goes back to old tag 191
+    t.flush(18, 0x0B)
+    g4 = t.accept(20,
+                  op(dst=7, srcs=(3, 3), wide=True, cross=(0, 1, 0), payload=0x0401),
+                  op(dst=8, srcs=(5,), zero=True, payload=0x0402))
+    fourth = [(72, 191, 191), (73, 191, 191), (191, 5)]
+    if bad == "walk":
+        t.fail_next("lane 0 src1 tag 69 differs from the model's 191")
+        fourth[:2] = [(72, 191, 69), (73, 69, 191)]
+    t.dispatch(24, g4, 2, fourth)
+
+    # restore from the checkpoint of row 0
+    t.flush(28, 0x06)
+    g5 = t.accept(30, op(dst=9, srcs=(1, 2, 3), wide=True, payload=0x0501))
+    fifth = [(74, 191, 64, 66), (75, 191, 191, 35)]
+    if bad == "restore":
+        t.fail_next("lane 1 src1 tag 66 differs from the model's 191", skip=1)
+        fifth[1] = (75, 191, 66, 35)
+    t.dispatch(34, g5, 1, fifth)
+
+    # v1 and v2.hi retire as the zero tag, and the flush-all loads them from the retirement map
+    t.retire(36, 0x05)
+    t.flush_all(40)
+    g6 = t.accept(42, op(dst=10, srcs=(1, 2, 3), wide=True, payload=0x0601))
+    sixth = [(76, 191, 64, 3), (77, 191, 191, 35)]
+    if bad == "flushall":
+        t.fail_next("lane 0 src0 tag 64 differs from the model's 191")
+        sixth = [(76, 64, 64, 3), (77, 64, 191, 35)]
+    t.dispatch(46, g6, 1, sixth)
+    t.retire(50, 0x09)
+
+
 CASES = [
     ("rename_basic", "renaming with intra-group override, cross halves and commit", rename_basic,
      ["source", "order", "split", "record", "dup", "newtag", "unused", "twice", "payload", "retire",
@@ -888,6 +1102,18 @@ B0_CASES = [
 ]
 
 
+C0_CASES = [
+    ("c0_zero_position", "zero idioms in every slot, narrow lo, narrow hi and wide, read by later ops",
+     c0_zero_position, ["last", "source", "position", "hi", "cross"]),
+    ("c0_zero_writer", "a reader and a writer of a zero idiom's half in its group, walk and commit",
+     c0_zero_writer, ["youngest", "old", "freed"]),
+    ("c0_zero_only", "a group of zero idioms only, held by the reserve", c0_zero_only,
+     ["reserve", "newtag", "behind"]),
+    ("c0_zero_recover", "checkpoint of a group with zero idioms, walk, restore and flush-all",
+     c0_zero_recover, ["walk", "restore", "flushall"]),
+]
+
+
 A1_CASES = [
     ("a1_reserve_flush", "groups held by the reserve with 128 tags, a flush while one is held", a1_reserve_flush,
      ["zero", "stream", "none", "behind", "cancelled"]),
@@ -900,7 +1126,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
     cases = ([case + (None,) for case in CASES] + [case + ("a1",) for case in A1_CASES]
-             + [case + ("b0",) for case in B0_CASES])
+             + [case + ("b0",) for case in B0_CASES] + [case + ("c0",) for case in C0_CASES])
     for name, title, build, bads, revision in cases:
         for bad in [None] + bads:
             file_name = name if bad is None else "bad_%s_%s" % (name, bad)

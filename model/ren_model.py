@@ -20,7 +20,7 @@ RESERVE = 4
 RULE8_COUNT = LANES + RESERVE
 BACK_TO_BACK = LANES
 REGISTERED = (28, 20, 20, 12)
-REVISIONS = ("a0", "a1", "b0")
+REVISIONS = ("a0", "a1", "b0", "c0")
 
 EVENT_ORDER = {"UOP": 0, "CREDIT": 1, "RETIRE": 2, "FLUSHALL": 3, "FLUSH": 4, "ACCEPT": 5, "RESET": 6}
 EVENT_FIELDS = {"ACCEPT": 4, "UOP": 4, "RETIRE": 3, "FLUSH": 3, "FLUSHALL": 2, "RESET": 2, "CREDIT": 3}
@@ -136,12 +136,13 @@ class Unit:
     """Rename state of one epoch, with absolute record numbers (seq = 8 * row + lane)."""
 
     def __init__(self, checkpoints=4, revision="a0"):
-        self.b0 = revision == "b0"
-        self.reserve = revision in ("a1", "b0")
+        self.has_zero = revision in ("b0", "c0")
+        self.zero_anywhere = revision == "c0"
+        self.reserve = revision in ("a1", "b0", "c0")
         self.registered = revision == "a1"
         self.map = [32 * h + r for r in range(32) for h in range(2)]
         self.retired = list(self.map)
-        self.free = set(range(64, ZERO_TAG if self.b0 else TAGS))
+        self.free = set(range(64, ZERO_TAG if self.has_zero else TAGS))
         self.pick = []
         self.inflight = set()
         self.rows = {}
@@ -174,14 +175,15 @@ class Unit:
         if not self.is_zero(tag):
             self.free.add(tag)
 
-    # revision B0: zero tag and zero idiom
+    # revisions B0 and C0: zero tag and zero idiom
 
     def is_zero(self, tag):
-        return self.b0 and tag == ZERO_TAG
+        return self.has_zero and tag == ZERO_TAG
 
-    # only the last valid op of a group is a zero idiom, an earlier marked op is renamed as usual
+    # Revision B0 takes only the last valid op of a group as a zero idiom and renames an earlier marked
+    # op as usual. Revision C0 takes every marked op with a destination.
     def zero_idiom(self, op):
-        return self.b0 and op.dst_en and op.reserved and op.last
+        return self.has_zero and op.dst_en and op.reserved and (op.last or self.zero_anywhere)
 
     def need(self, group):
         return sum(len(op.lanes()) for op in group.ops if op.dst_en and not self.zero_idiom(op))
@@ -488,7 +490,7 @@ class Unit:
             raise Mismatch("model invariant: in-flight vector differs from the live records' new tags "
                            "(%s)" % sorted(live_new ^ self.inflight)[:4])
         live = set(self.map) | set(self.retired) | self.inflight
-        if self.b0:
+        if self.has_zero:
             live.add(ZERO_TAG)
         both = live & (self.free | set(self.pick))
         if both:
@@ -915,9 +917,9 @@ class Checker:
                        "cycles" % (s["credit_lines"], s["strict_credit"]))
         else:
             out.append("credits not checked: the trace has no CREDIT lines")
-        if self.revision in ("a1", "b0"):
+        if self.revision in ("a1", "b0", "c0"):
             margin = s["reserve_margin"]
-            zero = "%d zero-idiom lanes, " % s["zero_lanes"] if self.revision == "b0" else ""
+            zero = "%d zero-idiom lanes, " % s["zero_lanes"] if self.revision in ("b0", "c0") else ""
             out.append("revision %s: %slowest free count beyond what fire rule 8 needs at a fire with rows in "
                        "flight %s" % (self.revision.upper(), zero, "none" if margin is None else margin))
             out.append("fire rule 8 checked as a bound, not cycle by cycle: the model's free count is never "
@@ -1151,6 +1153,210 @@ def b0_unit_cases():
          low is not None and ("fire rule 8" in low or "below the reserve" in low))
     return results
 
+
+def c0_unit_cases(folder, checkpoints=4, drain=64):
+    results = []
+
+    def case(name, cond):
+        results.append((name, bool(cond)))
+
+    unit = Unit(revision="c0")
+    case("reset free count 127 with tag 191 out of the free list", unit.free_count() == 127
+         and ZERO_TAG not in unit.free and unit.pick == list(range(64, 72)))
+
+    def ops(*words):
+        valid = bits = 0
+        for k, word in words:
+            valid |= 1 << k
+            bits |= word << (OP_BITS * k)
+        return Group(0, 0, valid, bits)
+
+    def word(dst=None, srcs=(), wide=False, hi=0, cross=(0, 0, 0), ckpt=False, zero=False):
+        bits = (1 << 20 | dst) if dst is not None else 0
+        for i, src in enumerate(srcs):
+            bits |= src << (5 + 5 * i) | 1 << (21 + i)
+        bits |= int(wide) << 24 | hi << 25 | cross[0] << 26 | cross[1] << 27 | cross[2] << 28
+        return bits | int(ckpt) << 29 | int(zero) << 47
+
+    marked = ops(*[(k, word(dst=k, zero=True)) for k in range(4)])
+    case("a marked op with a destination is a zero idiom in every slot, in revision B0 only in the last",
+         all(unit.zero_idiom(op) for op in marked.ops)
+         and [Unit(revision="b0").zero_idiom(op) for op in marked.ops] == [False, False, False, True])
+    case("a marked op without a destination is no zero idiom",
+         not unit.zero_idiom(ops((0, word(srcs=(1,), zero=True))).ops[0]))
+
+    # the unit's answer for a group, with the rule of revision C0 restated lane by lane
+    def renamed(unit, group):
+        tags = iter(list(unit.pick))
+        written = {}
+        uops = {}
+        for op in group.ops:
+            updates = []
+            for lane in op.lanes():
+                half = lane & 1
+                uop = Uop(0, lane, 0)
+                uop.src = [NONE] * 3
+                for i in range(3):
+                    if op.src_en[i]:
+                        entry = 2 * op.src[i] + (half ^ op.cross[i])
+                        uop.src[i] = written.get(entry, unit.map[entry])
+                uop.dst = NONE
+                if op.dst_en:
+                    uop.dst = ZERO_TAG if op.reserved else next(tags)
+                    updates.append((2 * op.dst + half, uop.dst))
+                uops[lane] = uop
+            written.update(updates)
+        return uops
+
+    def rejects(unit, group, uops):
+        try:
+            unit.fire(group, uops, 0)
+        except Mismatch as err:
+            return err.args[0][0]
+        return None
+
+    # In slot 3 the rule of revision B0 gives the same tags, so the wrong model there renames a marked op
+    # as an ordinary op.
+    class MarkIgnored(Unit):
+        def zero_idiom(self, op):
+            return False
+
+    # one zero idiom in slot k, wide ops around it, each reading the op before straight and crossed
+    shapes = (("narrow lo", dict(hi=0)), ("narrow hi", dict(hi=1)), ("wide", dict(wide=True)))
+    for slot in range(4):
+        for shape, fields in shapes:
+            words = []
+            for k in range(4):
+                reads = dict(srcs=(7 + k, 7 + k), cross=(0, 1, 0))
+                if k == slot:
+                    words.append((k, word(dst=8 + k, zero=True, **reads, **fields)))
+                else:
+                    words.append((k, word(dst=8 + k, wide=True, **reads)))
+            group = ops(*words)
+            unit = Unit(revision="c0")
+            pick = list(unit.pick)
+            uops = renamed(unit, group)
+            zero_lanes = group.ops[slot].lanes()
+            after = [lane for lane in sorted(uops) if lane > zero_lanes[-1] and uops[lane].dst != ZERO_TAG]
+            readers = [uops[lane] for lane in (2 * slot + 2, 2 * slot + 3) if lane in uops]
+            error = rejects(unit, group, uops)
+            entries = [2 * (8 + slot) + (lane & 1) for lane in zero_lanes]
+            good = (error is None and unit.need(group) == 6 and unit.free_count() == 121
+                    and all(unit.map[e] == ZERO_TAG for e in entries)
+                    and all(unit.rows[0][lane].new == ZERO_TAG and unit.rows[0][lane].old == Unit().map[e]
+                            for lane, e in zip(zero_lanes, entries))
+                    and ZERO_TAG not in unit.inflight and unit.pick[:2] == pick[6:])
+            if after:
+                good = good and uops[after[0]].dst == pick[2 * slot]
+            if readers:
+                good = good and sum(src == ZERO_TAG for uop in readers for src in uop.src) == len(zero_lanes) * 2
+            if slot < 3:
+                wrong = "revision B0"
+                caught = rejects(Unit(revision="b0"), group, renamed(Unit(revision="c0"), group))
+            else:
+                wrong = "a marked op renamed as usual"
+                caught = rejects(MarkIgnored(revision="c0"), group, renamed(Unit(revision="c0"), group))
+            case("zero idiom %s in slot %d: tag 191 in its lanes, map and records, the next lane takes the "
+                 "next pick tag, later reads see 191 (model with the rule of %s: %s)"
+                 % (shape, slot, wrong, caught), good and caught is not None)
+            if error:
+                print("     " + error)
+
+    # a reader and a writer of the zero idiom's halves in its group, then commit and walk
+    group = ops((0, word(dst=5, wide=True, zero=True)),
+                (1, word(dst=6, srcs=(5, 5), cross=(0, 1, 0))),
+                (2, word(dst=5, srcs=(5,), wide=True)),
+                (3, word(dst=7, srcs=(5,), wide=True)))
+    unit = Unit(revision="c0")
+    uops = renamed(unit, group)
+    error = rejects(unit, group, uops)
+    writer = unit.rows[0][4:6] if error is None else []
+    case("younger reader sees 191 straight and crossed, younger writer has old tag 191 and sets the map",
+         error is None and uops[2].src[:2] == [ZERO_TAG, ZERO_TAG] and [r.old for r in writer] == [191, 191]
+         and unit.map[10:12] == [r.new for r in writer] and uops[6].src[0] == writer[0].new)
+    walked = Unit(revision="c0")
+    error = rejects(walked, group, renamed(walked, group))
+    walked.recover(1)
+    case("walk to the zero idiom gives the halves back old tag 191 and frees every pick tag",
+         error is None and walked.map[10:12] == [ZERO_TAG, ZERO_TAG] and walked.map[12] == 6 and walked.free_count() == 127)
+    unit.retire_to(7)
+    case("commit frees the old tags of the zero idiom and of the ordinary ops, nothing for old tag 191",
+         error is None and unit.free_count() == 127 - 5 + 5 and {5, 37, 6, 7, 39} <= unit.free | set(unit.pick)
+         and unit.retired[10:12] == [r.new for r in writer] and ZERO_TAG not in unit.free)
+    caught = rejects(Unit(revision="b0"), group, renamed(Unit(revision="c0"), group))
+    case("reader and writer case fails with the rule of revision B0 (%s)" % caught, caught is not None)
+
+    # a group of zero idioms only
+    group = ops((0, word(dst=1, wide=True, zero=True)), (1, word(dst=2, srcs=(1,), zero=True)),
+                (2, word(dst=3, srcs=(2,), hi=1, cross=(1, 0, 0), zero=True)),
+                (3, word(dst=4, srcs=(1,), wide=True, zero=True)))
+    unit = Unit(revision="c0")
+    pick = list(unit.pick)
+    error = rejects(unit, group, renamed(unit, group))
+    case("group of zero idioms only: need 0, the pick register and free count unchanged, tag 191 mapped",
+         error is None and unit.need(group) == 0 and unit.pick == pick and unit.free_count() == 127
+         and not unit.inflight and [unit.map[e] for e in (2, 3, 4, 7, 8, 9)] == [ZERO_TAG] * 6)
+    case("fire rule 8: a group of zero idioms only waits with 11 free tags and rows in flight",
+         not Reserve(11).edge(unit.need(group)) and Reserve(12).edge(unit.need(group)))
+    caught = rejects(Unit(revision="b0"), group, renamed(Unit(revision="c0"), group))
+    case("group of zero idioms only fails with the rule of revision B0 (need %d, %s)"
+         % (Unit(revision="b0").need(group), caught), caught is not None)
+
+    # checkpoint of a group with zero idioms, restore, walk and flush-all
+    first = ops((0, word(dst=1, wide=True, ckpt=True, zero=True)), (1, word(dst=2, srcs=(1,), wide=True)),
+                (2, word(dst=2, srcs=(2,), hi=1, zero=True)), (3, word(dst=3, srcs=(2,), cross=(1, 0, 0))))
+    second = ops((0, word(dst=1, wide=True)), (1, word(dst=2, wide=True)))
+    unit = Unit(revision="c0")
+    error = rejects(unit, first, renamed(unit, first))
+    ckpt = unit.ckpts[0]
+    case("checkpoint taken by a group with zero idioms holds 191 for v1 and v2.hi",
+         error is None and ckpt is not None and ckpt.copy[2:6] == [ZERO_TAG, ZERO_TAG, 64, ZERO_TAG])
+    error = error or rejects(unit, second, renamed(unit, second))
+    case("allocation-since vector of that checkpoint never holds 191",
+         error is None and ckpt is not None and ckpt.alloc == {67, 68, 69, 70})
+    unit.recover(6)
+    case("restore to the end of the group loads 191 from the checkpoint and frees the younger tags",
+         unit.map[2:6] == [ZERO_TAG, ZERO_TAG, 64, ZERO_TAG] and unit.stats["restores"] == 1
+         and unit.free_count() == 124)
+    unit.recover(1)
+    case("walk back to the zero idiom in slot 0 keeps 191 for v1 and undoes v2 and v3",
+         unit.map[2:8] == [ZERO_TAG, ZERO_TAG, 2, 34, 3, 35] and unit.free_count() == 127)
+    unit = Unit(revision="c0")
+    error = rejects(unit, first, renamed(unit, first)) or rejects(unit, second, renamed(unit, second))
+    unit.retire_to(5)
+    unit.flush_all()
+    case("flush-all after the zero idioms retired loads 191 from the retirement map, frees the tags of "
+         "v1 and v2 from reset and no 191, and keeps 64",
+         error is None and unit.map[2:8] == [ZERO_TAG, ZERO_TAG, 64, ZERO_TAG, 3, 35] and ZERO_TAG not in unit.free
+         and unit.free_count() == 130)
+    caught = rejects(Unit(revision="b0"), first, renamed(Unit(revision="c0"), first))
+    case("checkpoint and recovery cases fail with the rule of revision B0 (%s)" % caught, caught is not None)
+
+    # the traces of revision C0 with the rule of revision B0
+    for path in sorted(glob.glob(os.path.join(folder, "c0_*.trace"))):
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        try:
+            Checker(checkpoints, drain, "b0").run(lines)
+            caught = None
+        except TraceFail as fail:
+            caught = "line %d: %s" % (fail.line, fail.message)
+        case("trace %s fails with the rule of revision B0 (%s)" % (os.path.basename(path), caught),
+             caught is not None)
+
+    for seed in range(1, 5):
+        unit = Unit(revision="c0")
+        error, seen = explore(unit, seed, 3000)
+        case("random sequence %d: nothing in flight never holds a group and the free count stays at 4 or "
+             "more at every edge (%d zero-idiom lanes, %d holds by the reserve, %d empty logs, %d flush-alls)"
+             % (seed, unit.stats["zero_lanes"], seen["reserve"], seen["empty"], seen["flush_all"]),
+             error is None and unit.stats["zero_lanes"] and seen["reserve"] and seen["empty"])
+        if error:
+            print("     " + error)
+    leaky, seen = explore(LeakyFlushAll(revision="c0"), 1, 3000, invariants=False)
+    case("random sequence with a flush-all that loses its in-flight tags is caught",
+         leaky is not None and "cannot fire" in leaky)
+    return results
 
 def a1_unit_cases():
     results = []
@@ -1409,7 +1615,8 @@ def cmd_selftest(args):
     folder = args.cases or os.path.join(root, "tests", "cases")
     passed = failed = 0
     tally = {revision: [0, 0] for revision in REVISIONS}
-    for revision, cases in (("a0", unit_cases()), ("a1", a1_unit_cases()), ("b0", b0_unit_cases())):
+    for revision, cases in (("a0", unit_cases()), ("a1", a1_unit_cases()), ("b0", b0_unit_cases()),
+                            ("c0", c0_unit_cases(folder, args.checkpoints, args.drain))):
         for name, ok in cases:
             print("%-4s unit %s: %s" % ("ok" if ok else "FAIL", revision.upper(), name))
             passed += ok
@@ -1458,7 +1665,7 @@ def main():
     parser.add_argument("--drain", type=int, default=64,
                         help="cycles before the end of an epoch in which a group may still be waiting")
     parser.add_argument("--revision", choices=REVISIONS,
-                        help="a0, a1 or b0 for a trace without a '# revision:' line, a0 when neither is given")
+                        help="a0, a1, b0 or c0 for a trace without a '# revision:' line, a0 when neither is given")
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check")
     check.add_argument("trace")
