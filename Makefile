@@ -4,7 +4,8 @@ SHELL := /bin/bash
 
 # GRADE=1000 builds the speed grade with the rules below, from its own design
 # description, constraints and flow settings in grade1000/, into build/g1000;
-# VARIANT=compact builds the compact derivative from compact/ into build/compact
+# VARIANT=compact builds the compact derivative from compact/ into build/compact,
+# and VARIANT=c0 revision C0 from c0/ into build/c0
 GRADE ?=
 VARIANT ?=
 VARIANT_DIR := $(if $(VARIANT),$(VARIANT),$(if $(GRADE),grade$(GRADE)))
@@ -45,7 +46,7 @@ FLOW_INPUTS := $(shell find flow constraints -type f -not -path '*/__pycache__/*
 	-not -path 'flow/handoff*' -not -name 'picture*' -not -name check_targets.py -not -name eco_room.tcl \
 	2>/dev/null | sort) tools/tools.mk \
 	$(if $(VARIANT_DIR),$(shell find $(VARIANT_DIR) -type f -not -name grade.mk -not -name compact.mk \
-	-not -name design.json | sort))
+	-not -name c0.mk -not -name '*.patch' -not -name design.json | sort))
 
 # content stamps
 # a stamp file is rewritten only when the contents or settings change, so a stage that depends on it by date
@@ -347,4 +348,5 @@ include flow/handoff.mk
 include flow/picture.mk
 include grade1000/grade.mk
 include compact/compact.mk
+include c0/c0.mk
 include eco/a1.mk
