@@ -41,6 +41,10 @@ BUFFER_DEPTH = 32
 # unless the settings give SPARE_REACH_UM
 SPARE_NAME = re.compile(r"^spare_(.*)_(?:tie)?\d+$")
 SPARE_REACH_UM = 22.0
+# revision C0 adds a cluster beside each op slot's crack logic and each map
+# half's zero forcing, each with eight copies of a gate type
+ZERO_CLUSTERS = ["crack_0", "crack_1", "crack_2", "crack_3", "map_lo", "map_hi"]
+ZERO_COPIES = 8
 
 
 def tokens(text):
@@ -630,6 +634,52 @@ def check_spares(design, settings, report):
                  f"{place[0]:.1f}, {place[1]:.1f}; limit {reach_limit} um)")
 
 
+def check_zero_clusters(design, settings, report):
+    if settings.get("SPARE_ZERO_CLUSTERS", "0") == "0":
+        return
+    masters = {}
+    for name, (master, _) in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match and "_tie" not in name:
+            masters.setdefault(match.group(1), {}).setdefault(master, 0)
+            masters[match.group(1)][master] += 1
+    short = [cluster for cluster in ZERO_CLUSTERS if max(masters.get(cluster, {0: 0}).values()) < ZERO_COPIES]
+    report.check("spare count", not short,
+                 f"{len(ZERO_CLUSTERS)} clusters beside the crack logic and the map halves' forcing, each with "
+                 f"{ZERO_COPIES} copies of a gate type" if not short else "too few copies in " + " ".join(short))
+
+
+# the entry of the fire decision: an AND gate between the hold register and its
+# loads, whose second input only the entry's tie cell drives
+def check_fire_entry(design, settings, report):
+    pattern = settings["FIRE_ENTRY_REGISTER"]
+    entry = design.components.get("fire_entry")
+    tie = design.components.get("fire_entry_tie")
+    nets = {}
+    for net, members in design.nets.items():
+        for member in members:
+            nets[member] = net
+    problems = []
+    if entry is None or not entry[0].startswith("AND2"):
+        problems.append("no AND2 fire_entry")
+    if tie is None or not tie[0].startswith("TIEHI"):
+        problems.append("no TIEHI fire_entry_tie")
+    if not problems:
+        held = design.nets.get(nets.get(("fire_entry", "B")), [])
+        if sorted(held) != [("fire_entry", "B"), ("fire_entry_tie", "H")]:
+            problems.append(f"input B on {held}")
+        source = design.nets.get(nets.get(("fire_entry", "A")), [])
+        if not any(fnmatch.fnmatch(inst, pattern) and pin == "QN" for inst, pin in source):
+            problems.append(f"input A not driven by {pattern}")
+        loads = [member for member in design.nets.get(nets.get(("fire_entry", "Y")), []) if member[0] != "fire_entry"]
+        if not loads:
+            problems.append("output Y drives nothing")
+        if design.status.get("fire_entry") != "FIXED" or design.status.get("fire_entry_tie") != "FIXED":
+            problems.append("not FIXED")
+    report.check("fire entry", not problems, "kept, tie-held, driven by the hold register and FIXED"
+                 if not problems else "; ".join(problems))
+
+
 def check_layers(design, settings, report):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report.check("routing layers", (low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
@@ -659,6 +709,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION[0],
                         help=f"starting utilization in percent that sized the outline (default {UTILIZATION[0]}, "
                              f"held within {UTILIZATION[1]})")
+    parser.add_argument("--fire-entry", action="store_true",
+                        help="hold the entry of the fire decision: kept, tie-held and fixed")
     args = parser.parse_args()
 
     report = Report()
@@ -684,6 +736,9 @@ def main():
         design.sizes = sizes
         check_layout_utilization(design, report, core, sizes)
         check_spares(design, settings, report)
+        check_zero_clusters(design, settings, report)
+        if args.fire_entry:
+            check_fire_entry(design, settings, report)
         check_flavours(design, report)
     except (OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")

@@ -38,6 +38,32 @@ proc register_centre {pattern {half ""}} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# mean place of the cells that drive the data inputs of the registers whose
+# names match an expression
+proc driver_centre {pattern} {
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![is_flop $inst] || ![regexp $pattern [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] cx cy
+        incr x $cx
+        incr y $cy
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "spares: no driver of a register that matches $pattern"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 # cell sets
 # Beside the fire decision the set maps the reserve rule at the depth of a
 # synthesized gate module, with three-input and complex gates in SLVT. Every
@@ -52,6 +78,10 @@ set path_set {
   INVx1_ASAP7_75t_SL 4 NAND2xp5_ASAP7_75t_SL 2 NOR2xp33_ASAP7_75t_SL 2 AOI21xp5_ASAP7_75t_SL 2
   OAI21xp5_ASAP7_75t_SL 2 AOI22xp5_ASAP7_75t_SL 2 XNOR2xp5_ASAP7_75t_SL 2 BUFx2_ASAP7_75t_SL 2
   SDFHx1_ASAP7_75t_L 2
+}
+set zero_set {
+  INVx1_ASAP7_75t_SL 8 NAND2xp5_ASAP7_75t_SL 8 NOR2xp33_ASAP7_75t_SL 8 AOI21xp5_ASAP7_75t_SL 2
+  OAI21xp5_ASAP7_75t_SL 2
 }
 set grid_set {
   INVx1_ASAP7_75t_SL 2 NAND2xp5_ASAP7_75t_SL 1 NOR2xp33_ASAP7_75t_SL 1 AOI21xp5_ASAP7_75t_SL 1
@@ -160,6 +190,18 @@ set clusters [list \
   commit_lo [register_centre {^u_commit\.} west] $path_set \
   commit_hi [register_centre {^u_commit\.} east] $path_set \
   ahb [register_centre {^u_ahb\.}] $path_set]
+
+# revision C0: beside each op slot's crack logic and each map half's zero
+# forcing, eight copies of a gate type for a fix that touches every lane; the
+# forcing gates are found as the drivers of the rename register's tag bits
+if {[info exists ::env(SPARE_ZERO_CLUSTERS)] && $::env(SPARE_ZERO_CLUSTERS)} {
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set lanes "[expr {2 * $slot}]|[expr {2 * $slot + 1}]"
+    lappend clusters crack_$slot [register_centre "^u_decode\\.g_crack\\\\?\\\[($lanes)\\\\?\\\]\\."] $zero_set
+  }
+  lappend clusters map_lo [driver_centre {^u_rename\.r_(dst|old)\\?\[([0-7]|1[6-9]|2[0-3]|3[2-9]|4[89]|5[0-5])\\?\]}] $zero_set
+  lappend clusters map_hi [driver_centre {^u_rename\.r_(dst|old)\\?\[([89]|1[0-5]|2[4-9]|3[01]|4[0-7]|5[6-9]|6[0-3])\\?\]}] $zero_set
+}
 
 # sparse grid over the rest of the core
 set core [$block getCoreArea]
