@@ -16,13 +16,13 @@ registered form, by rewiring spares in metal alone. The compact derivative
 (`ren_compact`) builds A0's RTL, unchanged, at 850 MHz in the core's compact
 slot, 16% smaller than A0's.
 
-<img src="doc/images/signoff-a0-final-layout.png" width="300" alt="final A0 layout of run signoff-a0-final, cells shaded by unit"> <img src="doc/images/clean-15-compact-layout.png" width="274" alt="final layout of the compact derivative, run clean-15, cells shaded by unit">
+<img src="doc/images/signoff-a0-final-layout.png" width="300" alt="final A0 layout of run signoff-a0-final, cells shaded by unit">
 
-The pictures are the final A0 layout of run signoff-a0-final and the compact
-derivative's of run clean-15, drawn to the same scale (`make picture`), with
-cells shaded by unit, the banks on the west and east edges and the keep-out
-left of centre. The colour key is in
-[Closure of revision A0](doc/closure_a0.rst), section Layout.
+The picture is the final A0 layout of run signoff-a0-final (`make picture`),
+with cells shaded by unit, the banks on the west and east edges and the
+keep-out left of centre. The colour key is in
+[Closure of revision A0](doc/closure_a0.rst), section Layout, and each
+configuration's closure note has its own picture.
 
 ## Targets and results
 
@@ -139,13 +139,14 @@ the ASAP7 platform, KLayout, Verilator and Python 3.11 are needed too.
 ## Contents
 
 | folder | content |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog of `ren`, one module per file |
 | `tb/` | self-checking top-level testbench, and the list of open items (`tb/pending`) |
 | `model/` | group-level reference model and trace checker |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `grade1000/` | speed grade 1000: design description, SDC by mode, flow settings, make rules |
 | `compact/` | compact derivative: design description, SDC by mode (A0's, read from `constraints/`), flow settings, make rules |
+| `c0/` | revision C0: RTL and bench patches, design description, flow settings, make rules |
 | `flow/` | floorplan, power grid, pins, regions, scan, clock, ECO and hand-off scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | own checks: four-state reset, scan shift; the report of paths by class |
