@@ -192,27 +192,27 @@ sim:
 	$(call simulate,build/sim/$(BENCH_TOP).f,$(BENCH_TOP),$(SEED),$(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS)) | tee build/sim/run.log
 	tail -n 1 build/sim/run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' build/sim/run.log
 
-# sign-off of both revisions, the speed grade, its revision A1 and the compact derivative, each with the own
-# checks beside it; the three parts that share no build run side by side, each logged in build/signoff/parts,
-# after A0's synthesis, which A0, B0 and the derivative read
+# sign-off of revisions A0 and B0, the speed grade, its revision A1, the compact derivative and revision C0,
+# each with the own checks beside it; the four parts that share no build run side by side, each logged in
+# build/signoff/parts, after A0's synthesis, which A0, B0 and the derivative read
 # Their layouts, ECOs and own checks overlap, but one sign-off runs at a time: three at once took more than
 # the machine's 47 GB, and the kernel ended one (run clean-15a)
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN = mkdir -p build/signoff && flock build/signoff/.run.lock signoff run
-SIGNOFF_PARTS := a0-b0 grade compact
+SIGNOFF_PARTS := a0-b0 grade compact c0
 PARTS_DIR := build/signoff/parts
 .PHONY: signoff signoff-a0 signoff-b0 checks checks-b0 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
 	$(MAKE) --no-print-directory synth
 	rm -rf $(PARTS_DIR)
 	mkdir -p $(PARTS_DIR)
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-part-,$(SIGNOFF_PARTS)) || true
-	@for config in a0 b0 g1000 a1 compact; do \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-part-,$(SIGNOFF_PARTS)) || true
+	@for config in a0 b0 g1000 a1 compact c0; do \
 		echo "$$config: $$(grep -h '^SIGNOFF ' $(PARTS_DIR)/$$config.log | tail -n 1), exit $$(cat $(PARTS_DIR)/$$config.exit 2>/dev/null || echo none)"; \
 	done
-	@for config in a0 b0 g1000 a1 compact; do [ "$$(cat $(PARTS_DIR)/$$config.exit 2>/dev/null)" = 0 ] || exit 1; done
+	@for config in a0 b0 g1000 a1 compact c0; do [ "$$(cat $(PARTS_DIR)/$$config.exit 2>/dev/null)" = 0 ] || exit 1; done
 
 # $(1) configuration, $(2) target
 signoff_part = status=0; $(MAKE) --no-print-directory $(2) > $(PARTS_DIR)/$(1).log 2>&1 || status=$$?; \
@@ -226,6 +226,9 @@ signoff-part-grade:
 
 signoff-part-compact:
 	@$(call signoff_part,compact,signoff-compact)
+
+signoff-part-c0:
+	@$(call signoff_part,c0,signoff-c0)
 
 signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; $(SIGNOFF_RUN) signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
@@ -251,12 +254,25 @@ paths:
 		|| { tail -n 20 $(PATHS_SIGNOFF)/paths.log; exit 1; }
 	cat $(PATHS_SIGNOFF)/paths_ss.txt
 
+# the same on the tree's database before routing, with wires estimated from the placement, in the router's
+# own session because it wrote the database
+.PHONY: placed-paths
+placed-paths: $(FLOW_RESULTS)/4_cts.odb $(NETLIST)
+	mkdir -p $(BUILD)/checks
+	{ cat $(SYNTH_DIR)/libraries.txt; ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{RVT,SLVT}_SS_nldm_220123.lib; } \
+		> $(BUILD)/checks/paths_libraries.txt
+	PATHS_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb) PATHS_SDC=$(abspath $(SDC)) PATHS_LIBS=$(abspath $(BUILD)/checks/paths_libraries.txt) \
+		PATHS_OUT=$(abspath $(BUILD)/checks/placed_paths_ss.txt) $(flow) run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
+		RUN_LOG_NAME_STEM=placed_paths > $(BUILD)/checks/placed_paths.log 2>&1 || { tail -n 20 $(BUILD)/checks/placed_paths.log; exit 1; }
+	cat $(BUILD)/checks/placed_paths_ss.txt
+
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci
 CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets \
 	signoff-1000-design gplace-1000 early-1000 targets-1000 signoff-a1-bench \
-	signoff-compact-design gplace-compact early-compact targets-compact
+	signoff-compact-design gplace-compact early-compact targets-compact \
+	signoff-c0-bench gplace-c0 early-c0 targets-c0 equivalence-c0
 run_step = start=$$SECONDS; \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; echo "pass: $(1) ($$((SECONDS - start)) s)"; \
 	else echo fail > $(CI_DIR)/$(1).result; echo "FAIL: $(1) ($$((SECONDS - start)) s)"; tail -n 30 $(CI_DIR)/$(1).log; exit 1; fi
@@ -337,6 +353,31 @@ ci-early-compact: ci-gplace-compact
 
 ci-targets-compact: ci-gplace-compact
 	@$(call run_step,targets-compact,$(MAKE) --no-print-directory VARIANT=compact targets-variant)
+
+# revision C0: its lock, design description and bench on its sources, placement, early sign-off, targets and
+# the proof of the placed netlist
+C0_PLACED := build/c0/flow/results/asap7/ren/base/3_3_place_gp.def
+
+# the sources are made once ahead of the steps that read them
+.PHONY: ci-c0-source
+ci-c0-source:
+	@$(MAKE) --no-print-directory c0-source > $(CI_DIR)/c0-source.log 2>&1 || true
+
+ci-signoff-c0-bench: ci-c0-source
+	@$(call run_step,signoff-c0-bench,$(MAKE) --no-print-directory c0-source && \
+		signoff run signoff/ren_c0.toml -j $(THREADS) --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff-c0)
+
+ci-gplace-c0: ci-c0-source
+	@$(call run_step,gplace-c0,$(MAKE) --no-print-directory VARIANT=c0 gplace $(C0_PLACED))
+
+ci-early-c0: ci-gplace-c0
+	@$(call run_step,early-c0,signoff run signoff/ren_c0.toml -j $(THREADS) --early $(C0_PLACED) --out $(CI_DIR)/early-c0)
+
+ci-targets-c0: ci-gplace-c0
+	@$(call run_step,targets-c0,$(MAKE) --no-print-directory VARIANT=c0 targets-variant)
+
+ci-equivalence-c0: ci-gplace-c0
+	@$(call run_step,equivalence-c0,$(MAKE) --no-print-directory VARIANT=c0 equiv)
 
 , := ,
 include eco/source.mk

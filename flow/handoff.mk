@@ -11,6 +11,8 @@ HANDOFF_A1_DB ?= build/a1/eco/ren.odb
 HANDOFF_A1_GDS ?= build/a1/flow/ren.gds
 HANDOFF_COMPACT_DB ?= build/compact/flow/results/asap7/ren/base/6_final.odb
 HANDOFF_COMPACT_GDS ?= build/compact/flow/ren.gds
+HANDOFF_C0_DB ?= build/c0/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_C0_GDS ?= build/c0/flow/ren.gds
 
 # constraints of each revision and mode
 HANDOFF_A0_SDC_func ?= constraints/func.sdc
@@ -25,6 +27,8 @@ HANDOFF_A1_SDC_shift ?= grade1000/constraints/shift.sdc
 # written from those files themselves
 HANDOFF_COMPACT_SDC_func ?= constraints/func.sdc
 HANDOFF_COMPACT_SDC_shift ?= constraints/shift.sdc
+HANDOFF_C0_SDC_func ?= constraints/func.sdc
+HANDOFF_C0_SDC_shift ?= constraints/shift.sdc
 
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
@@ -43,7 +47,7 @@ handoff_command = HANDOFF_DB=$(abspath $(HANDOFF_VIEWS)/$(1)/ren.odb) HANDOFF_DI
 	SYNTH_NETLIST_FILES=$(abspath $(HANDOFF_CHECKS)/$(1)/none.v) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=$(4) \
 	> $(HANDOFF_CHECKS)/$(1)/$(4).log 2>&1
 handoff_session = $(call handoff_command,$(1),$(2),$(3),$(4)) || { rm -f $@; tail -n 20 $(HANDOFF_CHECKS)/$(1)/$(4).log; exit 1; }
-upper = $(if $(filter compact,$(1)),COMPACT,$(subst a,A,$(subst b,B,$(subst g,G,$(1)))))
+upper = $(if $(filter compact,$(1)),COMPACT,$(subst a,A,$(subst b,B,$(subst c,C,$(subst g,G,$(1))))))
 handoff_sdc = $(HANDOFF_$(call upper,$(1))_SDC_$(2))
 
 # The constraints are prerequisites by wildcard, so that a revision whose files are still to come can be
@@ -87,7 +91,7 @@ $$($(1)_views)/ren_%.lib: $$($(1)_views)/ren_%.spef $$($(1)_views)/ren.v flow/ha
 	$$(foreach round,1 2 3,test -f $$@ || $$(call handoff_session,$(1),margin,$$*,margin_$$*_$$(round));)
 	test -f $$@ || { echo "the $$* model still reads above the flat block after three rounds of margin"; exit 1; }
 
-$(HANDOFF_CHECKS)/$(1)/lef.pass: $$($(1)_views)/ren.lef flow/handoff/check_lef.tcl
+$(HANDOFF_CHECKS)/$(1)/lef.pass: $$($(1)_views)/ren.lef $$($(1)_views)/ren.v flow/handoff/check_lef.tcl
 	$$(call handoff_session,$(1),check_lef,ss,check_lef)
 	touch $$@
 
@@ -135,7 +139,8 @@ $(eval $(call handoff_revision,a0))
 $(eval $(call handoff_revision,b0))
 $(eval $(call handoff_revision,g1000))
 $(eval $(call handoff_revision,a1))
-# the derivative's views need its own flow settings (its keep-out above all), so they are made with VARIANT=compact
+# the derivative's and C0's views need their own flow settings (the derivative's keep-out above all), so they
+# are made with VARIANT set
 ifeq ($(VARIANT),compact)
 $(eval $(call handoff_revision,compact))
 else
@@ -143,6 +148,13 @@ else
 handoff-compact:
 	$(MAKE) --no-print-directory VARIANT=compact $@
 endif
+ifeq ($(VARIANT),c0)
+$(eval $(call handoff_revision,c0))
+else
+.PHONY: handoff-c0
+handoff-c0:
+	$(MAKE) --no-print-directory VARIANT=c0 $@
+endif
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0 handoff-g1000 handoff-a1 handoff-compact
+handoff: handoff-a0 handoff-b0 handoff-g1000 handoff-a1 handoff-compact handoff-c0
