@@ -551,3 +551,52 @@ section Compact derivative.
        utilization on that basis.
      - The target check's layout utilization on the placed and final DEF
        (``make checks-compact``).
+
+Revision C0
+-----------
+
+Findings D1 and D2 were raised against the plan of revision C0 (the
+architecture's section Revision C0) before any of it was built, and their
+fixes are part of that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 8 30 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - Without the fire-decision entry a changed rule 8 has no route into
+       the pick loop.
+     - Rule 8 still waits on the deadlock review, so the likeliest later
+       metal-only change is a reserve of six, which compares against 14 and
+       22 and needs new logic from spares. Synthesis is free to fold rule 8
+       into an AO or OA gate with the hold bit, which leaves no input of the
+       fire decision for the new rule, and a spare gate in series costs 15
+       to 25 ps plus its wire in the pick loop.
+     - serious
+     - C0 keeps the grade's entry: an AND gate between the hold register and
+       the fire decision, its second input held by a tie cell, beside rule
+       8's own term. A later rule takes revision A1's registered form, a
+       spare flop through one inverter into the entry.
+     - The target check's fire entry (kept, tie-held, fixed) on the placed
+       and final DEF, the proofs of the synthesized, placed and final
+       netlists against C0's sources, and the entry's class in the paths at
+       sign-off (``doc/closure_c0.rst``).
+   * - D2
+     - The spare clusters follow rule 8's data flow, not C0's new logic.
+     - A late fix of the zero idiom (a wrong pick position after a wide zero
+       idiom, say) needs a gate or two in each lane's crack logic across the
+       160 um north band, or in each map half's forcing, and the grid puts
+       about six sparse clusters along that band.
+     - minor
+     - One cluster beside each op slot's crack logic (at its crack register
+       bits) and one beside each map half's forcing (at the drivers of the
+       rename register's tag bits), each with eight inverters, eight NAND2
+       and eight NOR2 gates and two each of AOI21 and OAI21.
+     - The target check's spare count and reach on the placed and final DEF
+       (``make targets-c0``, ``make checks-c0``).

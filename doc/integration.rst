@@ -368,3 +368,29 @@ which counts returns two edges late and each fire as eight tags, also allows
 13 edges, so it does not bind at the full rate.
 Zero-idiom lanes take no tag and only relax the bound. The latency from the
 decode transfer to the dispatch port stays four cycles.
+
+Revision C0
+-----------
+
+``ren_c0`` is a full-layer revision in A0's slot: its views under
+``build/handoff/c0`` replace B0's, with A0's outline, pins, pin order, bank
+columns, keep-out and supply straps, so the chip's floorplan, bumps and wires
+to the block do not change. Its function at the ports is revision B0's, with
+one difference for decode: any op of a group may be marked as a zero idiom
+with the reserved bit (op bit 47) and ``dst_en``, and every such op is renamed
+as a zero idiom, wherever it stands in the group (Argali-REN specification,
+section Revision C0). Decode need not end a group after a zero idiom to get
+the tag saving, so groups can stay full. A marked op without ``dst_en`` is an
+ordinary op.
+
+Tag 191 is the zero tag, as in revision B0, and the register file must read
+it as zero and never write it. A younger op of the same group that reads the
+zero idiom's destination gets source tag 191, and a younger op that writes the
+same half again has old tag 191, which its retirement does not free. The
+block starts with 127 free tags, fire rule 8 holds four tags for the oldest
+group, and the ROB must retire each micro-op within seven ``clk`` cycles of
+sampling it at the dispatch port, as in revision B0.
+
+The layout carries spare cells and a tie-held entry on the fire decision, so
+that a later functional fix can be made on C0 in metal alone (Closure of
+revision C0).
