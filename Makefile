@@ -266,6 +266,14 @@ placed-paths: $(FLOW_RESULTS)/4_cts.odb $(NETLIST)
 		RUN_LOG_NAME_STEM=placed_paths > $(BUILD)/checks/placed_paths.log 2>&1 || { tail -n 20 $(BUILD)/checks/placed_paths.log; exit 1; }
 	cat $(BUILD)/checks/placed_paths_ss.txt
 
+# the static drop of the placed design at the workload's power, on the tree's database before routing
+.PHONY: placed-drop
+placed-drop: $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(BUILD)/checks
+	$(flow) run RUN_SCRIPT=$(abspath flow/placed_drop.tcl) RUN_LOG_NAME_STEM=placed_drop > $(BUILD)/checks/placed_drop.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/checks/placed_drop.log; exit 1; }
+	grep -E '^(Net|Total power|Percentage drop)' $(BUILD)/checks/placed_drop.log
+
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
 CI_DIR := build/ci

@@ -6,7 +6,8 @@ C0_SRC := build/c0/src
 C0_PATCHES := eco/b0-reserve.patch c0/zero.patch
 C0_BENCH_PATCHES := eco/b0-bench.patch c0/bench.patch
 C0_STAGES := synth floorplan gplace place cts grt route final gds equiv equiv-synth
-.PHONY: c0-source $(addsuffix -c0,$(C0_STAGES)) signoff-c0 checks-c0 early-c0 targets-c0 bench-c0
+.PHONY: c0-source $(addsuffix -c0,$(C0_STAGES)) signoff-c0 checks-c0 early-c0 targets-c0 bench-c0 placed-drop-c0 \
+	placed-paths-c0
 c0-source: $(C0_SRC)/rtl/.applied $(C0_SRC)/tb/.applied
 
 $(C0_SRC)/rtl/.applied: $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -38,6 +39,12 @@ early-c0:
 
 targets-c0:
 	$(MAKE) --no-print-directory VARIANT=c0 targets-variant
+
+placed-drop-c0:
+	$(MAKE) --no-print-directory VARIANT=c0 placed-drop
+
+placed-paths-c0:
+	$(MAKE) --no-print-directory VARIANT=c0 placed-paths
 
 bench-c0: c0-source
 	signoff run signoff/ren_c0.toml -j $(THREADS) --only design,bench --out build/c0/signoff/bench

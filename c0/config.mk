@@ -14,3 +14,6 @@ export FIRE_ENTRY_LOCAL = u_csr.*
 export SPARE_GRID_PITCH = 27
 export SPARE_AREA_PCT = 1.5
 export SPARE_ZERO_CLUSTERS = 1
+
+# rows beside the keep-out, whose rail stops at the box, stay empty under its span
+export KEEPOUT_RAIL_ROWS = 1

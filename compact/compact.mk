@@ -18,7 +18,7 @@ targets-compact:
 	$(MAKE) --no-print-directory VARIANT=compact targets-variant
 
 placed-drop-compact:
-	$(MAKE) --no-print-directory VARIANT=compact placed-drop-variant
+	$(MAKE) --no-print-directory VARIANT=compact placed-drop
 
 ifeq ($(VARIANT),compact)
 # the outline was sized at 55% starting utilization (architecture, section Compact derivative)
@@ -26,7 +26,7 @@ COMPACT_UTILIZATION := 55
 variant_targets = python3 flow/check_targets.py $(1) --floorplan $(FLOW_WORK)/floorplan/floorplan.json \
 	--settings compact/config.mk --utilization $(COMPACT_UTILIZATION)
 
-.PHONY: signoff-variant checks-variant early-variant targets-variant placed-drop-variant
+.PHONY: signoff-variant checks-variant early-variant targets-variant
 signoff-variant: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/compact || status=$$?; \
 	$(MAKE) --no-print-directory -k VARIANT=compact checks-variant || status=1; exit $$status
@@ -47,13 +47,6 @@ targets-variant: $(FLOW_RESULTS)/3_3_place_gp.def
 		&& grep '^FAIL frozen die' $(BUILD)/checks/bad_outline.txt
 	{ ! $(call variant_targets,$<) --settings tests/cases/bad_compact_keepout.mk > $(BUILD)/checks/bad_keepout.txt; } \
 		&& grep '^FAIL frozen keep-out' $(BUILD)/checks/bad_keepout.txt
-
-# the static drop of the placed design at the workload's power, before routing (design review C1)
-placed-drop-variant: $(FLOW_RESULTS)/4_cts.odb
-	mkdir -p $(BUILD)/checks
-	$(flow) run RUN_SCRIPT=$(abspath flow/placed_drop.tcl) RUN_LOG_NAME_STEM=placed_drop > $(BUILD)/checks/placed_drop.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/checks/placed_drop.log; exit 1; }
-	grep -E '^(Net|Total power|Percentage drop)' $(BUILD)/checks/placed_drop.log
 
 early-variant: $(FLOW_RESULTS)/3_3_place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff/compact-early
