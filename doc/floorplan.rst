@@ -533,6 +533,57 @@ is proved equal to the A0 RTL (``make GRADE=1000 equiv``), and the gate is
 timed with the base. Revision A1 moves the tie-high input onto the output of
 a spare flop of the ``fire_entry`` cluster.
 
+Revision C0
+-----------
+
+Revision C0 is synthesized from its own sources and laid out in A0's outline,
+regions, pins, bank columns and grid, with ``c0/config.mk`` on top of A0's
+settings. Its utilization at the floorplan is 45.8% of A0's core, reported and
+not held, since the die-area goal holds A0's outline from both sides.
+
+Spares. ``flow/spares.tcl`` places the grade's set (fire, path and grid
+clusters, the fire entry) and, with ``SPARE_ZERO_CLUSTERS``, six clusters for
+a late fix of the zero idiom, which touches every lane: one at the mean place
+of each op slot's crack register bits (``u_decode.g_crack`` of lanes 2k and
+2k + 1) in the north band, and one at the mean place of the cells that drive
+each map half's bits of the rename register's new and old tags, which are the
+gates that force tag 191. Each holds eight inverters, eight NAND2 and eight
+NOR2 gates and two each of AOI21 and OAI21, in SLVT at the smallest drive,
+with their ties, and no flop. They are added after the grid, so that their
+narrow sets leave every grid node in place (in run c0-flow-6 the hi map's
+cluster took the place of the grid node at the east edge, and a port buffer
+there was 24.7 um from a spare). Figures of run c0-flow-7:
+
+================  ===================  =======  ========
+cluster           place (um)           cells    um2
+================  ===================  =======  ========
+crack_0 to 3      87.2, 60.8, 84.3,    33 each  1.79
+                  106.6 at y 94 to 98
+map_lo, map_hi    31.2, 74.4 and       33 each  1.79
+                  135.9, 62.9
+fire (3)          at the entry, the    36 each  3.22
+                  free count and the
+                  pick register
+path (3), grid    as in the grade      24, 13   2.19,
+(18)                                            1.46
+================  ===================  =======  ========
+
+In all 612 cells in 30 clusters, 53.23 um2, 0.70% of the logic area at
+placement against the budget of 1.5%. The target check holds the area, the
+reach (no core cell more than 22 um from a spare), the six clusters' eight
+copies of a gate type, and the fire entry (``--fire-entry``: an AND2 between
+the hold register and the fire decision, its second input on the tie-high
+cell alone, both fixed).
+
+Rows beside the keep-out. As in the compact derivative, the two row strips
+beside the keep-out stay empty over its span (``KEEPOUT_RAIL_ROWS``), because
+the flow cuts the rail on the box's edge there and the drop analysis of the
+tree's database found 16 cells cut off from VSS (run c0-drop-1).
+
+Power. C0 keeps A0's grid. Its power on the workload is B0's within 1%, and
+the drop before routing is 2.72% VDD and 2.47% VSS at 61.6 mW (run c0-drop-2,
+``make placed-drop-c0``).
+
 Compact derivative
 ------------------
 

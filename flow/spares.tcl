@@ -191,17 +191,6 @@ set clusters [list \
   commit_hi [register_centre {^u_commit\.} east] $path_set \
   ahb [register_centre {^u_ahb\.}] $path_set]
 
-# revision C0: beside each op slot's crack logic and each map half's zero
-# forcing, eight copies of a gate type for a fix that touches every lane; the
-# forcing gates are found as the drivers of the rename register's tag bits
-if {[info exists ::env(SPARE_ZERO_CLUSTERS)] && $::env(SPARE_ZERO_CLUSTERS)} {
-  for {set slot 0} {$slot < 4} {incr slot} {
-    set lanes "[expr {2 * $slot}]|[expr {2 * $slot + 1}]"
-    lappend clusters crack_$slot [register_centre "^u_decode\\.g_crack\\\\?\\\[($lanes)\\\\?\\\]\\."] $zero_set
-  }
-  lappend clusters map_lo [driver_centre {^u_rename\.r_(dst|old)\\?\[([0-7]|1[6-9]|2[0-3]|3[2-9]|4[89]|5[0-5])\\?\]}] $zero_set
-  lappend clusters map_hi [driver_centre {^u_rename\.r_(dst|old)\\?\[([89]|1[0-5]|2[4-9]|3[01]|4[0-7]|5[6-9]|6[0-3])\\?\]}] $zero_set
-}
 
 # sparse grid over the rest of the core
 set core [$block getCoreArea]
@@ -225,6 +214,19 @@ for {set column 0} {$column < $columns} {incr column} {
       lappend clusters grid_${column}_${row} [list $x $y] $grid_set
     }
   }
+}
+
+# revision C0: beside each op slot's crack logic and each map half's zero
+# forcing, eight copies of a gate type for a fix that touches every lane; the
+# forcing gates are found as the drivers of the rename register's tag bits;
+# they come after the grid, since their narrow sets stand in for no grid node
+if {[info exists ::env(SPARE_ZERO_CLUSTERS)] && $::env(SPARE_ZERO_CLUSTERS)} {
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set lanes "[expr {2 * $slot}]|[expr {2 * $slot + 1}]"
+    lappend clusters crack_$slot [register_centre "^u_decode\\.g_crack\\\\?\\\[($lanes)\\\\?\\\]\\."] $zero_set
+  }
+  lappend clusters map_lo [driver_centre {^u_rename\.r_(dst|old)\\?\[([0-7]|1[6-9]|2[0-3]|3[2-9]|4[89]|5[0-5])\\?\]}] $zero_set
+  lappend clusters map_hi [driver_centre {^u_rename\.r_(dst|old)\\?\[([89]|1[0-5]|2[4-9]|3[01]|4[0-7]|5[6-9]|6[0-3])\\?\]}] $zero_set
 }
 
 # clock domain of the scan flops nearest to a point, through clock gates

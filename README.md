@@ -98,29 +98,35 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-For A0, the speed grade and the compact derivative it runs the sign-off's
-lock and design checks, synthesis, placement, early sign-off on the placed DEF
-and the target check, which must also fail on a moved outline (for A0 and the
-derivative also on a moved keep-out).
+For A0, the speed grade, the compact derivative and revision C0 it runs the
+sign-off's lock and design checks, synthesis, placement, early sign-off on the
+placed DEF and the target check, which must also fail on a moved outline (for
+A0 and the derivative also on a moved keep-out).
 For A0 it adds the testbench, coverage, mutants, the reference model's
 self-test and the equivalence of the placed netlist with the RTL, for B0
 the testbench on the patched sources, and for A1 the sign-off's lock and
-design checks and the testbench on its patched sources. For the grade the
+design checks and the testbench on its patched sources. For the grade and C0 the
 target check must also fail on a smaller spare budget and a shorter reach to
-a spare. It ends with a count of passed and failed steps.
+a spare, and for C0 on a crack cluster short of gates and a fire entry cut
+from its tie. For C0 it adds the testbench on its patched sources and the
+equivalence of its placed netlist with them. It ends with a count of passed
+and failed steps.
 
 `make synth` to `make gds` build the stages of A0 under `build/`, each redone
 only when the content of its inputs changes, `make synth-1000` to `make
 gds-1000` those of the grade under `build/g1000`, and `make floorplan-compact`
 to `make gds-compact` those of the compact derivative under `build/compact`
 (from A0's synthesis; `make grt-compact` stops at global route and `make
-placed-drop-compact` gives the drop before routing); `make a1-eco` makes A1 on
+placed-drop-compact` gives the drop before routing), and `make synth-c0` to
+`make gds-c0` those of revision C0 under `build/c0` from its patched sources
+(`make c0-source`, `make bench-c0`, `make placed-drop-c0`, `make
+placed-paths-c0`); `make a1-eco` makes A1 on
 the grade's routed base under `build/a1`, with its proofs before and after
-routing. `make signoff` rebuilds all five from a clean checkout and signs each
+routing. `make signoff` rebuilds all six from a clean checkout and signs each
 off with the project's own checks, the layouts side by side and one sign-off
 run at a time, with each part's log in `build/signoff/parts`. `make
 signoff-a0`, `make signoff-b0`, `make signoff-1000`, `make signoff-a1` and
-`make signoff-compact` do one, `make a1-bench` and `make a1-proof` check A1's
+`make signoff-compact` and `make signoff-c0` do one, `make a1-bench` and `make a1-proof` check A1's
 sources, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 handoff` writes and
 reads back the hand-off views, `make paths` prints the paths by class,
