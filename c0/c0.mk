@@ -62,7 +62,8 @@ variant_targets = python3 flow/check_targets.py $(1) --floorplan $(FLOW_WORK)/fl
 	--settings c0/config.mk --fixed-outline '$(C0_OUTLINE)' --fire-entry
 
 .PHONY: signoff-variant checks-variant early-variant targets-variant equiv-final
-signoff-variant: $(FINAL_DEF) $(FINAL_GDS)
+# the sign-off runs the bench setting from the patched copy
+signoff-variant: $(FINAL_DEF) $(FINAL_GDS) $(C0_SRC)/tb/.applied
 	status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/c0 || status=$$?; \
 	$(MAKE) --no-print-directory -k VARIANT=c0 checks-variant || status=1; exit $$status
 
