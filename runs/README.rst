@@ -97,6 +97,25 @@ release-g1000-15    4c04cf1          sign-off        +29.6     0           +15  
 release-a1-15       4c04cf1          sign-off        +27.8     0           +15   --        0          9,095
 release-compact-15  4c04cf1          sign-off        +51.2     0           +9    --        0          8,805
 handoff-compact-15  4c04cf1          views           --        --          --    --        --         --
+c0-synth-1          e2fd7cc + tree   synthesis       +6        --          --    --        --         7,151.2
+c0-flow-4           e2fd7cc + tree   GDS             +39.4     0           --    0         0          9,007
+c0-trial-m4-1       e2fd7cc + tree   GDS             +27.5     0           --    2         0          --
+c0-layout-2         e2fd7cc + tree   sign-off        +46.5     0           +14   --        0          9,007
+c0-flow-6           dfe71da          GDS             +22.6     0           --    1         0          --
+c0-flow-7           6a1227b          GDS             +43.3     0           --    3         0          8,988
+signoff-c0-4        6a1227b          sign-off        +55.7     0           +14   3         0          8,988
+clean-16 A0         6a1227b          sign-off        +43.0     0           +11   --        0          8,935
+clean-16-b0         6a1227b          sign-off        +30.3     0           +9    --        0          --
+clean-16 grade      6a1227b          sign-off        +29.6     0           +15   --        0          9,095
+clean-16 compact    6a1227b          sign-off        +51.2     0           +9    1         0          8,805
+clean-16-c0         6a1227b          sign-off        +55.7     0           +14   3         0          8,988
+release-a0-16       6a1227b          sign-off        +43.0     0           +11   --        0          8,935
+release-b0-16       6a1227b          sign-off        +30.3     0           +9    --        0          --
+release-g1000-16    6a1227b          sign-off        +29.6     0           +15   --        0          9,095
+release-a1-16       6a1227b          sign-off        +27.8     0           +15   --        0          9,095
+release-compact-16  6a1227b          sign-off        +51.2     0           +9    --        0          8,805
+release-c0-16       6a1227b          sign-off        +55.7     0           +14   --        0          8,988
+handoff-c0-16       6a1227b          views           --        --          --    --        --         --
 ==================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -163,6 +182,12 @@ The compact derivative's runs compact-cts-1 to compact-drop-2 are in
 clean-15 with the release runs and the views of release 1.5 in
 ``release-15.rst``. The overflow column of the compact row of clean-15 is
 that of the same layout's run compact-flow-5.
+
+Revision C0's runs c0-synth-1 to c0-flow-7 are in ``c0.rst``, and run
+clean-16 with its reruns, the release runs and the views of release 1.6 in
+``release-16.rst``; the overflow
+column of signoff-c0-4 is that of the same layout's run c0-flow-7, and the
+WNS column of the flow runs is the flow's final report.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).

@@ -11,7 +11,7 @@ runs up to c0-flow-4 ran on the working tree between commits e2fd7cc and
 run                stage reached       change against the run before                      result
 =================  ==================  =================================================  ============================================
 c0-synth-1         synthesis           C0's sources, A0's script and constraints          50,213 cells (A0 50,497), 6,071 flops
-c0-bench-1         bench               B0's bench with every marked op a zero idiom        15 of 16 items; B0's directed override
+c0-bench-1         bench               B0's bench with every marked op a zero idiom       15 of 16 items; B0's directed override
                                                                                           test fails on C0's rule, as it must
 c0-flow-1          global placement    the grade's spares and entry, crack and map        spares: no register matches
                                        clusters at their registers                        ``u_decode.g_crack[0]`` (escaped brackets)

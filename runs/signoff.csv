@@ -69,6 +69,23 @@ ren_b0,setup_slack_ns,0.030304
 ren_b0,synth_cells,50675
 ren_b0,timed_endpoints,32132
 ren_b0,wire_length_um,744071
+ren_c0,bench_half_uops_per_cycle,8
+ren_c0,bench_rename_latency_cycles,4
+ren_c0,bench_workload_end_ns,3663.8
+ren_c0,bench_workload_start_ns,135.8
+ren_c0,cell_area_um2,8118.07
+ren_c0,core_area_um2,15968
+ren_c0,die_area_um2,17108.8
+ren_c0,excepted_endpoints,444
+ren_c0,exceptions,13
+ren_c0,hold_slack_ns,0.013694
+ren_c0,max_delays_ns,1.176
+ren_c0,period_ns,1.176
+ren_c0,power_mw,62.4086
+ren_c0,setup_slack_ns,0.055714
+ren_c0,synth_cells,50213
+ren_c0,timed_endpoints,32416
+ren_c0,wire_length_um,720029
 ren_compact,bench_half_uops_per_cycle,8
 ren_compact,bench_rename_latency_cycles,4
 ren_compact,bench_workload_end_ns,3663.8

@@ -14,7 +14,10 @@ in A0's outline, as a drop-in for the same slot, with spare cells, and its
 revision A1 (`ren_1000_a1`) adds B0's allocation reserve to it, in a
 registered form, by rewiring spares in metal alone. The compact derivative
 (`ren_compact`) builds A0's RTL, unchanged, at 850 MHz in the core's compact
-slot, 16% smaller than A0's.
+slot, 16% smaller than A0's. Revision C0 (`ren_c0`) takes B0's two changes
+into the RTL, with the zero idiom on every marked op wherever it stands in its
+group, and is synthesized, placed and routed anew in A0's slot with spare
+cells for later metal-only fixes.
 
 <img src="doc/images/signoff-a0-final-layout.png" width="300" alt="final A0 layout of run signoff-a0-final, cells shaded by unit">
 
@@ -26,66 +29,76 @@ configuration's closure note has its own picture.
 
 ## Targets and results
 
-All figures come from run clean-15 (commit 4c04cf1, release 1.5), whose A0,
-B0, grade and A1 layouts are those of release 1.4. The closure notes of
-[A0](doc/closure_a0.rst), [B0](doc/closure_b0.rst), [the
-grade](doc/closure_g1000.rst), [A1](doc/closure_a1.rst) and [the compact
-derivative](doc/closure_compact.rst) tell how they were reached, and
+All figures come from run clean-16 (commit 6a1227b, release 1.6) and its
+reruns in the same checkout (C0's from clean-16-c0), whose A0, B0, grade, A1
+and derivative layouts are those of release 1.5. The closure
+notes of [A0](doc/closure_a0.rst), [B0](doc/closure_b0.rst), [the
+grade](doc/closure_g1000.rst), [A1](doc/closure_a1.rst), [the compact
+derivative](doc/closure_compact.rst) and [C0](doc/closure_c0.rst) tell how
+they were reached, and
 [runs/](runs/README.rst) holds a record of every run.
 
-| target | specification | A0 | B0 | grade 1000 | grade A1 | compact |
-|---|---|---|---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS, the grade 1.0 GHz (1.000 ns) | setup +43.0 ps at SS | +30.3 ps | +29.6 ps | +27.8 ps; rule 8 through its entry +99.1 ps | +51.2 ps |
-| clock `hclk` | 400 MHz, asynchronous | met | met | met | met | met |
-| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS | +15.2 ps at FF, +35.5 ps at SS | +15.2 ps at FF, +35.3 ps at SS | +8.5 ps at FF, +34.4 ps at SS |
-| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps | setup +534.3 ps, hold +15.2 ps | as the grade | setup +891.7 ps, hold +8.5 ps |
-| port budgets | 530, 645, 590 ps outside, at both speeds | met | met | met, credit inputs closest at +34.2 ps | met | met, credit inputs closest at +60.0 ps |
-| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 (50,675) | 50,638 (50,877), and 414 spares | the grade's cells, 21 spares used | A0's netlist: 50,274 logic cells |
-| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 | 3 | 3 | 3 |
-| outline | 1.6:1, 46% start, die at most 17,109 um2, the grade in A0's outline (17,108 to 17,109 um2), the compact slot 14,399 to 14,400 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | as A0 | A0's core, 46.03% at the floorplan, die 17,108.8 um2 | as the grade | 145.908 x 91.53 um core, 54.83% at the floorplan (55% start), die 14,399.4 um2 |
-| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage kept in the final DEF | as A0 | as A0 | as A0 | as A0, at (60.523, 47.925) um |
-| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% | 18.8% of 67,172 | as the grade | 8.0% of 63,967 |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | within 3% per rail, banks 1.5 mW, the grade 1.77 mW | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS | 2.24% VDD, 2.06% VSS | 2.24% VDD, 2.06% VSS | 1.56% VDD, 1.56% VSS |
-| power | no target, the workload's activity at SS | 62.2 mW | 62.5 mW | 72.8 mW | 72.8 mW | 61.9 mW |
-| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops zero idioms (run workload-zero) | 8.0 | 8.0, with the ROB at 6 cycles | 8.0 |
-| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 | 4 | 4 | 4 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0, pass | 0, pass | 0, pass | 0, pass |
-| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% | 99.7% and 99.7% | 99.7% and 99.7% | 99.7% and 99.0% |
-| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
-| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps, 39.5 ps | 15.1 ps, 26.1 ps | 15.1 ps, 26.0 ps | 18.6 ps at the ports |
-| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) | -- | metal only: no cell added, moved, removed or resized | -- |
-| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed | -- | frozen on the base; 90 nets rerouted against 54 touched, not met | -- |
-| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) | -- | -- | -- |
+| target | specification | A0 | B0 | grade 1000 | grade A1 | compact | C0 |
+|---|---|---|---|---|---|---|---|
+| clock `clk` | 850 MHz (1.176 ns) at SS, the grade 1.0 GHz (1.000 ns) | setup +43.0 ps at SS | +30.3 ps | +29.6 ps | +27.8 ps; rule 8 through its entry +99.1 ps | +51.2 ps | +55.7 ps |
+| clock `hclk` | 400 MHz, asynchronous | met | met | met | met | met | met |
+| hold | met at SS and FF, 8 ps uncertainty | +11.1 ps at FF, +34.8 ps at SS | +9.3 ps at FF, +34.8 ps at SS | +15.2 ps at FF, +35.5 ps at SS | +15.2 ps at FF, +35.3 ps at SS | +8.5 ps at FF, +34.4 ps at SS | +13.7 ps at FF, +26.9 ps at SS |
+| scan shift mode | 10 ns | setup +666 ps, hold +11.1 ps | setup +666 ps, hold +9.3 ps | setup +534.3 ps, hold +15.2 ps | as the grade | setup +891.7 ps, hold +8.5 ps | setup +779.7 ps, hold +13.7 ps |
+| port budgets | 530, 645, 590 ps outside, at both speeds | met | met | met, credit inputs closest at +34.2 ps | met | met, credit inputs closest at +60.0 ps | met, ROB inputs closest at +61.8 ps |
+| cells | about 50,000 | 50,274 logic cells (50,497 in all) | 50,397 (50,675) | 50,638 (50,877), and 414 spares | the grade's cells, 21 spares used | A0's netlist: 50,274 logic cells | 49,977 logic cells (50,213 in all), and 612 spares |
+| checkpoints | 2 to 6, planned 4 | 3, nearest 50,000 cells (run synth-ckpt3) | 3 | 3 | 3 | 3 | 3 |
+| outline | 1.6:1, 46% start, die at most 17,109 um2, the grade in A0's outline (17,108 to 17,109 um2), the compact slot 14,399 to 14,400 um2 | 159.84 x 99.90 um core, 45.9% at the floorplan, die 17,108.8 um2 | as A0 | A0's core, 46.03% at the floorplan, die 17,108.8 um2 | as the grade | 145.908 x 91.53 um core, 54.83% at the floorplan (55% start), die 14,399.4 um2 | A0's core, 45.77% at the floorplan, die 17,108.8 um2 |
+| keep-out | 12 x 12 um, 40% from west | no cell, row, supply via or M1 to M4 wire inside, blockage kept in the final DEF | as A0 | as A0 | as A0 | as A0, at (60.523, 47.925) um | as A0 |
+| SLVT share | at most 35% of cells | 9.1% of the final cells | 9.1% | 18.8% of 67,172 | as the grade | 8.0% of 63,967 | 9.0% of 65,087 |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | within 3% per rail, banks 1.5 mW, the grade 1.77 mW | 2.54% VDD, 2.36% VSS | 2.54% VDD, 2.36% VSS | 2.24% VDD, 2.06% VSS | 2.24% VDD, 2.06% VSS | 1.56% VDD, 1.56% VSS | 2.54% VDD, 2.37% VSS |
+| power | no target, the workload's activity at SS | 62.2 mW | 62.5 mW | 72.8 mW | 72.8 mW | 61.9 mW | 62.4 mW |
+| throughput | 8 half micro-ops per cycle | 8.0 (bench `test=workload`) | 8.0, also with 10% and 50% of ops zero idioms (run workload-zero) | 8.0 | 8.0, with the ROB at 6 cycles | 8.0 | 8.0, also with 0% and 50% of ops zero idioms in any position |
+| rename latency | at most 5 cycles | 4 (bench `test=workload`) | 4 | 4 | 4 | 4 | 4 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
+| coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 99.4% | 99.7% and 99.7% | 99.7% and 99.7% | 99.7% and 99.0% | 99.7% and 99.4% |
+| mutants | 85%, and 70% in control logic | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| clock skew | port registers within 5% or 30 ps | 24.7 ps at the ports, 38.7 ps overall | 25.3 ps, 39.5 ps | 15.1 ps, 26.1 ps | 15.1 ps, 26.0 ps | 18.6 ps at the ports | 15.0 ps at the ports, 24.8 ps overall |
+| ECO size | at most 300 cells added or moved per ECO | -- | 25 (reserve) and 291 (zero idiom), 316 in all (goal 600) | -- | metal only: no cell added, moved, removed or resized | -- | -- (full-layer revision) |
+| frozen netlist | A0 cells kept | -- | frozen, equiv and rtl passed | -- | frozen on the base; 90 nets rerouted against 54 touched, not met | -- | -- |
+| zero idiom | every marked op | -- | last op of a group only, not met (450 cells needed, run eco2-trials) | -- | -- | -- | every marked op, met |
 
 ## Status
 
-Release 1.5 is run clean-15: `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4c04cf1 into an empty build folder beside the
-project, so that the lock was checked, with no commit during it, and then
-`signoff run --release` on each configuration on those layouts
-([runs/release-15.rst](runs/release-15.rst)). A first attempt, clean-15a,
-ran three sign-offs at once and ran out of memory; `make signoff` now runs one
-sign-off at a time.
+Release 1.6 is run clean-16: `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 6a1227b into an empty build folder beside the
+project, so that the lock was checked, with no commit made to that checkout,
+and then `signoff run --release` on each configuration on those layouts
+([runs/release-16.rst](runs/release-16.rst)). C0's sign-off in it found no
+bench, because `make signoff-c0` did not make C0's patched bench copy (fixed
+in commit 41800a0), and the kernel ended B0's and A1's sign-off runs for lack
+of memory, with release runs of finished configurations and the other parts'
+layouts and checks running beside them. C0's and B0's were run again in the
+same checkout on the layouts that clean-16 built (runs clean-16-c0 and
+clean-16-b0), and A1's verdict is its release run alone, so release 1.6 is not
+a single `make signoff` for every configuration.
 
-- A0 (`ren`): SIGNOFF PASS, 29 passed (run release-a0-15, commit 4c04cf1), its layout equal to release 1.4's.
-- B0 (`ren_b0`): SIGNOFF PASS, 30 passed (run release-b0-15, commit 4c04cf1), its layout equal to release 1.4's.
-- Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 29 passed (run release-g1000-15, commit 4c04cf1), its layout equal to release 1.4's.
-- Grade A1 (`ren_1000_a1`): SIGNOFF FAIL, 29 passed, failed: goals (run release-a1-15, commit 4c04cf1), not signed off, with its two listed misses below; its layout equal to release 1.4's.
-- Compact derivative (`ren_compact`): SIGNOFF PASS, 29 passed (run release-compact-15, commit 4c04cf1), with its own checks; views read back at SS, TT and FF (run handoff-compact-15).
+- A0 (`ren`): SIGNOFF PASS, 29 passed (run release-a0-16, commit 6a1227b), its layout equal to release 1.5's.
+- B0 (`ren_b0`): SIGNOFF PASS, 30 passed (run release-b0-16, commit 6a1227b), its layout equal to release 1.5's.
+- Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 29 passed (run release-g1000-16, commit 6a1227b), its layout equal to release 1.5's.
+- Grade A1 (`ren_1000_a1`): SIGNOFF FAIL, 29 passed, failed: goals (run release-a1-16, commit 6a1227b), not signed off, with its two listed misses below; its layout equal to release 1.5's.
+- Compact derivative (`ren_compact`): SIGNOFF PASS, 29 passed (run release-compact-16, commit 6a1227b), its layout equal to release 1.5's.
+- Revision C0 (`ren_c0`): SIGNOFF PASS, 29 passed (run release-c0-16, commit 6a1227b), with its own checks (run clean-16-c0); views read back at SS, TT and FF (run handoff-c0-16).
 
 Open items, each with its detail in the closure note named:
 
 - A1 misses its goal on rerouted nets, 90 against 54 (tb/pending `ren_1000_a1:goals:a1_nets_rerouted*`; [A1](doc/closure_a1.rst)).
 - A1's spliced-netlist proof of a threshold one off ends INCONCLUSIVE, so `make signoff-a1` fails (tb/pending `a1_splice_mutant`; [A1](doc/closure_a1.rst)).
 - A1's proofs pair its spare flop by a name given in a proof copy, and rule 8's proof assumes a fact of the log ([A1](doc/closure_a1.rst)).
-- B0 renames a marked op as a zero idiom only as the last op of its group (tb/pending `zero_idiom`; [B0](doc/closure_b0.rst)).
+- B0 renames a marked op as a zero idiom only as the last op of its group (tb/pending `zero_idiom`; [B0](doc/closure_b0.rst)); C0 renames every marked op.
+- Release 1.6 needed reruns of C0's and B0's sign-offs in the release checkout, after a missing make prerequisite (C0's bench copy) and a run ended for lack of memory, and A1's verdict is its release run alone; a single clean `make signoff` of all six is still to be shown ([release 1.6](runs/release-16.rst)).
 - A0's and B0's Liberty views read `ahb_hreadyout` hold 16.5 ps short at SS, on the safe side (tb/pending `handoff_liberty`; [B0](doc/closure_b0.rst)).
-- Global route leaves one to three gcell edges one track over at the keep-out in A0, the grade and the derivative; detailed routing ends clean ([compact](doc/closure_compact.rst)).
+- Global route leaves one to three gcell edges one track over at the keep-out in A0, the grade, the derivative and C0, where C0's plan asked for none before detailed routing; detailed routing ends clean ([compact](doc/closure_compact.rst), [C0](doc/closure_c0.rst)).
+- A0's final layout has 4 logic cells in the row strips beside the keep-out where the flow cuts the rail; sign-off's grid check and LVS pass, while the drop analysis of the tree's database finds such cells cut off, and C0 and the derivative keep those strips empty ([C0](doc/closure_c0.rst)).
 - The derivative's global route is the most crowded: 31.9% of the die above 100% of what detailed routing fills, against 13.8% in A0 ([compact](doc/closure_compact.rst)).
 - In the derivative the free list's region, not the lo map's, holds the keep-out's neighbours, unlike the plan, and its hold at FF is +8.5 ps, the smallest margin ([compact](doc/closure_compact.rst)).
 - The bank view has one typical corner, so paths through the banks are estimates ([A0](doc/closure_a0.rst)).
-- DRC markers of rules that stock blocks also break: 18,336 in A0, 21,919 in the derivative ([A0](doc/closure_a0.rst)).
+- DRC markers of rules that stock blocks also break: 18,336 in A0, 21,919 in the derivative, 17,931 in C0 ([A0](doc/closure_a0.rst)).
 - B0's rtl check rests 7 of 19,456 compare points on random cycles; the ECO's own proof from reset decides them ([B0](doc/closure_b0.rst)).
 
 The open list is `tb/pending`: the specification's locked list allows any item
