@@ -40,11 +40,9 @@ Sign-off
 
 Run signoff-c0-4 (``make signoff-c0`` on commit 6a1227b's code, layout of run
 c0-flow-7) passed every check but record, which has no row for C0 until a run
-with ``--record`` writes it. In release 1.6, C0's sign-off in run clean-16
-found no bench (``make signoff-c0`` did not make the patched bench copy, fixed
-in commit 41800a0), and its rerun in the same checkout on the same layout
-(run clean-16-c0, ``make c0-source`` then ``make signoff-c0
-SIGNOFF_FLAGS=--record``) ended::
+with ``--record`` writes it. In release 1.6 (run clean-16-2, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 2db3d11), C0's part
+ended::
 
   SIGNOFF PASS ren_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -52,11 +50,12 @@ The own checks passed: four-state reset (9 runs) and scan shift through all
 nine chains (6,113 flops) on the final netlist, the target check on the
 placed and final DEF (29 passed each), and the proofs of the synthesized and
 final netlists against C0's sources (EQUIVALENT). The release run is in
-``runs/release-16.rst``. The figures below are those of clean-16-c0, equal to
-signoff-c0-4's, on a final DEF equal to c0-flow-7's.
+``runs/release-16.rst``. The figures below are those of clean-16-2, equal to
+those of signoff-c0-4 and of the first attempt's rerun clean-16-c0, on a final
+DEF equal to c0-flow-7's.
 
 ==============================  =========================  ==================  ==================
-figure                          ren_c0 (clean-16-c0)       B0 (clean-15)       A0 (clean-15)
+figure                          ren_c0 (clean-16-2)        B0 (clean-15)       A0 (clean-15)
 ==============================  =========================  ==================  ==================
 setup at SS                     +55.7 ps (free list)       +30.3 ps            +43.0 ps
 setup at FF                     +262.4 ps                  --                  +287.1 ps
@@ -140,8 +139,9 @@ Hand-off
 --------
 
 ``make handoff-c0`` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-and SDC from C0's layout and A0's constraint files, and reads them back. On the release layout (run handoff-c0-16) the LEF
-readback passed and all 1,476 port figures agreed with the flat block within
+and SDC from C0's layout and A0's constraint files, and reads them back. On
+the release layout (runs handoff-c0-16 and handoff-c0-16-2) the LEF readback
+passed and all 1,476 port figures agreed with the flat block within
 5 ps at SS, TT and FF (largest 4.4 ps, ``ahb_hresp`` hold at SS); on run
 c0-flow-4's layout (run handoff-c0-2) the largest difference was 0.8 ps.
 
@@ -161,7 +161,5 @@ Open
   sign-off's grid check and LVS pass on those layouts, while the drop analysis
   of the tree's database finds such cells cut off. A0 and B0 are released as
   they are.
-* C0's sign-off in release 1.6 is a rerun of ``make signoff-c0`` in the
-  release checkout, not part of the one ``make signoff`` (runs/release-16.rst).
 * The bank view has one typical corner, so paths through the banks are
   estimates in sign-off.

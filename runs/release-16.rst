@@ -1,5 +1,86 @@
-Release 1.6 (runs clean-16, clean-16-c0, clean-16-b0, release-a0-16, release-b0-16, release-g1000-16, release-a1-16, release-compact-16, release-c0-16 and handoff-c0-16)
-=========================================================================================================================================================================
+Release 1.6 (runs clean-16-2, release-a0-16-2, release-b0-16-2, release-g1000-16-2, release-a1-16-2, release-compact-16-2, release-c0-16-2 and handoff-c0-16-2; first attempt clean-16 with its reruns and release runs)
+========================================================================================================================================================================================================================
+
+Run clean-16-2
+--------------
+
+Run clean-16-2 is release 1.6: ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 2db3d11 (code of commit 41800a0, records after it)
+into an empty build folder, in a folder beside the project (so the sign-off's
+lock check compared the locked files and passed), with no commit made to that
+checkout while it ran and nothing else run beside it. It built every layout
+(A0, B0's two ECO stages, the grade's base with spares, A1's metal-only
+stage, the compact derivative and revision C0) with the four parts side by
+side and one sign-off run at a time. It started at 07:46:59 UTC and took
+8,435 s; the most memory in use was 24.6 GB of 47 GB.
+
+=========  ==========================================================================================
+part       verdict of ``make signoff`` (clean-16-2) and exit of the part
+=========  ==========================================================================================
+A0         SIGNOFF PASS ren: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; exit 0
+B0         SIGNOFF PASS ren_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; exit 0
+grade      SIGNOFF PASS ren_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; exit 0
+A1         SIGNOFF OPEN ren_1000_a1 (not signed off): 28 passed; open: goals; not applicable: antenna,
+           rebuilt, levels, faults, record; exit 2
+compact    SIGNOFF PASS ren_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; exit 0
+C0         SIGNOFF PASS ren_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; exit 0
+=========  ==========================================================================================
+
+``make signoff`` ended with exit 2, on A1's part alone, as in release 1.5:
+A1's sign-off is OPEN on its listed goal (``a1_nets_rerouted``), and its own
+check that the proof of the spliced netlist rejects rule 8 with a threshold
+one off ended INCONCLUSIVE at the end of its budget (row ``a1_splice_mutant``
+of ``tb/pending``); its other proofs and checks passed, and the three
+bounded proofs of rule 8's threshold mutants failed as they must. ``--record``
+left ``runs/signoff.csv`` unchanged: every row it wrote equals the one
+already there.
+
+Own checks. A0, B0, the grade, the derivative and C0 passed theirs: four-state
+reset and scan shift through every chain on the layout's netlist, the target
+check on the placed and final DEF, B0's ECO checks, and C0's proofs of its
+synthesized and final netlists against C0's sources (EQUIVALENT) with its
+target check 29 of 29 (spare count, spare reach 20.2 um, fire entry kept and
+tie-held).
+
+Final DEFs. All six final DEFs are byte-identical to those of the first
+attempt (clean-16), so A0's, B0's, the grade's, A1's and the derivative's
+equal release 1.5's, and C0's equals run c0-flow-7's; every figure in the
+sign-off reports of A0, the grade, the derivative and C0 equals clean-16's
+but the bench's run time.
+
+In the same checkout after ``make signoff``:
+
+* ``make placed-drop-c0``: 2.72% VDD, 2.47% VSS at 61.5 mW on the tree's
+  database.
+* ``make placed-paths-c0`` and ``make -j 3 handoff-c0`` (run handoff-c0-16-2):
+  LEF readback passed, and the Liberty readback compared 1,476 port figures
+  at each of SS, TT and FF with none beyond 5 ps (largest 4.4 ps,
+  ``ahb_hresp`` hold at SS).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml -j 7 --release`` on those layouts, each in a
+folder of its own, after ``make signoff`` had ended, two at a time:
+
+====================  ==========================================================================
+run                   verdict
+====================  ==========================================================================
+release-a0-16-2       SIGNOFF PASS ren: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release-b0-16-2       SIGNOFF PASS ren_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+release-g1000-16-2    SIGNOFF PASS ren_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release-a1-16-2       SIGNOFF FAIL ren_1000_a1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+release-compact-16-2  SIGNOFF PASS ren_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+release-c0-16-2       SIGNOFF PASS ren_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+====================  ==========================================================================
+
+Each took 21 to 30 minutes; the two side by side used at most 37.5 GB. A1
+fails on its listed goal alone (``a1_nets_rerouted``: the release bars allow
+nothing open). Every figure in the six release reports equals that of the
+first attempt's release runs but the bench's run time.
+
+First attempt: run clean-16
+---------------------------
 
 Run clean-16 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of commit 6a1227b into an empty build folder, in a folder beside the project
@@ -67,8 +148,8 @@ Final DEFs. A0's, B0's, the grade's, A1's and the derivative's final DEFs are
 equal, byte for byte apart from the header, to those of release 1.5 (run
 clean-15), and C0's to that of run c0-flow-7.
 
-Release runs
-------------
+Release runs of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/NAME.toml -j 8 --release`` on those layouts, each in a
 folder of its own, once its sign-off had ended:
@@ -84,8 +165,8 @@ release-compact-16  SIGNOFF PASS ren_compact: 29 passed; not applicable: frozen,
 release-c0-16       SIGNOFF PASS ren_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ==================  ==========================================================================
 
-Revision C0
------------
+Revision C0 in the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off of clean-16-c0 at SS unless named: setup +55.7 ps (free list),
 +262.4 ps at FF; hold +26.9 ps, +13.7 ps at FF; shift setup +779.7 ps; drop

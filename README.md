@@ -29,9 +29,8 @@ configuration's closure note has its own picture.
 
 ## Targets and results
 
-All figures come from run clean-16 (commit 6a1227b, release 1.6) and its
-reruns in the same checkout (C0's from clean-16-c0), whose A0, B0, grade, A1
-and derivative layouts are those of release 1.5. The closure
+All figures come from run clean-16-2 (commit 2db3d11, release 1.6), whose A0,
+B0, grade, A1 and derivative layouts are those of release 1.5. The closure
 notes of [A0](doc/closure_a0.rst), [B0](doc/closure_b0.rst), [the
 grade](doc/closure_g1000.rst), [A1](doc/closure_a1.rst), [the compact
 derivative](doc/closure_compact.rst) and [C0](doc/closure_c0.rst) tell how
@@ -65,25 +64,22 @@ they were reached, and
 
 ## Status
 
-Release 1.6 is run clean-16: `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 6a1227b into an empty build folder beside the
+Release 1.6 is run clean-16-2: `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 2db3d11 into an empty build folder beside the
 project, so that the lock was checked, with no commit made to that checkout,
 and then `signoff run --release` on each configuration on those layouts
-([runs/release-16.rst](runs/release-16.rst)). C0's sign-off in it found no
-bench, because `make signoff-c0` did not make C0's patched bench copy (fixed
-in commit 41800a0), and the kernel ended B0's and A1's sign-off runs for lack
-of memory, with release runs of finished configurations and the other parts'
-layouts and checks running beside them. C0's and B0's were run again in the
-same checkout on the layouts that clean-16 built (runs clean-16-c0 and
-clean-16-b0), and A1's verdict is its release run alone, so release 1.6 is not
-a single `make signoff` for every configuration.
+([runs/release-16.rst](runs/release-16.rst)). `make signoff` passed A0, B0,
+the grade, the derivative and C0 with their own checks, and ended with exit 2
+on A1's listed misses alone, as in release 1.5. All six final DEFs are
+byte-identical to those of the first attempt, run clean-16, which had needed
+reruns.
 
-- A0 (`ren`): SIGNOFF PASS, 29 passed (run release-a0-16, commit 6a1227b), its layout equal to release 1.5's.
-- B0 (`ren_b0`): SIGNOFF PASS, 30 passed (run release-b0-16, commit 6a1227b), its layout equal to release 1.5's.
-- Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 29 passed (run release-g1000-16, commit 6a1227b), its layout equal to release 1.5's.
-- Grade A1 (`ren_1000_a1`): SIGNOFF FAIL, 29 passed, failed: goals (run release-a1-16, commit 6a1227b), not signed off, with its two listed misses below; its layout equal to release 1.5's.
-- Compact derivative (`ren_compact`): SIGNOFF PASS, 29 passed (run release-compact-16, commit 6a1227b), its layout equal to release 1.5's.
-- Revision C0 (`ren_c0`): SIGNOFF PASS, 29 passed (run release-c0-16, commit 6a1227b), with its own checks (run clean-16-c0); views read back at SS, TT and FF (run handoff-c0-16).
+- A0 (`ren`): SIGNOFF PASS, 29 passed (run release-a0-16-2, commit 2db3d11), its layout equal to release 1.5's.
+- B0 (`ren_b0`): SIGNOFF PASS, 30 passed (run release-b0-16-2, commit 2db3d11), its layout equal to release 1.5's.
+- Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 29 passed (run release-g1000-16-2, commit 2db3d11), its layout equal to release 1.5's.
+- Grade A1 (`ren_1000_a1`): SIGNOFF FAIL, 29 passed, failed: goals (run release-a1-16-2, commit 2db3d11), not signed off, with its two listed misses below; its layout equal to release 1.5's.
+- Compact derivative (`ren_compact`): SIGNOFF PASS, 29 passed (run release-compact-16-2, commit 2db3d11), its layout equal to release 1.5's.
+- Revision C0 (`ren_c0`): SIGNOFF PASS, 29 passed (run release-c0-16-2, commit 2db3d11), with its own checks (run clean-16-2); views read back at SS, TT and FF (run handoff-c0-16-2).
 
 Open items, each with its detail in the closure note named:
 
@@ -91,7 +87,6 @@ Open items, each with its detail in the closure note named:
 - A1's spliced-netlist proof of a threshold one off ends INCONCLUSIVE, so `make signoff-a1` fails (tb/pending `a1_splice_mutant`; [A1](doc/closure_a1.rst)).
 - A1's proofs pair its spare flop by a name given in a proof copy, and rule 8's proof assumes a fact of the log ([A1](doc/closure_a1.rst)).
 - B0 renames a marked op as a zero idiom only as the last op of its group (tb/pending `zero_idiom`; [B0](doc/closure_b0.rst)); C0 renames every marked op.
-- Release 1.6 needed reruns of C0's and B0's sign-offs in the release checkout, after a missing make prerequisite (C0's bench copy) and a run ended for lack of memory, and A1's verdict is its release run alone; a single clean `make signoff` of all six is still to be shown ([release 1.6](runs/release-16.rst)).
 - A0's and B0's Liberty views read `ahb_hreadyout` hold 16.5 ps short at SS, on the safe side (tb/pending `handoff_liberty`; [B0](doc/closure_b0.rst)).
 - Global route leaves one to three gcell edges one track over at the keep-out in A0, the grade, the derivative and C0, where C0's plan asked for none before detailed routing; detailed routing ends clean ([compact](doc/closure_compact.rst), [C0](doc/closure_c0.rst)).
 - A0's final layout has 4 logic cells in the row strips beside the keep-out where the flow cuts the rail; sign-off's grid check and LVS pass, while the drop analysis of the tree's database finds such cells cut off, and C0 and the derivative keep those strips empty ([C0](doc/closure_c0.rst)).
