@@ -79,6 +79,18 @@ fails on its listed goal alone (``a1_nets_rerouted``: the release bars allow
 nothing open). Every figure in the six release reports equals that of the
 first attempt's release runs but the bench's run time.
 
+CI of the release
+~~~~~~~~~~~~~~~~~
+
+``.ci/run`` with an empty environment and HOME on a clean clone of commit
+e0cfc46, the release record (run ci16-4), nothing else running: 22 passed,
+0 failed, in 18 min 14 s against the 20 minutes allowed. The longest step is
+A0's bench with coverage and mutants, 734 s (610 s in ci16-2), which runs
+beside the placement and early sign-off steps; C0's took 316 s (bench),
+121 s (placement), 247 s (early sign-off), 27 s (targets) and 26 s (placed
+proof). Run ci16-3 on commit 2db3d11 had taken about 13.5 minutes with the
+same steps, so the time varies by some four minutes from run to run.
+
 First attempt: run clean-16
 ---------------------------
 

@@ -92,6 +92,7 @@ Open items, each with its detail in the closure note named:
 - A0's final layout has 4 logic cells in the row strips beside the keep-out where the flow cuts the rail; sign-off's grid check and LVS pass, while the drop analysis of the tree's database finds such cells cut off, and C0 and the derivative keep those strips empty ([C0](doc/closure_c0.rst)).
 - The derivative's global route is the most crowded: 31.9% of the die above 100% of what detailed routing fills, against 13.8% in A0 ([compact](doc/closure_compact.rst)).
 - In the derivative the free list's region, not the lo map's, holds the keep-out's neighbours, unlike the plan, and its hold at FF is +8.5 ps, the smallest margin ([compact](doc/closure_compact.rst)).
+- CI takes 13.5 to 18.2 minutes of the 20 allowed on this machine (runs ci16-3 and ci16-4); its longest step is A0's bench with coverage and mutants ([release 1.6](runs/release-16.rst)).
 - The bank view has one typical corner, so paths through the banks are estimates ([A0](doc/closure_a0.rst)).
 - DRC markers of rules that stock blocks also break: 18,336 in A0, 21,919 in the derivative, 17,931 in C0 ([A0](doc/closure_a0.rst)).
 - B0's rtl check rests 7 of 19,456 compare points on random cycles; the ECO's own proof from reset decides them ([B0](doc/closure_b0.rst)).
