@@ -142,7 +142,9 @@ clock      period    frequency   drives
 
 The two clocks are asynchronous to each other. The specification's limits
 allow 35 ps of setup uncertainty and 8 ps of hold uncertainty on each clock.
-In scan shift both clocks run at 10 ns.
+In scan shift both clocks run at 10 ns. Either clock may stop while both
+resets are high and no access to a ``clk`` register is in progress. Renaming
+goes on without ``hclk``, and ``ID`` reads go on without ``clk``.
 
 Resets
 ------
@@ -161,10 +163,8 @@ reset        minimum length
 ===========  =================================
 
 The lengths are those of the Argali-REN specification, section Clocks, resets
-and test. The table there does not say whether the two counts run together or
-one after the other. The chip's reset control should hold each reset for the
-sum, 16 x 1.176 + 8 x 2.5 = 38.8 ns at full speed, until the specification
-settles it.
+and test. Both counts hold at once, so at the functional clocks each reset
+lasts at least 20 ns.
 
 Decode transfers start when ``dec_ready`` rises after ``rst_n``. An AHB-Lite
 transfer may start in the first cycle after ``hresetn`` rises and is held with
@@ -242,14 +242,12 @@ each micro-op within eight ``clk`` cycles of sampling it at the dispatch port
 (Argali-REN specification, section Throughput). In revision B0 the bound is
 seven cycles, derived below.
 
-The 32 dispatch credits cover four fires of eight micro-ops. The count is
-reduced at the fire, one edge before the micro-ops are sampled, and a returned
-credit can be used from the edge at which ``dsp_credit`` is sampled. A credit
-must therefore come back on ``dsp_credit`` by the second ``clk`` edge after
-the micro-op was sampled. A receiver that returns credits four cycles after
-sampling limits the block to 32 / 6, about 5.3 half micro-ops per cycle. The
-four cycles in the specification's section Throughput hold only for the whole
-loop from a fire to the fire that reuses its credits.
+The 32 dispatch credits cover four fires of eight micro-ops. A fire takes its
+credits two edges before its micro-ops are sampled, and a credit sampled on
+``dsp_credit`` at one edge can serve a fire at the next, so each credit must
+be sampled at the first ``clk`` edge after its micro-op. A receiver that
+returns credits four cycles after sampling limits the block to 32 / 7, about
+4.6 half micro-ops per cycle.
 
 Revisions
 ---------

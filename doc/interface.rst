@@ -73,18 +73,21 @@ ROB
 ---
 
 ``rob_ret_idx`` moves forward in record order and names only records that were
-dispatched. ``rob_flush_idx`` names a dispatched record or the last retired
-one. After reset the last retired record is taken as 255, so a flush naming
-255 undoes every record in flight. A flush that names the lo record of a pair
-undoes the hi record and the lo record too, even when the lo record was
-retired (Argali-REN specification, section Recovery), so the ROB must treat the
-whole op as flushed. Every sampled flush and flush-all applies the decode
-cut-off at the edge where it is sampled, also one that is ignored because an
-older recovery runs. Retire and flush in one cycle: the retire is taken first, and it never
-names a record younger than the flush's ``P``. A flush-all overrides a flush
-of the same cycle. A flush during a recovery extends the recovery when its
-``P`` is older and is ignored otherwise. A flush-all during a recovery is
-taken when the recovery ends.
+dispatched. A retire that names the last retired record again retires nothing.
+``rob_flush_idx`` names a dispatched record or the last retired one. After
+reset the last retired record is taken as 255, so a flush naming 255 undoes
+every record in flight. A flush that names the lo record of a pair undoes the
+hi record and the lo record too, even when the lo record was retired
+(Argali-REN specification, section Recovery), so the ROB must treat the whole
+op as flushed. Every sampled flush and flush-all applies the decode cut-off at
+the edge where it is sampled, also one that is ignored because an older
+recovery runs. Retire and flush in one cycle: the retire is taken first, and it
+never names a record younger than the flush's ``P``. A flush-all overrides a
+flush of the same cycle. A flush during a recovery extends the recovery when
+its ``P``, as named, is older than the latest target, and is ignored otherwise.
+The latest target is the pending one as named, else the current one, taken as
+named for a flush sampled at the edge after its own flush edge and as adjusted
+for a later one. A flush-all during a recovery is taken when the recovery ends.
 
 The ROB must retire each micro-op within eight ``clk`` cycles of sampling it
 for the block to sustain eight micro-ops per cycle (Argali-REN specification,
@@ -95,8 +98,10 @@ Registers
 
 Word accesses only. An access with ``ahb_hsize`` other than 2, or with
 ``ahb_haddr[1:0]`` not zero, ends with a two-cycle ERROR response and has no
-effect. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. Addresses not
-listed read as zero and ignore writes, with OKAY.
+effect. ``IDLE`` and ``BUSY`` transfers and word accesses to ``ID`` get a
+zero-wait OKAY. Writes to read-only registers are ignored with OKAY. Bits that
+the table does not list read as zero. Addresses not listed read as zero and
+ignore writes, with OKAY.
 
 ======  ===========  ======  ======  =================================================
 offset  register     access  domain  fields
@@ -122,7 +127,9 @@ within 40 ``hclk`` cycles of its address phase. Any other access to a
 ``clk`` register completes within 12 ``hclk`` cycles.
 
 An access to a ``clk`` register while the ``clk`` domain is in reset ends with
-ERROR and has no effect. ``ID`` reads normally then.
+ERROR and has no effect. ``ID`` reads normally then. An access to a ``clk``
+register whose address phase ends 3 ``clk`` cycles plus 4 ``hclk`` cycles or
+more after ``rst_n`` rises is performed normally.
 
 Resets
 ------

@@ -135,10 +135,13 @@ The group in C fires when every condition holds. Each comes from a register.
 1. The pick register holds at least ``need`` tags, where ``need`` is the
    number of lanes whose op has ``dst_en`` set.
 2. The credit count is at least the number of valid lanes.
-3. No recovery is in progress, and no flush or flush-all is being taken.
+3. No recovery is in progress, and no flush or flush-all was sampled at the
+   edge before. The group in C can fire at the edge at which a flush is
+   sampled, and is then dropped in R with its credits and tags restored.
 4. At most 30 log rows are in flight, so at most 31 are after the fire.
 5. If an op of the group has ``serialize`` set, no row is in flight.
-6. No earlier group with ``block`` set is still in flight.
+6. No earlier group with ``block`` set is still in flight. Rule 6 clears one
+   edge after the block group's row is released.
 7. The ``hold`` bit of ``CTRL`` is clear.
 
 Revisions B0 and C0 add an eighth condition, given in section Revision B0.
@@ -191,8 +194,8 @@ Each checkpoint has an allocation-since vector of 192 bits, cleared at capture.
 Every later fire sets the bits of its new tags in the vector of every
 checkpoint in use.
 
-A checkpoint is released when commit has passed the last record of its row,
-when a recovery releases it, and at a flush-all.
+A checkpoint is released at the edge after commit releases its row, when a
+recovery releases it, and at a flush-all.
 
 History log
 -----------
@@ -226,8 +229,9 @@ An aged debug read takes a cycle from commit, so at the full rate each such
 read delays the return of tags by one cycle. One read now and then fits in the
 slack of the retire bound, but a stream of debug reads lowers the rate.
 A debug read that has not aged goes only in a cycle where no walk reads and
-commit has no record to read. Commit reads its records of one cycle together,
-so it waits for the whole cycle that an aged debug read takes.
+commit neither reads a record nor passes an empty lane. Commit reads its
+records of one cycle together, so it waits for the whole cycle that an aged
+debug read takes.
 
 Commit
 ------
@@ -250,13 +254,15 @@ without waiting, and a row is released as soon as every valid record in it is
 committed. A valid record without a destination (new tag 255) changes neither
 map and frees nothing, in commit and in the walk alike.
 
-Commit passes the empty lanes that follow the retire pointer in its row. A
-recovery can also leave the row of ``P`` in flight with no valid lane, when
-every valid lane of that row lies after ``P``. No retire ever names such a
-row, so commit steps over it once it stands at the row's first lane. Until the
-next retire, fire rule 4 then counts the rows from the one after the retire
-pointer, so that the row of the last retired record is not reused while the
-ROB can still name that record.
+Commit passes the empty lanes that follow the retire pointer in its row when
+no valid lane follows them. A recovery can also leave the row of ``P`` in
+flight with no valid lane, when every valid lane of that row lies after
+``P``. No retire ever names such a row, so commit steps over it once no
+recovery is in progress and it stands at the row's first lane. Until the next
+retire, fire rule 4 then counts the rows from the one after the retire
+pointer, so that the row of the last retired record, which the ROB can still
+name, is not reused, while fire rules 5 and 8 and ``STATUS[13:8]`` no longer
+count the row stepped over.
 
 Recovery
 --------
@@ -273,10 +279,12 @@ Then the first case that applies is taken.
 
 ``rob_flush_all``. The retire pointer is taken as ``P``, after moving it back
 one record when it stands on the lo record of a pair whose hi record is not
-retired. Once commit has reached ``P``, the map is loaded from the retirement
-map, every tag of the in-flight vector goes back to the free list, the
-in-flight vector is cleared, every checkpoint is released and the log is empty,
-in one cycle. The lanes after ``P`` in its row are written invalid.
+retired. Once commit has passed ``P`` and the empty lanes after it, so that the
+log is empty, and two edges after it has applied its last record, the map is
+loaded from the retirement map, every tag of the in-flight vector goes back to
+the free list, the in-flight vector is cleared and every checkpoint still in
+use is released, in one cycle. The lanes after ``P`` in its row are written
+invalid.
 
 Restore. If a checkpoint was taken at or after the group of ``P``, the oldest
 such checkpoint ``K`` is used. The map is loaded from ``K``, and its
@@ -295,6 +303,9 @@ written invalid while the write port is idle, and the rows after it are
 released.
 
 Every checkpoint whose group holds a record younger than ``P`` is released.
+For a flush sampled at edge ``f``, a walk or restore releases them at
+``f + 3``. A flush-all releases those of the rows after the row of ``P`` at
+``f + 4``, and the others when commit passes their row or when it completes.
 Groups in D and C are dropped, together with the group accepted at the edge
 after the flush edge (the interface specification gives the cut-off).
 Micro-ops in R and O younger than ``P`` are not dispatched, and their credits
@@ -303,8 +314,13 @@ every group not yet presented at the flush edge is younger than ``P``, so the
 groups in R and O are dropped whole without comparing record indices.
 
 The walk reads one row per cycle and changes the map and the free list two
-cycles after the read. The invalid words for the lanes after ``P`` are written
-after the last walk read, in the cycle that ends the recovery.
+cycles after the read. For a flush sampled at edge ``f``, the rows after ``P``
+leave the count of rows in flight and the lanes after ``P`` lose their valid
+bits at ``f + 3``, a walk reads its first row at ``f + 4``, and a restore
+loads the map at ``f + 4`` and reads its first row at ``f + 5``. A pending
+target is adjusted at the edge after the current recovery ends. The invalid
+words for the lanes after ``P`` are written after the last walk read, in the
+cycle that ends the recovery.
 
 A second flush during a recovery extends the target when its ``P`` is older,
 and otherwise changes only the groups that it cancels. Every flush that is
@@ -530,7 +546,7 @@ the walk reads them. Commit and the walk apply a record two edges after reading
 it, and its freed tag enters the free vector at that edge. A record therefore
 stays live, with its old and new tag, from its fire until it is applied,
 although its row has already left the count of rows in flight that fire rules
-4, 5 and 8 and ``STATUS[13:8]`` read. The last returns of a walk land at the
+5 and 8 and ``STATUS[13:8]`` read. The last returns of a walk land at the
 edge that ends the recovery, so fire rule 3 holds every group until they are
 in the free vector.
 
