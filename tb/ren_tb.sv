@@ -2353,6 +2353,36 @@ module ren_tb;
       clk_wait(RECOVERY_BOUND);
       flood_tags();
     end
+
+    // a retire that names the last retired record again retires nothing, also once commit has
+    // stepped over a row that a flush at a lo record left with no valid lane
+    for (int i = 0; i < 6; i++) begin
+      int k = 1 + i % 3;
+      g[0] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
+      wait_sent();
+      clk_wait(2);
+      retire_all();
+      clk_wait(12);
+      g[1] = push_group(4'(1 << k), wide_ops(1'b0, range(0, 31)));
+      wait_sent();
+      clk_wait(2);
+      cmd_flush(8 * gid_row[g[1]] + 2 * k);
+      wait_cmds();
+      clk_wait(RECOVERY_BOUND);
+      g[2] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
+      g[3] = push_group(4'hF, wide_ops(1'b0, range(0, 31)));
+      wait_sent();
+      clk_wait(2);
+      cmd_retire(last_ret_idx);
+      wait_cmds();
+      clk_wait(12);
+      check_status_partial("after a retire that names the last retired record again");
+      void'(push_group(4'hF, wide_ops(1'b0, range(0, 31))));
+      wait_sent();
+      clk_wait(2);
+      retire_all();
+      clk_wait(RECOVERY_BOUND);
+    end
     check_stable_all("after the commit test");
   endtask
 
