@@ -53,10 +53,9 @@ set_input_delay {*}$clk_ports -min 0 $core_inputs
 set_output_delay {*}$clk_ports -max 530 $dec_outputs
 set_output_delay {*}$clk_ports -max 590 $dsp_outputs
 set_output_delay {*}$clk_ports -min 0 [concat $dec_outputs $dsp_outputs]
-# scan_en is timed against clk alone. A second delay against hclk would make
-# its paths into the clk domain look like crossings from hclk and cost them
-# the whole hclk budget. Its paths into the hclk flops are bounded as a
-# crossing from clk below.
+# scan_en is timed against clk alone. Its paths into the hclk flops are
+# bounded as a crossing from clk, and their hold is checked in the crossings
+# section.
 set_input_delay {*}$clk_ports -max $clk_scan_ps [concat $core_scan_in $scan_enable]
 set_input_delay {*}$clk_ports -min 0 [concat $core_scan_in $scan_enable]
 set_output_delay {*}$clk_ports -max $clk_scan_ps $core_scan_out
@@ -82,8 +81,13 @@ set_output_delay {*}$hclk_ports -min 0 $bus_scan_out
 # meaning between the two.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan_en is no crossing's data, so its paths into the scan-enable pins of the
+# hclk flops (chain 8) keep a hold check: the clk flops alone have theirs cut
+# above, and the port's own minimum of zero stands.
+set_min_delay 0 -from $scan_enable -to [get_clocks hclk]
 
 # asynchronous resets
 # rst_n and hresetn reach the first stage of their synchronizers, and hresetn
