@@ -40,14 +40,16 @@ reason = "asynchronous clear of the AHB-Lite parked flag, released without a syn
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
+to = ["u_rst_sync.meta", "u_hrst_sync.meta"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken only by the two-flop synchronizer of its own domain"
+reason = "asynchronous reset pins into the two-flop synchronizer of their own domain, whose outputs reset the logic"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
+to = ["u_rst_sync.meta", "u_hrst_sync.meta", "u_ahb.parked"]
 modes = ["shift"]
-reason = "in shift the first stage of each reset synchronizer is a scan flop, so the reset passes its scan mux"
+reason = "in shift the second stage of each reset synchronizer takes its scan input, so the first stage, a plain flop outside the chains, leads nowhere; hresetn also clears the AHB-Lite parked flag asynchronously, as in func"
 
 # request and acknowledge
 [[crossing]]
