@@ -25,10 +25,14 @@ BENCH_PLUSARGS := $(call design," ".join(d["bench"]["plusargs"]))
 CLOCKS := $(call design," ".join(c["port"] for c in d["clocks"]))
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 
-NETLIST := $(call signoff_file,synth,build/synth/$(TOP).v)
+# the layouts are built from the netlist of the sources before the retire mend, which each layout then takes
+# by ECO on its routed database; sign-off compares the result with the synthesis of the RTL as it stands
+NETLIST := $(if $(filter compact,$(VARIANT)),build,$(BUILD))/synth/$(TOP).v
+RTL_NETLIST := $(call signoff_file,synth,build/synth-rtl/$(TOP).v)
 FINAL_DEF := $(call signoff_file,def,build/flow/$(TOP)_final.def)
 FINAL_GDS := $(call signoff_file,gds,build/flow/$(TOP).gds)
 SYNTH_DIR := $(patsubst %/,%,$(dir $(NETLIST)))
+RTL_SYNTH_DIR := $(patsubst %/,%,$(dir $(RTL_NETLIST)))
 STAMPS := $(BUILD)/stamps
 
 # an empty NUM_CKPT keeps the default of the RTL
@@ -62,23 +66,46 @@ endef
 FORCE:
 
 # synthesis
-.PHONY: synth
+.PHONY: synth synth-rtl
 synth: $(NETLIST)
+synth-rtl: $(RTL_NETLIST)
+
+# sources of the layouts' netlists
+LAYOUT_SRC := $(if $(filter compact,$(VARIANT)),build,$(BUILD))/layout-src
+LAYOUT_RTL := $(addprefix $(LAYOUT_SRC)/rtl/,$(notdir $(RTL)))
+
+$(LAYOUT_SRC)/rtl/.applied: $(RTL) eco/retire.patch
+	rm -rf $(LAYOUT_SRC)
+	mkdir -p $(LAYOUT_SRC)/rtl
+	cp $(RTL) $(LAYOUT_SRC)/rtl/
+	patch -R -p1 -s -d $(LAYOUT_SRC) < eco/retire.patch
+	touch $@
 
 ifeq ($(VARIANT),compact)
-# the derivative is A0's netlist: its sign-off configuration names A0's synthesis, which A0's rules make
+# the derivative is A0's netlist, which A0's rules make
 $(NETLIST): FORCE
 	$(MAKE) --no-print-directory VARIANT= synth
+
+$(RTL_NETLIST): FORCE
+	$(MAKE) --no-print-directory VARIANT= synth-rtl
 else
-$(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,$(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
+$(STAMPS)/synth.sum: $(LAYOUT_SRC)/rtl/.applied FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(LAYOUT_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)/reports
-	$(call synthesize,$(SYNTH_DIR),$(SDC),$(TOP),$(SYNTH_PARAMETERS),$(RTL)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(if $(filter-out $(SYNTH_DIR)/$(TOP).v,$(NETLIST)),cp $(SYNTH_DIR)/$(TOP).v $(NETLIST))
+	$(call synthesize,$(SYNTH_DIR),$(SDC),$(TOP),$(SYNTH_PARAMETERS),$(LAYOUT_RTL)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call synthesis_summary,$(SYNTH_DIR))
+
+$(STAMPS)/synth-rtl.sum: FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_VERSION))
+
+$(RTL_NETLIST): $(STAMPS)/synth-rtl.sum
+	rm -rf $(RTL_SYNTH_DIR)
+	mkdir -p $(RTL_SYNTH_DIR)/reports
+	$(call synthesize,$(RTL_SYNTH_DIR),$(SDC),$(TOP),$(SYNTH_PARAMETERS),$(RTL)) || { tail -n 40 $(RTL_SYNTH_DIR)/synth.log; exit 1; }
+	$(call synthesis_summary,$(RTL_SYNTH_DIR))
 endif
 
 # place and route
@@ -137,16 +164,21 @@ $(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sum | $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.def ;
 
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+$(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.odb ;
+
+# the files that sign-off reads come from the retire ECO and its proof
+RETIRE_DIR := $(BUILD)/retire
+
+$(FINAL_DEF): $(RETIRE_DIR)/$(TOP).gds $(RETIRE_DIR)/equiv/run.log
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(RETIRE_DIR)/$(TOP).def $@
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(call flow_stage,gds)
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+$(FINAL_GDS): $(RETIRE_DIR)/$(TOP).gds $(RETIRE_DIR)/equiv/run.log
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(RETIRE_DIR)/$(TOP).gds $@
 
 # views of the placed design
 $(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -163,7 +195,14 @@ EQUIV_DIR := $(if $(VARIANT),$(BUILD)/equiv,$(SYNTH_DIR)/equiv)
 
 $(REFERENCE): $(NETLIST)
 	mkdir -p $(@D)
-	$(call reference,$@,$(TOP),$(SYNTH_PARAMETERS),$(RTL),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+	$(call reference,$@,$(TOP),$(SYNTH_PARAMETERS),$(LAYOUT_RTL),$(SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
+
+# the RTL as it stands, for the proofs of the layouts after the retire ECO
+RTL_REFERENCE := $(RTL_SYNTH_DIR)/reference/$(TOP).v
+
+$(RTL_REFERENCE): $(RTL_NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),$(SYNTH_PARAMETERS),$(RTL),$(RTL_SYNTH_DIR)/libraries.txt) || { tail -n 20 $@.log; exit 1; }
 
 .PHONY: equiv equiv-synth equiv-mutant
 equiv: $(REFERENCE) $(EQUIV_NETLIST)
@@ -194,7 +233,7 @@ sim:
 
 # sign-off of revisions A0 and B0, the speed grade, its revision A1, the compact derivative and revision C0,
 # each with the own checks beside it; the four parts that share no build run side by side, each logged in
-# build/signoff/parts, after A0's synthesis, which A0, B0 and the derivative read
+# build/signoff/parts, after A0's two syntheses and the reference of its RTL, which A0, B0 and the derivative read
 # Their layouts, ECOs and own checks overlap, but one sign-off runs at a time: three at once took more than
 # the machine's 47 GB, and the kernel ended one (run clean-15a)
 # SIGNOFF_FLAGS=--record writes the figures of the runs into runs/signoff.csv
@@ -205,7 +244,7 @@ SIGNOFF_PARTS := a0-b0 grade compact c0
 PARTS_DIR := build/signoff/parts
 .PHONY: signoff signoff-a0 signoff-b0 checks checks-b0 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
-	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory synth synth-rtl $(RTL_REFERENCE)
 	rm -rf $(PARTS_DIR)
 	mkdir -p $(PARTS_DIR)
 	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-part-,$(SIGNOFF_PARTS)) || true
@@ -234,12 +273,12 @@ signoff-a0: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; $(SIGNOFF_RUN) signoff/ren.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
-checks: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
+checks: $(RTL_NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF) $(RETIRE_DIR)/mutant/rejected
 	python3 scripts/xprop.py
-	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v
+	python3 scripts/scan_shift.py $(RETIRE_DIR)/$(TOP).v
 	python3 flow/check_targets.py $(FLOW_RESULTS)/3_3_place_gp.def
-	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def
-	python3 scripts/xprop.py --netlist $(NETLIST)
+	python3 flow/check_targets.py $(FINAL_DEF)
+	python3 scripts/xprop.py --netlist $(RTL_NETLIST)
 
 # worst path of each class at SS, on the layout and parasitics of a sign-off run
 PATHS_SIGNOFF ?= build/signoff/$(if $(VARIANT),$(VARIANT),$(if $(GRADE),g$(GRADE),full))
@@ -391,6 +430,7 @@ ci-equivalence-c0: ci-gplace-c0
 include eco/source.mk
 include eco/a1-source.mk
 include eco/layout.mk
+include eco/retire.mk
 include eco/signoff.mk
 include eco/trials.mk
 include flow/handoff.mk

@@ -51,7 +51,8 @@ bench-c0: c0-source
 
 ifeq ($(VARIANT),c0)
 # synthesis reads the patched copy
-$(STAMPS)/synth.sum: $(C0_SRC)/rtl/.applied
+$(STAMPS)/synth.sum $(STAMPS)/synth-rtl.sum: $(C0_SRC)/rtl/.applied
+$(RTL): $(C0_SRC)/rtl/.applied ;
 endif
 
 # own checks: the targets with the spare clusters and the fire entry, four-state reset and scan shift on the
@@ -68,15 +69,15 @@ signoff-variant: $(FINAL_DEF) $(FINAL_GDS) $(C0_SRC)/tb/.applied
 	$(MAKE) --no-print-directory -k VARIANT=c0 checks-variant || status=1; exit $$status
 
 checks-variant: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
-	python3 scripts/xprop.py --netlist $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/xprop-final
-	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/scan
+	python3 scripts/xprop.py --netlist $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/xprop-final
+	python3 scripts/scan_shift.py $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/scan
 	$(call variant_targets,$(FLOW_RESULTS)/3_3_place_gp.def)
 	$(call variant_targets,$(FINAL_DEF))
 	$(MAKE) --no-print-directory VARIANT=c0 equiv-synth
 	$(MAKE) --no-print-directory VARIANT=c0 equiv-final
 
-equiv-final: $(REFERENCE) $(FLOW_RESULTS)/6_final.v
-	$(call equivalence,$(BUILD)/equiv-final,$(REFERENCE),$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+equiv-final: $(RTL_REFERENCE) $(RETIRE_DIR)/$(TOP).v
+	$(call equivalence,$(BUILD)/equiv-final,$(RTL_REFERENCE),$(RETIRE_DIR)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 # the targets at placement, which must fail on a moved outline, a smaller spare budget, a shorter reach, a crack
 # cluster short of gates and an entry cut from its tie

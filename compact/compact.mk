@@ -34,8 +34,8 @@ signoff-variant: $(FINAL_DEF) $(FINAL_GDS)
 # four-state reset on the netlist of the layout (the netlist of synthesis is A0's, checked by A0's rules), scan
 # shift through every chain of the layout, and the targets at placement and on the final layout
 checks-variant: $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
-	python3 scripts/xprop.py --netlist $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/xprop-final
-	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/scan
+	python3 scripts/xprop.py --netlist $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/xprop-final
+	python3 scripts/scan_shift.py $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/scan
 	$(call variant_targets,$(FLOW_RESULTS)/3_3_place_gp.def)
 	$(call variant_targets,$(FINAL_DEF))
 

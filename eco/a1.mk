@@ -12,7 +12,7 @@ A1_SPARE_MASTERS := $(addsuffix _ASAP7_75t_SL,INVx1 BUFx2 NAND2xp5 NOR2xp33 NAND
 .PHONY: a1-eco
 ifeq ($(GRADE),1000)
 # simply expanded, because the layout stages run the flow with a results folder of their own
-A1_START := $(FLOW_RESULTS)/6_final.odb
+A1_START := $(RETIRE_DIR)/$(TOP).odb
 A1_FLOW := $(A1_ECO)/flow/results/asap7/$(TOP)/base
 A1_SEQ_LIBERTY = $(foreach flavour,RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 

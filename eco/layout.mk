@@ -5,7 +5,7 @@ ECO_LAYOUT_INCLUDED := 1
 include tools/eco.mk
 
 # simply expanded, because the ECO stages run the flow with a results folder of their own
-A0_ODB ?= $(FLOW_RESULTS)/6_final.odb
+A0_ODB ?= build/retire/$(TOP).odb
 A0_ODB := $(A0_ODB)
 B0_WORK ?= build/b0
 ECO_GATE_PS := 150
@@ -42,14 +42,16 @@ eco1: $(B0_WORK)/eco1/$(TOP).gds $(B0_WORK)/eco1/equiv/run.log
 eco2: $(B0_WORK)/eco2/$(TOP).gds $(B0_WORK)/eco2/equiv/run.log
 
 # $(1) ECO folder, $(2) start database, with its netlist and constraints beside it, $(3) splice specification,
-# $(4) gate module source, $(5) gate module, $(6) reference of the patched sources, $(7) equivalence check
+# $(4) gate module source, $(5) gate module, $(6) reference of the patched sources, $(7) equivalence check,
+# $(8) stages of the synthesis that guide the check, if not those of the start netlist, $(9) time for the gates,
+# if not ECO_GATE_PS
 # each step is redone when the content of its inputs changes
 define eco_stage
 $(1)/stamps/gates.sum: FORCE
-	$$(call content_stamp,$(4) tools/eco_gates.tcl tools/eco.mk,$(5) $(ECO_GATE_PS) $(SYNTH_VERSION))
+	$$(call content_stamp,$(4) tools/eco_gates.tcl tools/eco.mk,$(5) $(if $(9),$(9),$(ECO_GATE_PS)) $(SYNTH_VERSION))
 
 $(1)/gates.v: $(1)/stamps/gates.sum
-	$$(call eco_gates,$$@,$(5),$(4),$(ECO_GATE_PS))
+	$$(call eco_gates,$$@,$(5),$(4),$(if $(9),$(9),$(ECO_GATE_PS)))
 
 $(1)/stamps/splice.sum: $(1)/gates.v $(2:.odb=.v) FORCE
 	$$(call content_stamp,$(2:.odb=.v) $(1)/gates.v $(3) flow/eco/splice.py flow/eco/netlist.py)
@@ -67,7 +69,7 @@ $(1)/eco.v $(1)/patch.tcl &: $(1)/stamps/splice.sum
 # a proof that does not pass leaves run.failed.log in place of run.log, so that a later make proves again
 $(1)/prove/run.log: $(1)/eco.v $(6)
 	rm -rf $(1)/prove
-	( $$(call $(7),$(1)/prove,$(6),$(1)/eco.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) ) \
+	( $$(call $(7),$(1)/prove,$(6),$(1)/eco.v,$(if $(8),$(8),$(SYNTH_DIR)/stages),$(SYNTH_DIR)/libraries.txt) ) \
 		|| { [ ! -e $$@ ] || mv $$@ $(1)/prove/run.failed.log; exit 1; }
 
 $(1)/flow/results/asap7/$(TOP)/base/5_1_grt.odb $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb \
@@ -99,12 +101,14 @@ $(1)/$(TOP).gds: $(1)/flow/results/asap7/$(TOP)/base/6_1_fill.odb
 
 $(1)/equiv/run.log: $(1)/$(TOP).gds $(6)
 	rm -rf $(1)/equiv
-	( $$(call $(7),$(1)/equiv,$(6),$(1)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt) ) \
+	( $$(call $(7),$(1)/equiv,$(6),$(1)/$(TOP).v,$(if $(8),$(8),$(SYNTH_DIR)/stages),$(SYNTH_DIR)/libraries.txt) ) \
 		|| { [ ! -e $$@ ] || mv $$@ $(1)/equiv/run.failed.log; exit 1; }
 endef
 
 # the views of each start database come with it
+ifneq ($(A0_ODB),$(RETIRE_DIR)/$(TOP).odb)
 $(A0_ODB:.odb=.v) $(A0_ODB:.odb=.sdc): $(A0_ODB) ;
+endif
 $(B0_WORK)/eco1/$(TOP).v $(B0_WORK)/eco1/$(TOP).sdc $(B0_WORK)/eco1/$(TOP).def $(B0_WORK)/eco1/$(TOP).odb: $(B0_WORK)/eco1/$(TOP).gds ;
 
 $(eval $(call eco_stage,$(B0_WORK)/eco1,$(A0_ODB),eco/eco1.spec,eco/gates/reserve.sv,reserve_gate,$(B0_WORK)/reserve/reference/$(TOP).v,equivalence))

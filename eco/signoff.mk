@@ -26,7 +26,7 @@ checks-b0: $(B0_SRC)/.applied $(B0_NETLIST) $(B0_ECO_NETLIST) $(B0_FINAL_DEF) $(
 	python3 scripts/scan_shift.py $(B0_ECO_NETLIST) --out build/checks/scan-b0
 	python3 flow/check_targets.py $(B0_FINAL_DEF)
 	mkdir -p build/checks
-	python3 flow/eco/compare.py --start-def $(FLOW_RESULTS)/6_final.def --end-def $(B0_DIR)/eco1/$(TOP).def --limit $(ECO_LIMIT) \
+	python3 flow/eco/compare.py --start-def $(A0_ODB:.odb=.def) --end-def $(B0_DIR)/eco1/$(TOP).def --limit $(ECO_LIMIT) \
 		> build/checks/cells-eco1.txt || { head -n 6 build/checks/cells-eco1.txt; exit 1; }
 	head -n 6 build/checks/cells-eco1.txt
 	python3 flow/eco/compare.py --start-def $(B0_DIR)/eco1/$(TOP).def --end-def $(B0_DIR)/eco2/$(TOP).def --limit $(ECO_LIMIT) \
@@ -39,8 +39,8 @@ $(B0_DIR)/mutant/gates.v: tests/cases/eco1_off_by_one.sv tools/eco_gates.tcl
 	mkdir -p $(@D)
 	$(call eco_gates,$@,reserve_gate,$<,$(ECO_GATE_PS))
 
-$(B0_DIR)/mutant/eco.v: $(B0_DIR)/mutant/gates.v $(FLOW_RESULTS)/6_final.v eco/eco1.spec flow/eco/splice.py
-	python3 flow/eco/splice.py --layout $(FLOW_RESULTS)/6_final.v --gates $< --spec eco/eco1.spec --prefix eco1 \
+$(B0_DIR)/mutant/eco.v: $(B0_DIR)/mutant/gates.v $(A0_ODB:.odb=.v) eco/eco1.spec flow/eco/splice.py
+	python3 flow/eco/splice.py --layout $(A0_ODB:.odb=.v) --gates $< --spec eco/eco1.spec --prefix eco1 \
 		--liberty $$(cat $(SYNTH_DIR)/libraries.txt) --netlist $@ --tcl $(@D)/patch.tcl --summary $(@D)/splice.json
 
 $(B0_DIR)/mutant/rejected: $(B0_DIR)/mutant/eco.v $(B0_WORK)/reserve/reference/$(TOP).v

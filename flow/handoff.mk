@@ -1,17 +1,17 @@
 # hand-off views of each revision
 # The databases are taken as built and never made here, so that a missing
 # one stops the hand-off rather than starting the layout flow.
-HANDOFF_A0_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_A0_DB ?= build/retire/ren.odb
 HANDOFF_A0_GDS ?= $(FINAL_GDS)
 HANDOFF_B0_DB ?= build/b0/eco2/ren.odb
 HANDOFF_B0_GDS ?= build/b0/eco2/ren.gds
-HANDOFF_G1000_DB ?= build/g1000/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_G1000_DB ?= build/g1000/retire/ren.odb
 HANDOFF_G1000_GDS ?= build/g1000/flow/ren.gds
 HANDOFF_A1_DB ?= build/a1/eco/ren.odb
 HANDOFF_A1_GDS ?= build/a1/flow/ren.gds
-HANDOFF_COMPACT_DB ?= build/compact/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_COMPACT_DB ?= build/compact/retire/ren.odb
 HANDOFF_COMPACT_GDS ?= build/compact/flow/ren.gds
-HANDOFF_C0_DB ?= build/c0/flow/results/asap7/ren/base/6_final.odb
+HANDOFF_C0_DB ?= build/c0/retire/ren.odb
 HANDOFF_C0_GDS ?= build/c0/flow/ren.gds
 
 # constraints of each revision and mode

@@ -1,6 +1,6 @@
 # layout picture of the README, named after the run that made the layout
 PICTURE_RUN ?= signoff-a0-final
-PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_WORK ?= build/picture
 # a pattern of cell names, such as eco*, that alone are drawn beside the banks
 PICTURE_ONLY ?=

@@ -26,12 +26,12 @@ signoff-grade: $(FINAL_DEF) $(FINAL_GDS)
 
 # four-state reset on the netlists of the layout and of synthesis (the RTL is A0's), scan shift through
 # every chain of the layout, and the targets of the floorplan at placement and on the final layout
-checks-grade: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
-	python3 scripts/xprop.py --netlist $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/xprop-final
-	python3 scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out $(BUILD)/checks/scan
+checks-grade: $(RTL_NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
+	python3 scripts/xprop.py --netlist $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/xprop-final
+	python3 scripts/scan_shift.py $(RETIRE_DIR)/$(TOP).v --out $(BUILD)/checks/scan
 	$(call grade_targets,$(FLOW_RESULTS)/3_3_place_gp.def)
 	$(call grade_targets,$(FINAL_DEF))
-	python3 scripts/xprop.py --netlist $(NETLIST) --out $(BUILD)/checks/xprop-synth
+	python3 scripts/xprop.py --netlist $(RTL_NETLIST) --out $(BUILD)/checks/xprop-synth
 
 # the targets at placement, which must fail on a moved outline, a smaller spare budget and a shorter reach
 .PHONY: targets-grade

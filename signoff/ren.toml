@@ -2,7 +2,7 @@ include = ["signoff/ren.limits.toml", "signoff/ren_common.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth/ren.v"
+synth = "build/synth-rtl/ren.v"
 def = "build/flow/ren_final.def"
 gds = "build/flow/ren.gds"
 

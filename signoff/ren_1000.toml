@@ -3,7 +3,7 @@ include = ["signoff/ren_1000.limits.toml", "signoff/ren_common.toml"]
 design = "grade1000/design.json"
 
 [files]
-synth = "build/g1000/synth/ren.v"
+synth = "build/g1000/synth-rtl/ren.v"
 def = "build/g1000/flow/ren_final.def"
 gds = "build/g1000/flow/ren.gds"
 

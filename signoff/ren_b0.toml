@@ -16,7 +16,7 @@ sdc = ["constraints/shift.sdc"]
 
 # revision B0 is A0 with two functional ECOs on the frozen A0 layout
 [frozen]
-start = "build/flow/results/asap7/ren/base/6_final.def"
+start = "build/flow/ren_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # budget of the two ECOs, at most 300 cells added or moved each

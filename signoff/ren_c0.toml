@@ -4,7 +4,7 @@ include = ["signoff/ren_c0.limits.toml", "signoff/ren_common.toml"]
 design = "c0/design.json"
 
 [files]
-synth = "build/c0/synth/ren.v"
+synth = "build/c0/synth-rtl/ren.v"
 def = "build/c0/flow/ren_final.def"
 gds = "build/c0/flow/ren.gds"
 

@@ -3,7 +3,7 @@ include = ["signoff/ren_compact.limits.toml", "signoff/ren_common.toml"]
 design = "compact/design.json"
 
 [files]
-synth = "build/synth/ren.v"
+synth = "build/synth-rtl/ren.v"
 def = "build/compact/flow/ren_final.def"
 gds = "build/compact/flow/ren.gds"
 

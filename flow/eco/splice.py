@@ -34,7 +34,10 @@ def bits_of(text):
 #                                polarity of the net on PIN
 # input PORT qtree FLOPS         the QN output of each flop, as the start of a tree in the polarity of the flop
 # input PORT net NET             a net of the layout
+# input PORT port PORTS          the net of each input port of the layout, followed through its input buffers
 # output PORT pin INST PIN       the pin leaves its net and takes the port
+# output PORT dcell FLOPS PIN    the same for the pin PIN of the cell that drives the D pin of each flop, found
+#                                back through buffers
 # output PORT dpin FLOPS         the D pin of each flop takes the port
 # output PORT replaces INPUT     every load of each net of the input port INPUT takes the port
 # output PORT replaces-dnet FLOPS  every load of the net on the D pin of each flop takes the port
@@ -48,8 +51,8 @@ def bits_of(text):
 # output PORT toward-all TREE PATTERN..  each load on the trees of an input port of kind tree or qtree whose
 #                                    registers ahead all match one of the patterns takes the port, each in
 #                                    the polarity of its net
-INPUT_KINDS = {"register": 4, "dnet": 4, "tree": 5, "qtree": 4, "net": 4}
-OUTPUT_KINDS = {"pin": 5, "dpin": 4, "replaces": 4, "replaces-dnet": 4}
+INPUT_KINDS = {"register": 4, "dnet": 4, "tree": 5, "qtree": 4, "net": 4, "port": 4}
+OUTPUT_KINDS = {"pin": 5, "dcell": 5, "dpin": 4, "replaces": 4, "replaces-dnet": 4}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeregfile)")
 REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -121,6 +124,23 @@ def tree_roots(layout, text, pin):
 def output_nets(layout, name):
     master, pins = layout.cells[name]
     return [nets[0] for pin, nets in pins.items() if layout.direction(master, pin) == "output"]
+
+
+# a port's net, or the net beyond the buffers that are its only load
+def port_nets(layout, text):
+    nets = []
+    for bit in bits_of(text):
+        if bit not in layout.inputs:
+            fail(f"{bit} is no input port of the layout")
+        net = bit
+        while True:
+            loads = layout.loads.get(net, [])
+            if len(loads) == 1 and REPEATER.match(layout.cells[loads[0][0]][0]):
+                net = output_nets(layout, loads[0][0])[0]
+            else:
+                break
+        nets.append(net)
+    return nets
 
 
 # the buffer and inverter tree below a net, each net with its polarity against the root
@@ -230,6 +250,8 @@ def main():
         elif kind == "tree":
             trees[port] = tree_roots(layout, words[0], words[1])
             nets = [true_net(root, inverted) for root, inverted in trees[port]]
+        elif kind == "port":
+            nets = port_nets(layout, words[0])
         else:
             if words[0] not in layout.driver:
                 fail(f"net {words[0]} has no driver in the layout")
@@ -253,6 +275,18 @@ def main():
             if pin not in pins or layout.direction(master, pin) != "input":
                 fail(f"{instance} ({master}) has no input pin {pin}")
             targets = [[(instance, pin, pins[pin][0])]]
+        elif kind == "dcell":
+            targets = []
+            for net in flop_pin_nets(layout, words[0], "D"):
+                driver = layout.driver.get(net)
+                while driver is not None and REPEATER.match(layout.cells[driver[0]][0]):
+                    driver = layout.driver.get(layout.cells[driver[0]][1]["A"][0])
+                if driver is None:
+                    fail(f"net {net} has no driver")
+                master, pins = layout.cells[driver[0]]
+                if words[1] not in pins or layout.direction(master, words[1]) != "input":
+                    fail(f"{driver[0]} ({master}) has no input pin {words[1]}")
+                targets.append([(driver[0], words[1], pins[words[1]][0])])
         elif kind in ("toward", "toward-all"):
             if words[0] not in trees:
                 fail(f"output {port} goes toward {words[0]}, which is no input port of kind tree")
