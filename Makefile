@@ -315,6 +315,7 @@ placed-drop: $(FLOW_RESULTS)/4_cts.odb
 
 # continuous integration
 # each step leaves pass or fail in build/ci; a step whose prerequisite failed leaves nothing and counts as failed
+# four steps run at a time, so that the others fit beside A0's bench with coverage and mutants, the longest
 CI_DIR := build/ci
 CI_STEPS := signoff-bench signoff-b0-bench model synth gplace equivalence early targets \
 	signoff-1000-design gplace-1000 early-1000 targets-1000 signoff-a1-bench \
@@ -328,7 +329,7 @@ run_step = start=$$SECONDS; \
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 3 ci-steps || true
+	@$(MAKE) --no-print-directory -k -j 4 ci-steps || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
