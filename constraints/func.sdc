@@ -75,16 +75,15 @@ set_output_delay {*}$hclk_ports -min 0 $bus_scan_out
 # clk and hclk are asynchronous, and every path between them is a synchronizer
 # input or a word held still while its request or acknowledge passes a
 # synchronizer. Bound each to one clk period so that a held word settles
-# before its qualifier can arrive, and drop the hold check, which has no
-# meaning between the two.
+# before its qualifier can arrive, and drop the hold check at the data pins,
+# where it has no meaning between the two.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock hclk] -filter "name == D"]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # scan_en is no crossing's data, so its paths into the scan-enable pins of the
-# hclk flops (chain 8) keep a hold check: the clk flops alone have theirs cut
-# above, and the port's own minimum of zero stands.
+# hclk flops (chain 8) keep a hold check, from its minimum delay of zero.
 set_min_delay 0 -from $scan_enable -to [get_clocks hclk]
 
 # asynchronous resets
