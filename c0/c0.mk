@@ -77,7 +77,7 @@ checks-variant: $(NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FINAL_DEF)
 	$(MAKE) --no-print-directory VARIANT=c0 equiv-final
 
 equiv-final: $(RTL_REFERENCE) $(RETIRE_DIR)/$(TOP).v
-	$(call equivalence,$(BUILD)/equiv-final,$(RTL_REFERENCE),$(RETIRE_DIR)/$(TOP).v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
+	$(call equivalence,$(BUILD)/equiv-final,$(RTL_REFERENCE),$(RETIRE_DIR)/$(TOP).v,$(RTL_SYNTH_DIR)/stages,$(SYNTH_DIR)/libraries.txt)
 
 # the targets at placement, which must fail on a moved outline, a smaller spare budget, a shorter reach, a crack
 # cluster short of gates and an entry cut from its tie
