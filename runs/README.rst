@@ -129,6 +129,30 @@ release-a1-16-2       2db3d11          sign-off        +27.8     0           +15
 release-compact-16-2  2db3d11          sign-off        +51.2     0           +9    --        0          8,805
 release-c0-16-2       2db3d11          sign-off        +55.7     0           +14   --        0          8,988
 handoff-c0-16-2       2db3d11          views           --        --          --    --        --         --
+bench-base-1          7a3365d + tree   bench           --        --          --    --        --         --
+bench-mend-1          7a3365d + tree   bench           --        --          --    --        --         --
+sdc-1 to sdc-7        7a3365d + tree   early sign-off  --        --          --    --        --         --
+retire-1 A0           7a3365d + tree   GDS             -43.9     --          --    --        --         --
+retire-2 grade        7a3365d + tree   GDS             -30.1     --          --    --        --         --
+retire-3 A0           7a3365d + tree   GDS             +12.1     --          --    --        0          --
+retire-3 grade        7a3365d + tree   GDS             +6.5      --          --    --        0          --
+retire-3 compact      7a3365d + tree   GDS             +7.0      --          --    --        0          --
+retire-3 C0           7a3365d + tree   GDS             +28.7     --          --    --        0          --
+quick-a0              7a3365d + tree   sign-off        +43.0     0           +11   --        --         --
+quick-g1000           7a3365d + tree   sign-off        +23.7     0           +15   --        --         --
+handoff-18            a45d65a + tree   views           --        --          --    --        --         --
+handoff-test-1 to -5  a45d65a + tree   views           --        --          --    --        --         --
+quick-a0u             a45d65a + tree   sign-off        +43.0     0           +11   --        --         --
+clean-18 A0           a45d65a          sign-off        +43.0     0           +11   --        0          --
+clean-18 grade        a45d65a          sign-off        +23.7     0           +15   --        0          --
+clean-19 A0           c12af59          sign-off        +43.0     0           +11   --        0          8,936
+clean-19 B0           c12af59          sign-off        +31.7     0           +9    --        0          8,964
+clean-19 grade        c12af59          sign-off        +23.7     0           +15   --        0          9,097
+clean-19 A1           c12af59          sign-off        +23.7     0           +15   --        0          9,097
+clean-19 compact      c12af59          sign-off        +45.9     0           +9    --        0          8,807
+clean-19 C0           c12af59          sign-off        +55.7     0           +14   --        0          8,937
+c0-equiv-final-19     f584285 + tree   proof           --        --          --    --        --         --
+handoff-19            c12af59 + tree   views           --        --          --    --        --         --
 ====================  ===============  ==============  ========  ==========  ====  ========  =========  ===========
 
 Run clean-11 is ``make gds`` (commit a196261) and then ``make signoff``
@@ -201,6 +225,11 @@ clean-16-2 (release 1.6) and clean-16 (its first attempt, with reruns), their
 release runs and views in ``release-16.rst``; the overflow
 column of signoff-c0-4 is that of the same layout's run c0-flow-7, and the
 WNS column of the flow runs is the flow's final report.
+
+The runs of the retire mend, from bench-base-1 to quick-a0u and handoff-19,
+are in ``retire.rst``, and runs clean-18 and clean-19 with the CI runs ci18-1
+and ci19-1 and C0's proof c0-equiv-final-19 in ``clean-19.rst``. The WNS column of a GDS row there is the
+flow's report after the ECO's detailed route.
 
 Each run has a record of its own in this folder, named after the run, and the
 log excerpts of a run are kept with the tools (``tools/logs``).
