@@ -8,8 +8,7 @@ to that checkout while it ran. It built every layout (A0 and its retire ECO,
 B0's two ECO stages on it, the grade's base with spares and its retire ECO,
 A1's metal-only stage on that, the compact derivative and C0 with theirs)
 with the four parts side by side and one sign-off run at a time. It started
-at 04:12:27 UTC. Its last sign-off run, A1's, gave its verdict at 07:08;
-A1's own checks were still running when this record was written. CI ran beside it for its first 20
+at 04:12:27 UTC and took 12,196 s. CI ran beside it for its first 20
 minutes (run ci19-1), and the working tree's layouts and hand-off views
 (handoff-19) from 05:20 to 05:45, so its times are not those of an idle
 machine; the most memory in use was 27.2 GB of 47 GB, with CI beside it.
@@ -27,20 +26,24 @@ B0         SIGNOFF PASS ren_b0: 29 passed; not applicable: antenna, rebuilt, lev
 grade      SIGNOFF PASS ren_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
            record; exit 0
 A1         SIGNOFF OPEN ren_1000_a1 (not signed off): 28 passed; open: goals; not applicable: antenna,
-           rebuilt, levels, faults, record; own checks still running when this record was written
+           rebuilt, levels, faults, record; exit 2 on its listed splice-mutant proof
 compact    SIGNOFF PASS ren_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
            faults, record; exit 0
 C0         SIGNOFF PASS ren_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
            record; exit 2 on its own proof of the final netlist
 =========  ==========================================================================================
 
-``make signoff`` had not ended when this record was written. C0's part ended with exit 2 on
+``make signoff`` ended with exit 2, on A1's and C0's parts. C0's part ended with exit 2 on
 its own proof of the final netlist, INCONCLUSIVE because it was guided by the
 synthesis of the layout's sources; guided by the synthesis of C0's sources as
 they stand (commit f584285) the same proof on a byte-identical netlist ends
 EQUIVALENT (run c0-equiv-final-19, on the working tree).
 A1's sign-off is OPEN on its listed goal, 95 nets rerouted against the 54
-that its metal-only stage touches (90 before the retire mend).
+that its metal-only stage touches (90 before the retire mend), and its part
+ended with exit 2 on its listed own check: the proof of the spliced netlist
+with a threshold one off ended INCONCLUSIVE at the end of its budget, as in
+releases 1.5 and 1.6, while the proof of rule 8 passed and its three bounded
+threshold mutants failed as they must.
 ``--record`` rewrote the figures of the six configurations in
 ``runs/signoff.csv``, committed with this record.
 

@@ -80,7 +80,7 @@ clean-16-2, [runs/release-16.rst](runs/release-16.rst)) is the last release:
 - A0 (`ren`): SIGNOFF PASS, 28 passed (run clean-19), with its own checks.
 - B0 (`ren_b0`): SIGNOFF PASS, 29 passed (run clean-19), frozen on A0 with the retire mend, 313 ECO cells of the 600 allowed, with its own checks.
 - Speed grade 1000 (`ren_1000`): SIGNOFF PASS, 28 passed (run clean-19), with its own checks.
-- Grade A1 (`ren_1000_a1`): SIGNOFF OPEN, 28 passed, open: goals (run clean-19), not signed off: its listed goal on rerouted nets, now 95 against 54. Its own checks, among them the splice-mutant proof that ended INCONCLUSIVE in releases 1.5 and 1.6, were still running when this record was written ([clean-19](runs/clean-19.rst)).
+- Grade A1 (`ren_1000_a1`): SIGNOFF OPEN, 28 passed, open: goals (run clean-19), not signed off: its listed goal on rerouted nets, now 95 against 54. Its own checks passed but its listed splice-mutant proof, INCONCLUSIVE at the end of its budget as in releases 1.5 and 1.6 ([clean-19](runs/clean-19.rst)).
 - Compact derivative (`ren_compact`): SIGNOFF PASS, 28 passed (run clean-19), with its own checks.
 - Revision C0 (`ren_c0`): SIGNOFF PASS, 28 passed (run clean-19). Of its own checks, the proof of its final netlist against C0's sources ended INCONCLUSIVE there, guided by the synthesis of the layout's sources; guided by the synthesis of C0's sources as they stand (commit f584285) it ends EQUIVALENT on the same netlist (run c0-equiv-final-19). Its other own checks passed (targets 29 of 29, four-state reset, scan shift, proof of the synthesized netlist).
 
